@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------
+# hesdin_bp.toml
+# Top-level sign-off configuration
+# ----------------------------------------------------------------------
+
+include        = "signoff/hesdin_bp.limits.toml"
+design         = "designs/hesdin_bp.json"
+patience       = 6
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/flow/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base/1_2_yosys.v"
+odb   = "build/flow/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base/6_final.odb"
+gds   = "build/flow/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hesdin_bp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hesdin_bp.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/hesdin_bp.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "bp_tile"
+lef  = "build/flow/bp_tile/views/bp_tile.lef"
+gds  = "build/flow/bp_tile/results/ihp-sg13g2/bp_tile/base/6_final.gds"
+lib  = { slow = "build/flow/bp_tile/views/bp_tile_slow.lib", typical = "build/flow/bp_tile/views/bp_tile_typ.lib", fast = "build/flow/bp_tile/views/bp_tile_fast.lib" }
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
