@@ -1,0 +1,658 @@
+=======================
+Hesdin-BP Specification
+=======================
+
+1. Function
+===========
+
+Hesdin-BP is the cone-beam FDK voxel backprojector of the inspection CT
+reconstruction chip. It is a hard macro on IHP SG13G2 clocked at 133.33 MHz
+(7.5 ns). It updates an 8x8x16 voxel block one view at a time and drains the
+finished block on a second stream.
+
+A view arrives on the 64-bit footprint stream as the view's 3x4 projection
+matrix, its window origin and a 32x32 window of ramp-filtered 16-bit samples.
+The top's feeder writes the window into one half of eight footprint banks
+while the tiles read the previous view from the other half. Each of four
+tiles owns a 4x4x16 quadrant of the block. For every voxel a tile reads a 2x2
+neighbourhood of samples, interpolates it bilinearly and applies the
+inverse-square weight. The top adds each contribution into that tile's
+accumulator bank. After the block's last view the top sends the 1,024 totals
+on the 64-bit drain stream. An AXI4-Lite port on the half-rate clock sets the
+block origin, weight scale and view count, and reports status and an
+interrupt.
+
+The design has two levels. The top level ``hesdin_bp`` contains four
+instances of the hardened tile ``bp_tile`` (``u_tile0`` to ``u_tile3``, west
+to east) and twelve two-port 256x32 SRAMs. Tile t covers block x from
+4(t mod 2) and block y from 4(t div 2). Its reuse buffer size is the tile
+parameter ``REUSE_ENTRIES`` (4 to 16, default 8), which is set after the
+first synthesis and never overridden at the top.
+
+The following sizes are first estimates, to be replaced by synthesis results.
+
+==============================  ================  ============================
+Item                            Cells (estimate)  Area after repair (estimate)
+==============================  ================  ============================
+``bp_tile``, each of four       17,000            0.37 mm2
+``hesdin_bp`` own logic         13,000            0.40 mm2
+Total placed cells              81,000
+==============================  ================  ============================
+
+The ports, stream formats and registers are specified in Hesdin-BP
+Interface.
+
+2. Workload Geometry
+====================
+
+The block assumes a circular orbit about the z axis, so the depth and the
+detector column of a voxel do not change along z. The matrix entries P02 and
+P22 are therefore taken as zero. Voxel coordinates are centred on the
+isocentre and detector coordinates on the central ray.
+
+The testbench's workload uses the following geometry, in units of one voxel.
+
+======================================  ====================================
+Parameter                               Value
+======================================  ====================================
+Source to isocentre                     2,400
+Source to detector                      4,800
+Detector pixel pitch, both directions   2
+Views                                   32, equally spaced over one rotation
+WSHIFT                                  11
+======================================  ====================================
+
+For view angle phi the matrix below maps a voxel (x, y, z, 1) to the detector.
+Each entry is rounded to the nearest Q16.16 value before it is sent.
+
+::
+
+    P = | -2400 sin phi   2400 cos phi     0      0   |
+        |       0              0         2400     0   |
+        |   -cos phi       -sin phi        0    2400  |
+
+The third row gives the depth W = 2400 - x cos phi - y sin phi from the
+source. The magnification at the isocentre is 2 and the pixel is 2 voxels,
+so a voxel at the isocentre projects onto one pixel. The block's footprint
+then fits well inside the 32x32 window when the window origin is placed at
+the block's projection. With WSHIFT 11 the weight (2^11/W)^2 is about 0.73
+at the isocentre.
+
+3. Arithmetic
+=============
+
+3.1 Computation
+---------------
+
+Every value is an exact integer of the width given in section 3.2, and
+nothing overflows except where a saturation is written. Division and the
+arithmetic right shift (written ``>>>``) round toward minus infinity. The
+matrix entries P[i][j] are used as their raw signed 32-bit integers. The
+window origin (c0, r0) comes with each view. The block origin (ox, oy, oz)
+and k = WSHIFT are copied from the registers at START.
+
+For the voxel column at local (xl, yl) of tile t, with block voxel
+x = 4(t mod 2) + xl and y = 4(t div 2) + yl, the column setup computes the
+following values.
+
+::
+
+    X  = ox + x      Y = oy + y      Z0 = oz
+    Wq = P20*X + P21*Y + P23
+    Aq = P00*X + P01*Y + P03
+    Bq = P10*X + P11*Y + P12*Z0 + P13
+    ok = (Wq >= 2^23)                      depth W >= 128
+    e  = position of the leading 1 of Wq   (23 to 49)
+    s  = e - 23
+    m  = Wq >> s                           2^23 <= m < 2^24
+    An = sat32((Aq >>> s) - c0*m)
+    Bn = sat32((Bq >>> s) - r0*m)
+    R  = floor((2^47 - 1) / m)             2^23 <= R < 2^24
+    u  = floor(An*R / 2^31)                window column
+    v0 = floor(Bn*R / 2^31)                window row at z = 0
+    dv = sat24(floor(P12*R / 2^(31+s)))    row step per voxel
+    wt = usat24(floor(R*R * 2^(2k-2e)))    weight (2^k/W)^2
+
+The saturations sat32 and sat24 clamp to the signed 32-bit and 24-bit range,
+and usat24 clamps to 2^24 - 1. When 2k - 2e is zero or positive the weight
+always saturates. Otherwise it equals R*R shifted right by 2e - 2k.
+
+For each voxel z from 0 to 15 of the column, the stepper, the fetch and the
+interpolator compute the following values. S(r, c) is the window sample at
+row r and column c, and it is zero outside rows and columns 0 to 31.
+
+::
+
+    v  = v0 + z*dv
+    iu = u >>> 16      fu = (u >>> 8) & 255
+    iv = v >>> 16      fv = (v >>> 8) & 255
+    a  = S(iv, iu)     b = S(iv, iu+1)
+    c  = S(iv+1, iu)   d = S(iv+1, iu+1)
+    h0 = a*(256-fu) + b*fu
+    h1 = c*(256-fu) + d*fu
+    N  = h0*(256-fv) + h1*fv
+    I  = floor((N + 2^15) / 2^16)          round half up
+    C  = floor((I*wt + 2^15) / 2^16)       round half up
+
+C is the voxel's contribution. A column with ok = 0 contributes zero for all
+16 voxels and reports a depth error. The accumulator takes acc = C,
+sign-extended, for the first accepted view of the block and
+acc = sat32(acc + C) for every later view.
+
+The reference model implements exactly these steps, and the RTL matches it
+bit for bit.
+
+3.2 Formats
+-----------
+
+The widths and binary points of the quantities above are listed below.
+Q8.16 denotes an unsigned value with 8 integer and 16 fraction bits.
+
+====================  =====================  ===============  ====================
+Quantity              Width                  Fraction bits    Formed by
+====================  =====================  ===============  ====================
+P[i][j]               signed 32              16               input
+c0, r0, ox, oy, oz    signed 16              0                input
+k                     unsigned 5             0                input
+X, Y, Z0              signed 17              0                exact
+Wq, Aq, Bq            signed 51              16               exact
+s                     unsigned 5             0                exact, 0 to 26
+m                     unsigned 24            39 - e           truncated
+An, Bn                signed 32              39 - e           truncated, saturated
+R                     unsigned 24            e + 8, as 1/W    floor
+u, v0                 signed 25              16               floor
+dv                    signed 24              16               floor, saturated
+wt                    unsigned 24            16 (Q8.16)       floor, saturated
+v                     signed 29              16               exact
+iu / iv               signed 9 / signed 13   0                floor
+fu, fv                unsigned 8             8                truncated
+a, b, c, d            signed 16              0                input
+h0, h1                signed 24              8                exact
+N                     signed 32              16               exact
+I                     signed 16              0                round half up
+C                     signed 24              0                round half up
+acc                   signed 32              0                saturated
+====================  =====================  ===============  ====================
+
+The weight scale k exists because (1/W)^2 rounds to zero in Q8.16 at any
+usable depth. The product I*wt stays below 2^39, so C never overflows its 24
+bits. The rule W >= 128 keeps s at zero or above, so m is always Wq shifted
+right. With k = 11 the weight saturates only at W = 128 itself, where
+(2^11/128)^2 = 256 is just out of range.
+
+4. Tile Pipeline
+================
+
+A tile processes its 16 voxel columns of 16 voxels for each view. The
+units below are listed in pipeline order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Column setup
+     - Computes ok, u, v0, dv and wt once per column (section 3.1) with one
+       divider and one shared multiplier pipelined in two or more stages.
+       Columns are taken with xl fastest, then yl. The first column is ready
+       within 45 cycles of taking a view's parameters, and a column follows
+       every 16 cycles or faster. The next view's parameters are taken while
+       the last columns of the current view are still in progress.
+   * - Voxel stepper
+     - Steps v by dv along z, splits u and v into integer parts and
+       truncated 8-bit fractions, and marks neighbourhoods that lie partly or
+       wholly outside the window.
+   * - Fetch
+     - Reads the two words of a neighbourhood, the even row on read port 0
+       and the odd row on port 1, so the two never share a port. A reuse
+       buffer of ``REUSE_ENTRIES`` words, tagged by footprint half, row and
+       column, supplies words read recently. The buffer is flushed at every
+       view change, and the half is part of every tag and in-flight match.
+       Each port keeps five reads in flight and matches returns in order.
+   * - Interpolator
+     - Forms I and C (section 3.1).
+   * - Contribution
+     - Sends exactly one contribution per voxel of every accepted view, at
+       most one per cycle, with its voxel address and the first-view flag.
+
+The setup of column k+1 overlaps the voxels of column k. The reuse buffer
+changes only the number of bank reads, never a result. A view's GO command
+is queued one deep, so a tile can accept the next view while it finishes the
+current one. A tile reports each finished view and any depth error on the
+status chain. The commands, the status chain and the tile's ports are
+specified in Hesdin-BP Interface, sections 2 and 5.
+
+5. Read Path
+============
+
+A tile's read request passes through five registers on its way to the bank
+and back. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Stage
+     - Register
+     - Placement
+   * - E0
+     - Tile request register (``rq0_*``, ``rq1_*``)
+     - tile, north edge
+   * - E1
+     - Head of the top's five-entry request FIFO for that tile port
+     - channel 1, at the crossbar
+   * - E2
+     - SRAM port B address, after the bank's 4:1 round-robin arbiter and
+       address mux
+     - at the bank
+   * - E3
+     - DOUT register, with no logic before it
+     - within 100 um of the bank's pins
+   * - E4
+     - Tile read data register (``rd0_*``, ``rd1_*``), after a 4:1 return
+       mux
+     - tile, north edge
+
+The grant pops the FIFO in the same cycle. A losing request stays at the
+FIFO head. Without contention a request registered at E0 on edge n reaches
+E1 at n+1, E2 at n+2, E3 at n+3 and E4 at n+4, so its data is back in the
+tile four cycles after the request register.
+
+The number of credits follows from this latency. The tile reuses a credit in
+the cycle after its data reaches E4, so the next request on that credit is
+registered at edge n+5. One credit therefore carries one read every five
+cycles, and one read per port per cycle needs five credits. With four credits
+a port reaches only four reads in five cycles. Each tile port holds at most
+five reads in flight, so the five-entry FIFO never overflows.
+
+The bound cannot be relaxed by pipelining distance. An added stage would
+need a sixth credit and would still lower the rate under contention, so the
+long wires from the strip to the far tile are closed by timing (section 12).
+The bank mapping and the arbitration rules are specified in Hesdin-BP
+Interface, sections 6 and 14.
+
+6. Accumulate and Drain
+=======================
+
+The top keeps one accumulator bank A0 to A3 for each tile and accepts one
+contribution per tile per cycle. A contribution's address is read through
+port B, the contribution is added with 32-bit saturation, or written alone
+when it carries the first-view flag, and the result is written through port
+A three cycles after the read. An update to an address still in that
+pipeline is forwarded from it, so the totals equal the contributions applied
+in arrival order.
+
+After the block's last view is finished by all tiles and its last update is
+written, the drain reads the accumulator banks through both ports. The two
+voxels of a beat lie at consecutive addresses of one bank, and each port
+reads one of them, so the drain sends one 64-bit beat per cycle and 512
+beats per block. The block stays busy until the drain's last read, and a
+new block can then start while the last beats are still being sent. The drain format and order are specified in Hesdin-BP
+Interface, section 8.
+
+7. Throughput
+=============
+
+The peak rate is four voxel updates per cycle, one per tile. The sustained
+rate is 32 x 1,024 updates divided by the cycles from the first accepted
+footprint beat of a 32-view block to its last drain beat, with both streams
+always ready. The testbench's workload run measures it and prints it as
+``FIGURE update_rate``. The target is 2.5 updates per cycle.
+
+The target allows 32,768 / 2.5 = 13,107 cycles for the run. Three parts of
+the run cannot overlap the tiles' work. They are the first view's 263 input
+beats, the pipeline fill of about 20 cycles (estimate) and the 512 drain
+beats. The remaining 13,107 - 263 - 20 - 512 = 12,312 cycles give 384.75,
+about 385, cycles per view. A tile updates its 256 voxels of a view in 256
+cycles at peak, so it must keep 256 / 385 = 66.5% of its peak rate through
+column setup, arbitration losses and view changes. The feeder needs 263 of
+the 385 cycles, so the footprint stream does not limit the rate. The figure
+assumes a reuse buffer of eight entries.
+
+8. Clocks and Resets
+====================
+
+8.1 Clocks
+----------
+
+The block has two clocks, both supplied by the chip with their rising edges
+aligned at the block boundary. They are listed below.
+
+==============  =============================  ============  ==========================================
+Clock           Functional and capture period  Shift period  Source
+==============  =============================  ============  ==========================================
+``clk``         7.5 ns                         40 ns         core clock, the chip's PC133 SDRAM clock
+``axil_clk``    15 ns                          40 ns         synchronous divide-by-two of ``clk``
+==============  =============================  ============  ==========================================
+
+The two clocks are timed together as related clocks. Signals cross between
+them without synchronizers, and static timing covers every crossing.
+
+8.2 Resets
+----------
+
+Each reset port is active low and passes through its own two-stage
+synchronizer (``u_core_rst_sync`` on ``clk`` for ``rst_n``,
+``u_axil_rst_sync`` on ``axil_clk`` for ``axil_rst_n``). Both stages sample
+the port with no asynchronous clear, so assertion and release both take
+effect on an edge of the domain's own clock. A register that drives the
+other domain therefore changes only on its own clock edge, where static
+timing covers it. In ``test_mode`` each synchronizer passes its port
+straight through.
+
+The core logic reset is a ``clk`` register that is asserted while either
+synchronizer output is asserted. It drives the tiles' ``rst_n``, which the
+tiles may use as an asynchronous clear because it changes only on ``clk``
+edges. The AXI4-Lite domain is reset only by ``axil_rst_n``. The effect of
+each reset is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Logic
+     - ``rst_n`` alone
+     - ``axil_rst_n`` alone, or both
+   * - AXI4-Lite registers and handshakes
+     - keep their values and keep operating
+     - cleared to their reset values
+   * - Sequencer, feeder, tiles, crossbar, accumulate, drain, IRQ_STATUS
+     - reset, so a running block is aborted
+     - reset, so a running block is aborted
+   * - SRAM contents
+     - kept but not used
+     - kept but not used
+   * - BIST registers
+     - not reset
+     - not reset
+
+A running block is always aborted because either reset asserts the core
+logic reset. IRQ_STATUS.RESET tells software afterwards that the core was
+reset. What each reset does at the ports is specified in Hesdin-BP
+Interface, section 13.
+
+8.3 Reset Timing
+----------------
+
+Both clocks must run during a reset. Counting rising edges of a domain's
+clock after its reset port changes, each reset takes effect as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Edge at which it takes effect, on assertion and on release
+   * - AXI4-Lite domain, after ``axil_rst_n``
+     - second ``axil_clk`` edge
+   * - Core logic, after ``rst_n``
+     - third ``clk`` edge
+   * - Core logic, after ``axil_rst_n``
+     - first ``clk`` edge after the AXI4-Lite domain, at most the fifth
+       ``clk`` edge
+
+A port that changes within the first stage's setup and hold window can add
+one edge of its clock to each figure. Core logic leaves reset only when both
+synchronizer outputs have been released.
+
+The minimum length of a reset pulse on either port is 4 ``axil_clk`` cycles
+(60 ns, 8 ``clk`` cycles). This length covers both synchronizers and the
+crossing between them, as follows.
+
+* A 60 ns pulse at any phase spans four ``axil_clk`` edges and eight ``clk``
+  edges. Only the first and last of these can fall in a first stage's setup
+  and hold window, so the ``axil_clk`` synchronizer takes at least three
+  clean low samples and the ``clk`` synchronizer at least seven.
+* The AXI4-Lite domain is therefore held in reset for at least three
+  ``axil_clk`` cycles. The core logic reset follows its synchronizer for at
+  least seven ``clk`` cycles after ``rst_n``, and it follows the AXI4-Lite
+  synchronizer one ``clk`` edge later for at least six ``clk`` cycles after
+  ``axil_rst_n``.
+* A core reset of six ``clk`` cycles spans at least three ``axil_clk`` edges,
+  so the AXI4-Lite domain always sees a core reset, even one caused by
+  ``rst_n`` alone, and refuses START for its duration.
+* A value that crosses between the clocks is held for one ``axil_clk``
+  cycle. After ``axil_rst_n``, alone or with ``rst_n``, both domains are in
+  reset together for at least two full ``axil_clk`` cycles, so a transfer
+  caught at either end is cleared on both sides. One common cycle would be
+  enough, and the second is margin.
+* Every core register, including those behind a closed clock gate, must be
+  cleared within the six ``clk`` cycles of the shortest core reset.
+
+9. Modes, Scan and Clock Gating
+===============================
+
+9.1 Modes
+---------
+
+The block has three timing modes, set by the two test ports as listed
+below.
+
+===========  ===========  =============  =====================
+Mode         ``scan_en``  ``test_mode``  Clocks
+===========  ===========  =============  =====================
+``func``     0            0              7.5 ns and 15 ns
+``shift``    1            1              both 40 ns (25 MHz)
+``capture``  0            1              7.5 ns and 15 ns
+===========  ===========  =============  =====================
+
+9.2 Scan
+--------
+
+Every flop is a scan flop. Each tile has four chains, which enter on
+``scan_in[3:0]`` at its west edge and leave on ``scan_out[3:0]`` at its east
+edge through lockup latches, and the four tiles are chained in a row. The
+top adds four chains of its own. The top's ``scan_in[3:0]`` and
+``scan_out[3:0]`` carry the tile chains and ``scan_in[7:4]`` and
+``scan_out[7:4]`` the top's chains. The RTL ties every ``scan_out`` to zero,
+and scan insertion connects the chains.
+
+9.3 Clock Gating
+----------------
+
+Clock gating has two levels. Every gate is an instance of the clock-gate
+wrapper around ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so
+every gate is open in shift. The top's root gates are listed below.
+
+=================================  ===========================================================
+Gate                               Clock it drives
+=================================  ===========================================================
+``u_cg_tile0`` to ``u_cg_tile3``   the tiles' ``clk`` pins, from one shared registered enable
+``u_cg_feeder``                    footprint feeder
+``u_cg_xbar``                      request FIFOs, arbiters and read crossbar
+``u_cg_accum``                     accumulate pipelines
+``u_cg_drain``                     drain
+``u_cg_sram``                      footprint and accumulator SRAMs
+``u_cg_bist``                      BIST read-back register
+=================================  ===========================================================
+
+The four tile gates share one enable, so a feedthrough never crosses from a
+running tile into a stopped one. Inside the tile and the top, each register
+group that holds its value for many cycles (column setup results, reuse
+buffer entries, view parameters, pipeline stages) sits behind its own
+RTL-instantiated gate.
+
+Synthesis infers no clock gates. The available inference either ties a
+gate's test input low or uses ``sg13g2_lgcp_1``, which has none. In shift
+such a gate's enable toggles with the shifted data, so it drops clock edges
+and the chains lose bits.
+
+When no block is active and BIST is off, only the clock trunk to the root
+gates, the sequencer, the wake-up logic on ``fp_tvalid`` and the AXI4-Lite
+domain toggle. Idle standard-cell power must stay at or below 15% of the
+power at full load. The first estimate is about 1.5 mW idle against 35 mW
+at full load.
+
+10. Memories
+============
+
+All twelve SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x
+136.97 um, signal pins on the south edge on Metal2, obstruction on Metal1 to
+Metal4, supply pins on Metal4), each behind the ``sram_2p_256x32`` wrapper.
+Their use is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Instances
+     - Banks
+     - Port A
+     - Port B
+   * - ``u_fbank0`` to ``u_fbank7``
+     - F0 to F7
+     - feeder writes
+     - tile reads
+   * - ``u_abank0`` to ``u_abank3``
+     - A0 to A3
+     - accumulate writes, drain reads
+     - accumulate reads, drain reads
+
+The wrapper ties A_DLY and B_DLY to 1, and the BIST clocks to the bank's
+functional clock. The macro's slow-corner Liberty gives 5.25 to 5.57 ns from
+clock to DOUT and a maximum DOUT load of 64 fF. Every DOUT therefore goes
+straight into a register beside the macro. The slow-corner hold
+requirements reach about 1.0 ns on A_DIN and 0.85 ns on B_ADDR, so every SRAM
+input gets delay cells (estimate 2 to 4% of the top's cell area).
+
+The BIST rules are as follows. ``bist_en`` may change only while the block
+is idle. While its registered copy is 1, the SRAM and read-back clock gates
+are forced open, independently of the core reset, both streams are held off
+and no functional SRAM access is issued. MEN of every SRAM is held low for
+one cycle on each side of each change of the registered ``bist_en``. The
+BIST bus is specified in Hesdin-BP Interface, section 11.
+
+11. Floorplan
+=============
+
+The outline below is a first estimate derived from the cell estimates of
+section 1. It is recomputed from the first synthesis and fixed at RTL
+freeze. The main items are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - First estimate
+   * - Die
+     - 3,470 x 1,390 um, 4.82 mm2, 2.5 to 1
+   * - Tile
+     - 845 x 765 um, core 841 x 761 um at 57.8%, four in a row on the
+       south edge, 12 um channels
+   * - West and east margins beside the tile row
+     - about 27 um each
+   * - SRAM strip
+     - three rows of four, pins south, a 60 um pin channel under each row,
+       about 46 um between macros in a row
+   * - Rows 1 and 2 (south)
+     - F0 to F7
+   * - Row 3 (north)
+     - A0 to A3, each above its tile
+   * - West column, about 260 um
+     - AXI4-Lite registers, feeder, sequencer
+   * - East column, about 260 um
+     - drain, interrupt
+
+The sizes follow from these steps.
+
+* Tile. 0.37 mm2 of cells at 58% needs a core of 0.638 mm2. A core of
+  841 x 761 um holds 0.640 mm2 and gives 57.8%. A 2 um border on each side
+  makes the tile 845 x 765 um.
+* Width. Four tiles and three 12 um channels take 4 x 845 + 3 x 12 =
+  3,416 um. The die is 3,470 um wide, which leaves about 27 um on each side
+  for the feedthrough entry at ``u_tile0`` and exit at ``u_tile3`` on Metal2
+  and Metal4.
+* Strip. Four macros take 4 x 702.83 = 2,811 um. Between the 260 um west and
+  east columns 3,470 - 520 = 2,950 um remain, which leaves three gaps of
+  about 46 um per row.
+* Height. The tiles and three rows of a 60 um channel and a 136.97 um macro
+  take 765 + 3 x 196.97 = 1,356 um, which leaves about 34 um along the north
+  edge in a 1,390 um die.
+* Top area. The die less four tiles (2.586 mm2) and twelve macros
+  (1.155 mm2) leaves 1.08 mm2 for 0.40 mm2 of top cells.
+
+Channel 1 lies between the tiles and row 1. It holds the request FIFOs, the
+arbiters, the DOUT registers of row 1 and the return buses. Row 2's 224
+signals reach channel 1 through the gaps between row 1's macros, where about
+660 tracks on Metal2 and Metal4 are free, because Metal5 runs horizontally
+and TopMetal1 carries the grid.
+
+The top's ports are placed as follows. The footprint stream and AXI4-Lite
+use the west edge, and the drain stream and ``irq`` the east edge. The
+clock, ``rst_n``, the BIST bus and the scan ports use the north edge, with
+``clk`` and ``rst_n`` near its centre. A tile's view broadcast, command and
+status pins run west to east, and every west pin has its east pin at the
+same offset, so each tile-to-tile net runs straight across its channel. The
+tile's read pins sit near the middle of its north edge.
+
+Tiles route on Metal1 to Metal4, with their grid on Metal1 and Metal4 and
+their supply pins on Metal4. The top routes up to Metal5, with its grid on
+Metal5 and TopMetal1, and leaves TopMetal2 to the chip. The static IR drop
+limit of 3% per rail is split into 1.5% in the tile and 1.5% in the top,
+because the drops of the two levels add.
+
+12. Timing and Power Budgets
+============================
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at
+the slow and fast corners. The general targets are listed below.
+
+===================================  ======================
+Target                               Value
+===================================  ======================
+Clock uncertainty, setup and hold    225 ps and 50 ps
+Skew across top and tiles            0.6 ns
+Hold buffers                         under 8% of cell area
+Tile utilization and channel width   58%, at most 12 um
+Static IR drop per rail              1.5% tile, 1.5% top
+Idle standard-cell power             at most 15% of full load
+===================================  ======================
+
+The external delays at the ports are listed below. Ports not listed (BIST
+and scan) are budgeted at half the period on each side.
+
+==========  ==============  ============
+Ports       External delay  Clock
+==========  ==============  ============
+``fp_*``    3.0 ns          ``clk``
+``dr_*``    3.4 ns          ``clk``
+``axil_*``  7.5 ns          ``axil_clk``
+``irq``     3.8 ns          ``clk``
+==========  ==============  ============
+
+The paths expected to be critical at the slow corner are budgeted below, each
+within 7.5 ns less 0.225 ns of uncertainty and 5% OCV. The figures are first
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Budget
+   * - SRAM clock to DOUT register
+     - 5.5 ns of access, about 1.3 ns left for a short wire and setup
+   * - DOUT register to the far tile (E3 to E4)
+     - 4:1 mux and up to 3,000 um of buffered wire at about 0.55 ns/mm,
+       about 4 ns
+   * - Request FIFO to bank (E1 to E2)
+     - up to 1,500 um, 4:1 arbiter, address mux and 0.5 ns SRAM setup, with
+       the grant back in the same cycle, about 5.5 ns
+   * - SRAM MEN setup
+     - 0.32 to 0.45 ns
+   * - Shared setup multiplier
+     - two or more pipeline stages
+   * - Footprint input
+     - 3.0 ns outside, registered at the west edge
+   * - Drain and interrupt outputs
+     - registered, with about 2.3 ns of clock latency
+   * - Tile feedthroughs
+     - register to register across a 12 um channel, with hold margin for
+       root-gate skew (hold cells about 1.2% of the tile's area)
+   * - SRAM input hold
+     - delay cells on every SRAM input (section 10)
+   * - Read return pins
+     - near the middle of the tile's north edge, so the longest return stays
+       under 3,000 um
