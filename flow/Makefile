@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Flow runs of the tile and the top through placement
+# ----------------------------------------------------------------------
+
+FLOW_HOME   ?= /opt/orfs/flow
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR   := $(PROJECT_DIR)/build/flow
+NUM_CORES   := 4
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+TILE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/bp_tile/config.mk \
+               WORK_HOME=$(BUILD_DIR)/bp_tile
+TOP  = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hesdin_bp/config.mk \
+               WORK_HOME=$(BUILD_DIR)/hesdin_bp
+
+TILE_VIEWS = $(BUILD_DIR)/bp_tile/views
+
+.PHONY: all tile-synth tile-place tile-views top-synth top-place \
+        check-tile check-top check clean-tile clean-top
+
+all: top-place check
+
+# ----------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------
+
+tile-synth:
+	$(TILE) synth
+
+tile-place:
+	$(TILE) place
+
+# Each corner is written in a session of its own, so that the fast view
+# keeps the fast clock-to-output times. The constraints are read without
+# port drivers and with the scan controls free (see bp_tile.sdc).
+tile-views: tile-place
+	for corner in slow fast typ; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) SDC_NO_DRIVERS=1 SDC_SCAN_FREE=1 \
+	    $(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------
+
+top-synth: tile-views
+	$(TOP) synth
+
+top-place: tile-views
+	$(TOP) place
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets on the placed databases
+# ----------------------------------------------------------------------
+
+check-tile:
+	$(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.py \
+	    RUN_LOG_NAME_STEM=check_floorplan
+
+check-top:
+	$(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.py \
+	    RUN_LOG_NAME_STEM=check_floorplan
+
+check: check-tile check-top
+
+# ----------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------
+
+clean-tile:
+	rm -rf $(BUILD_DIR)/bp_tile
+
+clean-top:
+	rm -rf $(BUILD_DIR)/hesdin_bp

@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Flow settings of the hardened tile bp_tile
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = bp_tile
+export DESIGN_NICKNAME = bp_tile
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+IHP_LIB      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+export NUM_CORES = 4
+
+# ----------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------
+
+# The file list follows the design description where there is one
+TILE_SOURCES := $(shell $(PROJECT_DIR)/flow/scripts/source_list.py \
+                    $(PROJECT_DIR) bp_tile rtl/lib rtl/tile)
+export VERILOG_FILES       = $(TILE_SOURCES)
+export SYNTH_HDL_FRONTEND  = slang
+
+export SDC_FILE               = $(PROJECT_DIR)/constraints/bp_tile.sdc
+export LEVEL_SDC_FILE         = $(PROJECT_DIR)/constraints/bp_tile.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(IHP_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(IHP_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB_FILES  = $(IHP_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Synthesis maps against the slow corner, where setup is signed off
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# Flat, so that equal registers merge and ABC sees whole cones. No clock
+# gate is inferred: every gate is an RTL clock_gate instance with its
+# test enable on scan_en.
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# A 2 um inset; the core snaps to the rows, 840.5 x 756.0 um
+export DIE_AREA  = 0 0 845 765
+export CORE_AREA = 2 2 843 763
+
+export MAKE_TRACKS            = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal4
+export IO_PLACER_H            = Metal3
+export IO_PLACER_V            = Metal2
+
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/tile_floorplan.tcl
+export PRE_PDN_TCL            = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL                = $(FLOW_SCRIPTS)/tile_pdn.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The target density follows the cells: 0.67 at the planned 58%, and
+# still placeable while the RTL is over its area.
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+# Four chains, scan_in[3:0] on the west edge to scan_out[3:0] on the
+# east, each over one horizontal band of the tile
+export SCAN_CHAIN_NUMBERS     = 0 1 2 3
+export SCAN_SPLIT_AXIS        = y
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the constraints are read again
+# after clock tree synthesis and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.03

@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Flow settings of the top level hesdin_bp
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = hesdin_bp
+export DESIGN_NICKNAME = hesdin_bp
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+IHP_LIB      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM         := RM_IHPSG13_2P_256x32_c2_bm_bist
+TILE_VIEWS   := $(PROJECT_DIR)/build/flow/bp_tile/views
+
+export NUM_CORES = 4
+
+# ----------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------
+
+# The tile and the SRAMs are read as their Liberty cells, which the slang
+# front end turns into black boxes, so the tile's RTL stays out.
+TOP_SOURCES := $(shell $(PROJECT_DIR)/flow/scripts/source_list.py \
+                   $(PROJECT_DIR) hesdin_bp rtl/lib rtl/top -rtl/tile)
+export VERILOG_FILES       = $(TOP_SOURCES)
+export SYNTH_HDL_FRONTEND  = slang
+
+export SDC_FILE               = $(PROJECT_DIR)/constraints/hesdin_bp.sdc
+export LEVEL_SDC_FILE         = $(PROJECT_DIR)/constraints/hesdin_bp.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# ----------------------------------------------------------------------
+# Macros and corners
+# ----------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef \
+                         $(TILE_VIEWS)/bp_tile.lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(IHP_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+                        $(TILE_VIEWS)/bp_tile_slow.lib
+export FAST_LIB_FILES = $(IHP_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+                        $(TILE_VIEWS)/bp_tile_fast.lib
+export TYP_LIB_FILES  = $(IHP_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib \
+                        $(TILE_VIEWS)/bp_tile_typ.lib
+
+# Synthesis maps against the slow corner, where setup is signed off
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+                         $(TILE_VIEWS)/bp_tile_slow.lib
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# No clock gate is inferred: every gate is an RTL clock_gate instance
+# with its test enable on scan_en.
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export DIE_AREA  = 0 0 3470 1390
+export CORE_AREA = 0 0 3470 1390
+
+export MAKE_TRACKS            = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export IO_PLACER_H            = Metal3
+export IO_PLACER_V            = Metal2
+
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export PRE_PDN_TCL            = $(FLOW_SCRIPTS)/scan_replace.tcl
+export TAPCELL_TCL            = $(FLOW_SCRIPTS)/top_rows.tcl
+export PDN_TCL                = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+# Four chains of the top's own flops, scan_in[7:4] to scan_out[7:4] on
+# the north edge, shared out from west to east. Chains 0 to 3 run
+# through the tiles as the RTL connects them.
+export SCAN_CHAIN_NUMBERS     = 4 5 6 7
+export SCAN_SPLIT_AXIS        = x
+export SCAN_MACRO_CHAINS      = 0 1 2 3
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.03

@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------
+# write_views.tcl
+# Tile abstract LEF and Liberty view of one corner
+# ----------------------------------------------------------------------
+
+# One corner a session: with several loaded, write_timing_model gives the
+# fast view the slow clock-to-output times and hides hold at the top.
+# The constraints are read without port drivers (SDC_NO_DRIVERS), whose
+# delay write_timing_model would otherwise add to every arc.
+set corner    $::env(VIEW_CORNER)
+set view_dir  $::env(VIEW_DIR)
+set source    [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place"}]
+set lib_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES typ TYP_LIB_FILES}
+
+foreach lib $::env([dict get $lib_lists $corner]) {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$source.odb
+read_sdc $::env(LEVEL_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics
+if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
+    read_spef $::env(RESULTS_DIR)/$source.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# The top's own tree supplies the latency to the clock pin
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $view_dir
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+    $view_dir/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
+}
+utl::info FLW 930 "wrote the $corner view of $::env(DESIGN_NAME) from $source"
