@@ -405,9 +405,10 @@ following hold:
   ``bist_bm`` on its BIST pins, with the macro's polarities,
 * every other SRAM port has BIST_MEN at 0.
 
-``bist_dout`` is the selected port's DOUT, registered. Read data appears on
-``bist_dout`` two cycles after the cycle in which the read's inputs are
-presented. BIST_MEN of every SRAM is forced to 0 in the cycle before and the
+``bist_dout`` is the selected port's DOUT, registered beside its SRAM and
+then selected and registered again. Read data appears on ``bist_dout`` three
+cycles after the cycle in which the read's inputs are presented, and stays
+there until ``bist_sel`` names another SRAM or that SRAM is read again. BIST_MEN of every SRAM is forced to 0 in the cycle before and the
 cycle after each change of the registered ``bist_en``. The controller must
 therefore keep ``bist_men`` at 0 for two cycles before and two cycles after
 each change of ``bist_en``. ``bist_en`` may change only while the block is

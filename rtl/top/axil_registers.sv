@@ -196,10 +196,11 @@ module axil_registers (
     assign register_write[3] = write_do && write_register && aw_word_q == WORD_WSHIFT;
     assign register_write[4] = write_do && write_register && aw_word_q == WORD_IRQ_ENABLE;
 
+    // Open during reset, as the core's gates are
     for (genvar i = 0; i < 5; i++) begin : g_register_gate
         clock_gate u_cg_register (
             .clk     (axil_clk),
-            .enable  (register_write[i]),
+            .enable  (register_write[i] || !rst_n),
             .scan_en (scan_en),
             .gclk    (register_clk[i])
         );

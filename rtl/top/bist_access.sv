@@ -6,6 +6,7 @@
 module bist_access (
     input  logic        clk,
     input  logic        bist_clk,
+    input  logic        scan_en,
 
     // BIST bus
     input  logic        bist_en,
@@ -76,10 +77,16 @@ module bist_access (
     // Read-back
     // ------------------------------------------------------------------
 
-    // The select is registered with the read, so the read-back register
-    // only sees an AND-OR of the DOUT buses behind the macro access time.
+    // The select and the read flag are registered with the read. Each SRAM
+    // then registers its selected port's DOUT on its own, so the only logic
+    // behind the macro access time is a 2:1 port mux with an early select,
+    // and the select across the strip runs from register to register.
     logic [11:0] select_a_q;
     logic [11:0] select_b_q;
+    logic [11:0] read_q;
+    logic [11:0] bank_clk;
+    logic [31:0] bank_q [12];
+    logic [11:0] select_bank_q;
     logic [31:0] read_back;
     logic [31:0] bist_dout_q;
 
@@ -87,15 +94,37 @@ module bist_access (
         for (int sram = 0; sram < 12; sram++) begin
             select_a_q[sram] <= bist_sel == 4'(sram) && !bist_port;
             select_b_q[sram] <= bist_sel == 4'(sram) && bist_port;
+            read_q[sram]     <= bist_ren && (a_bist_men[sram] || b_bist_men[sram]);
         end
+    end
+
+    // Bank registers
+    for (genvar sram = 0; sram < 12; sram++) begin : g_bank
+        clock_gate u_cg_bank (
+            .clk     (bist_clk),
+            .enable  (read_q[sram]),
+            .scan_en (scan_en),
+            .gclk    (bank_clk[sram])
+        );
+
+        logic [31:0] data_q;
+
+        always_ff @(posedge bank_clk[sram]) begin
+            data_q <= select_b_q[sram] ? b_dout[sram] : a_dout[sram];
+        end
+
+        assign bank_q[sram] = data_q;
+    end
+
+    // Select and output register
+    always_ff @(posedge bist_clk) begin
+        select_bank_q <= select_a_q | select_b_q;
     end
 
     always_comb begin
         read_back = '0;
         for (int sram = 0; sram < 12; sram++) begin
-            read_back = read_back
-                      | (a_dout[sram] & {32{select_a_q[sram]}})
-                      | (b_dout[sram] & {32{select_b_q[sram]}});
+            read_back = read_back | (bank_q[sram] & {32{select_bank_q[sram]}});
         end
     end
 

@@ -19,14 +19,16 @@ module clock_control (
     output logic sram_enable
 );
 
-    // Tile clocks run during core reset, so tile flops on either reset
-    // style are cleared.
+    // Every gate is open during core reset. A clear that is already low
+    // when simulation starts gives no edge, so flops behind a closed gate
+    // would keep their power-up state; with the clock running they are
+    // cleared on its first edge in any simulator.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tile_enable       <= 1'b1;
-            xbar_enable       <= 1'b0;
-            accumulate_enable <= 1'b0;
-            drain_enable      <= 1'b0;
+            xbar_enable       <= 1'b1;
+            accumulate_enable <= 1'b1;
+            drain_enable      <= 1'b1;
         end else begin
             tile_enable       <= block_active;
             xbar_enable       <= block_active;

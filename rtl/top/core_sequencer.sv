@@ -274,6 +274,14 @@ module core_sequencer (
         end
     end
 
+    // View overlap check
+    // The words of a view go out only while at most the view before it is
+    // outstanding, because the tiles keep one set of next-view parameters.
+    view_words_after_retire : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !load_word || outstanding_q < 2'd2
+    );
+
     assign st_tag      = oldest_tag_q;
     assign half_busy   = half_busy_q;
     assign depth_error = retire && st_err_q;

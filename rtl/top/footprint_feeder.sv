@@ -78,9 +78,11 @@ module footprint_feeder (
                       || handshake
                       || |write_pending;
 
+    // The gate is open during reset so that the framing flops are cleared
+    // by a running clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            enable_q <= 1'b0;
+            enable_q <= 1'b1;
             tready_q <= 1'b0;
         end else begin
             enable_q <= enable_next;

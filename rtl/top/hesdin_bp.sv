@@ -584,6 +584,17 @@ module hesdin_bp (
         .ac_data      (ac_data[3]),
         .ac_first     (ac_first[3])
     );
+
+    // Quiet tiles behind closed gates
+    // A request or contribution left on the pins of a stopped tile would be
+    // taken again in every cycle while the crossbar or accumulator runs.
+    for (genvar tile = 0; tile < 4; tile++) begin : g_tile_check
+        tile_quiet_when_gated : assert property (
+            @(posedge clk) disable iff (!core_rst_n)
+            tile_enable || !(rq_valid[2 * tile] || rq_valid[2 * tile + 1] || ac_valid[tile])
+        );
+    end
+
     // ------------------------------------------------------------------
     // Read crossbar
     // ------------------------------------------------------------------
@@ -701,6 +712,7 @@ module hesdin_bp (
     bist_access u_bist_access (
         .clk            (clk),
         .bist_clk       (bist_clk),
+        .scan_en        (scan_en),
         .bist_en        (bist_en),
         .bist_sel       (bist_sel),
         .bist_port      (bist_port),

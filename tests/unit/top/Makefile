@@ -18,9 +18,9 @@ BENCH     := sg13g2_slgcp_1_model.sv bp_tile_stand_in.sv hesdin_bp_smoke_tb.sv
 VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
                    --timescale 1ns/1ps +define+FUNCTIONAL --top-module hesdin_bp_smoke_tb
 
-.PHONY: all sim four_state accumulate synth timing mutant clean
+.PHONY: all sim four_state accumulate synth timing mutant mutant_gated_tile mutant_view_words clean
 
-all: sim four_state accumulate mutant synth timing
+all: sim four_state accumulate mutant mutant_gated_tile mutant_view_words synth timing
 
 # ----------------------------------------------------------------------
 # Simulation
@@ -62,6 +62,41 @@ mutant:
 	cd $(BUILD)/mutant && ./sim/Vhesdin_bp_smoke_tb > run.log 2>&1 || true
 	grep -q 'read_return_within_four_cycles' $(BUILD)/mutant/run.log
 	@echo "mutant caught by read_return_within_four_cycles"
+
+# The tile check must fire when the tile gates close while a tile works
+mutant_gated_tile:
+	mkdir -p $(BUILD)/mutant_gated_tile
+	sed 's/tile_enable       <= block_active;/tile_enable       <= block_active \&\& !tile_enable;/' \
+	    $(REPO)/rtl/top/clock_control.sv > $(BUILD)/mutant_gated_tile/clock_control.sv
+	! cmp -s $(REPO)/rtl/top/clock_control.sv $(BUILD)/mutant_gated_tile/clock_control.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/mutant_gated_tile/sim $(RTL_LIB) \
+	    $(filter-out %/clock_control.sv,$(RTL_TOP)) $(BUILD)/mutant_gated_tile/clock_control.sv \
+	    $(SRAM_SIM) $(BENCH) > $(BUILD)/mutant_gated_tile/build.log 2>&1
+	cd $(BUILD)/mutant_gated_tile && ./sim/Vhesdin_bp_smoke_tb > run.log 2>&1 || true
+	grep -q 'tile_quiet_when_gated' $(BUILD)/mutant_gated_tile/run.log
+	@echo "mutant caught by tile_quiet_when_gated"
+
+# The view word check must fire when the sequencer loses its retire count.
+# Only the top-level bench with the real tiles keeps two views outstanding,
+# so this mutant runs its workload, compiled without optimization to build
+# in minutes.
+RTL_TILE   := $(wildcard $(REPO)/rtl/tile/*.sv)
+TOP_BENCH  := $(wildcard $(REPO)/tb/*.sv)
+FULL_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+              +define+FUNCTIONAL --top-module hesdin_bp_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+mutant_view_words:
+	mkdir -p $(BUILD)/mutant_view_words
+	sed 's/outstanding_q <= outstanding_q + 2.(go) - 2.(retire);/outstanding_q <= outstanding_q + 2'"'"'(go);/' \
+	    $(REPO)/rtl/top/core_sequencer.sv > $(BUILD)/mutant_view_words/core_sequencer.sv
+	! cmp -s $(REPO)/rtl/top/core_sequencer.sv $(BUILD)/mutant_view_words/core_sequencer.sv
+	verilator $(FULL_FLAGS) -Mdir $(BUILD)/mutant_view_words/sim $(RTL_LIB) $(RTL_TILE) \
+	    $(filter-out %/core_sequencer.sv,$(RTL_TOP)) $(BUILD)/mutant_view_words/core_sequencer.sv \
+	    $(SRAM_SIM) sg13g2_slgcp_1_model.sv $(TOP_BENCH) > $(BUILD)/mutant_view_words/build.log 2>&1
+	cd $(REPO) && $(BUILD)/mutant_view_words/sim/Vhesdin_bp_tb +test=workload +period_ns=7.5 \
+	    > $(BUILD)/mutant_view_words/run.log 2>&1 || true
+	grep -q 'view_words_after_retire' $(BUILD)/mutant_view_words/run.log
+	@echo "mutant caught by view_words_after_retire"
 
 # ----------------------------------------------------------------------
 # Synthesis cell count, tiles and SRAMs as black boxes
