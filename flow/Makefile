@@ -17,7 +17,7 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hesdin_bp/config.mk \
 TILE_VIEWS = $(BUILD_DIR)/bp_tile/views
 
 .PHONY: all tile-synth tile-place tile-views top-synth top-place \
-        check-tile check-top check clean-tile clean-top
+        tile-judge top-judge judge check-tile check-top check clean-tile clean-top
 
 all: top-place check
 
@@ -50,6 +50,30 @@ top-synth: tile-views
 
 top-place: tile-views
 	$(TOP) place
+
+# ----------------------------------------------------------------------
+# Placement judged at the slow corner
+# ----------------------------------------------------------------------
+
+# Slow-corner repair on the detailed placement (3_6_place_repaired.odb),
+# a global routing trial on it and a layout picture. The flow's own
+# stages go on from 3_place.odb.
+SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+define JUDGE
+	$(1) run RUN_SCRIPT=$(SCRIPTS)/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repaired
+	$(1) run RUN_SCRIPT=$(SCRIPTS)/place_global_route.tcl RUN_LOG_NAME_STEM=3_7_place_grt
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(PROJECT_DIR)/runs/$(2)_placed.png \
+	    $(1) run RUN_SCRIPT=$(SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=3_8_place_image
+endef
+
+tile-judge: tile-place
+	$(call JUDGE,$(TILE),bp_tile)
+
+top-judge: top-place
+	$(call JUDGE,$(TOP),hesdin_bp)
+
+judge: tile-judge top-judge
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets on the placed databases

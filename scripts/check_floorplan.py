@@ -20,7 +20,17 @@ import odb
 TILE_UTILIZATION     = 58.0
 TILE_UTILIZATION_TOL = 3.0
 TILE_CHANNEL_MAX     = 12.0
+DIE_ASPECT           = 2.5
+DIE_ASPECT_TOL       = 0.2
+PIN_CHANNEL          = 60.0
+ROW_HEIGHT           = 3.78
 TOLERANCE            = 0.01
+
+# The clock tree, hold buffers and repair after placement add about 10%
+# to the tile's cell area, so a database from before the tree (flow stages
+# 1 to 3) is held to 58% / 1.10 = 52.7% within the same 3 points, and
+# every later one to 58%.
+TREE_AND_REPAIR_GROWTH = 1.10
 
 LEVELS = {
     "bp_tile": {
@@ -207,7 +217,12 @@ def check_twins(block):
     note(f"{pairs} west/east pin pairs compared")
 
 
-def check_utilization(block):
+def before_tree(path):
+    stage = re.match(r"(\d)_", os.path.basename(path))
+    return stage is not None and int(stage.group(1)) <= 3
+
+
+def check_utilization(block, path):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     cell_area = 0.0
@@ -217,10 +232,26 @@ def check_utilization(block):
             continue
         cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100.0 * cell_area / core_area
-    note(f"utilization {utilization:.1f}% ({cell_area:.0f} um2 of cells in {core_area:.0f} um2 of core)")
-    if abs(utilization - TILE_UTILIZATION) > TILE_UTILIZATION_TOL:
-        miss(f"tile utilization {utilization:.1f}%, target {TILE_UTILIZATION:.0f}% "
+    target = TILE_UTILIZATION
+    stage = "final"
+    if before_tree(path):
+        target = TILE_UTILIZATION / TREE_AND_REPAIR_GROWTH
+        stage = "before the clock tree"
+    note(f"utilization {utilization:.1f}% ({cell_area:.0f} um2 of cells in {core_area:.0f} um2 of core), "
+         f"{stage} target {target:.1f}%")
+    if abs(utilization - target) > TILE_UTILIZATION_TOL:
+        miss(f"tile utilization {utilization:.1f}%, {stage} target {target:.1f}% "
              f"within {TILE_UTILIZATION_TOL:.0f} points")
+
+
+def check_outline(block):
+    die = box_um(block, block.getDieArea())
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    note(f"die {width:.2f} x {height:.2f} um, {aspect:.2f} times as wide as tall")
+    if abs(aspect - DIE_ASPECT) > DIE_ASPECT_TOL:
+        miss(f"die is {aspect:.2f} times as wide as tall, stated {DIE_ASPECT} "
+             f"within {DIE_ASPECT_TOL}")
 
 
 def check_macros(block):
@@ -301,6 +332,17 @@ def check_tiles_and_banks(block, macros):
         rows = sorted({round(box_um(block, b.getBBox())[1], 2) for b in footprint})
         if len(rows) != 2:
             miss(f"footprint banks lie in {len(rows)} rows, expected 2")
+
+        # Rows snap to the row grid, so a pin channel may come out up to
+        # half a row short of its 60 um
+        below = max(b[3] for b in boxes)
+        for bottom in sorted({round(box_um(block, b.getBBox())[1], 2) for b in banks}):
+            channel = bottom - below
+            note(f"pin channel under the bank row at y {bottom:.2f} um: {channel:.2f} um")
+            if channel < PIN_CHANNEL - ROW_HEIGHT / 2.0:
+                miss(f"pin channel under the bank row at y {bottom:.2f} um is {channel:.2f} um")
+            below = max(box_um(block, b.getBBox())[3] for b in banks
+                        if abs(box_um(block, b.getBBox())[1] - bottom) < TOLERANCE)
         for bank in accumulator:
             number = instance_number(bank, "u_abank")
             box = box_um(block, bank.getBBox())
@@ -445,9 +487,10 @@ def main():
     check_pins(block, rules)
     check_layers(block, tech, rules)
     if level == "bp_tile":
-        check_utilization(block)
+        check_utilization(block, path)
         check_twins(block)
     else:
+        check_outline(block)
         macros = check_macros(block)
         check_tiles_and_banks(block, macros)
     check_chains(block, rules)

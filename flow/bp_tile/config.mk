@@ -54,9 +54,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ----------------------------------------------------------------------
 
-# A 2 um inset; the core snaps to the rows, 840.5 x 756.0 um
-export DIE_AREA  = 0 0 845 765
-export CORE_AREA = 2 2 843 763
+# Sized from the first synthesis: 541,400 um2 of placed cells and about
+# 10% more for the tree and repair fill 58% of a 1.027 mm2 core. A 2 um
+# inset; the core snaps to the rows, 1,005.6 x 1,020.6 um.
+export DIE_AREA  = 0 0 1010 1025
+export CORE_AREA = 2 2 1008 1023
 
 export MAKE_TRACKS            = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -74,8 +76,8 @@ export PDN_TCL                = $(FLOW_SCRIPTS)/tile_pdn.tcl
 # Placement
 # ----------------------------------------------------------------------
 
-# The target density follows the cells: 0.67 at the planned 58%, and
-# still placeable while the RTL is over its area.
+# The target density follows the cells: about 0.63 at the 53% that the
+# tile reads before the tree and repair.
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -69,8 +69,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ----------------------------------------------------------------------
 
-export DIE_AREA  = 0 0 3470 1390
-export CORE_AREA = 0 0 3470 1390
+# The width holds four tiles, three 12 um channels and two 27 um margins.
+# The height holds the tile row, three 137 um bank rows with a 60 um pin
+# channel under each, and a 34 um north margin.
+export DIE_AREA  = 0 0 4130 1650
+export CORE_AREA = 0 0 4130 1650
 
 export MAKE_TRACKS            = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl

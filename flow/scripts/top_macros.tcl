@@ -34,22 +34,20 @@ proc on_grid {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
 }
 
-proc keep_out {x_low y_low x_high y_high soft} {
-    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+proc keep_out {x_low y_low x_high y_high} {
+    odb::dbBlockage_create [ord::get_db_block] \
         [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
-        [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]]
-    if {$soft} {
-        $blockage setSoft
-    }
+        [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
 }
 
 # ----------------------------------------------------------------------
 # Tile row
 # ----------------------------------------------------------------------
 
-# Four tiles along the south edge, u_tile0 in the west. A tile pitch of
-# 856.80 um (1,785 tracks) leaves 11.80 um channels, within the 12 um
-# limit, and about 27 um on each side for the feedthroughs.
+# Four tiles along the south edge, u_tile0 in the west, at the widest
+# pitch on the track grid that keeps the channels within the 12 um limit.
+# What is left of the die width goes to the two margins beside the row,
+# about 27 um each, for the feedthroughs.
 set tiles [macros_of bp_tile u_tile]
 if {[dict size $tiles] != 4} {
     utl::error FLW 940 "expected four bp_tile instances, found [dict size $tiles]"
@@ -57,7 +55,8 @@ if {[dict size $tiles] != 4} {
 set tile_master [[dict get $tiles 0] getMaster]
 set tile_width  [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
-set tile_pitch  856.80
+set channel_max 12.0
+set tile_pitch  [expr {floor(($tile_width + $channel_max) / $grid_x + 1e-6) * $grid_x}]
 set row_width   [expr {3 * $tile_pitch + $tile_width}]
 set tile_x0     [on_grid [expr {($width - $row_width) / 2.0}] $grid_x]
 
@@ -68,12 +67,12 @@ dict for {number tile} $tiles {
 # The channels and side margins carry the feedthroughs on Metal3 and
 # the margins' descents on Metal2 and Metal4, so no cell goes there.
 set tile_x_end [expr {$tile_x0 + $row_width}]
-keep_out 0.0 0.0 $tile_x0 $tile_height 0
-keep_out $tile_x_end 0.0 $width $tile_height 0
+keep_out 0.0 0.0 $tile_x0 $tile_height
+keep_out $tile_x_end 0.0 $width $tile_height
 for {set number 0} {$number < 3} {incr number} {
     set channel_low  [expr {$tile_x0 + $number * $tile_pitch + $tile_width}]
     set channel_high [expr {$tile_x0 + ($number + 1) * $tile_pitch}]
-    keep_out $channel_low 0.0 $channel_high $tile_height 0
+    keep_out $channel_low 0.0 $channel_high $tile_height
 }
 
 # ----------------------------------------------------------------------
@@ -81,9 +80,13 @@ for {set number 0} {$number < 3} {incr number} {
 # ----------------------------------------------------------------------
 
 # Three rows of four banks with their pins south, toward the tiles, and a
-# 60 um pin channel under each row. Row 1 and row 2 hold the footprint
-# banks F0 to F7, row 3 the accumulator banks, A(t) above tile t. The
-# strip is centred, which leaves about 260 um columns at either side.
+# 60 um pin channel under each row. Each column of banks is centred over a
+# tile. Every tile reads every footprint bank alike, since the banks are
+# interleaved on the low row and column bits, so the footprint banks go by
+# read port: F0, F1, F4 and F5 serve port 0 and stand over u_tile0 and
+# u_tile1, F2, F3, F6 and F7 serve port 1 and stand over u_tile2 and
+# u_tile3. Each port's request FIFOs and arbiters then gather between its
+# four banks. Row 3 holds the accumulator banks, A(t) over tile t.
 set sram_master  RM_IHPSG13_2P_256x32_c2_bm_bist
 set footprint    [macros_of $sram_master u_fbank]
 set accumulator  [macros_of $sram_master u_abank]
@@ -93,10 +96,7 @@ if {[dict size $footprint] != 8 || [dict size $accumulator] != 4} {
 set bank_master  [[dict get $footprint 0] getMaster]
 set bank_width   [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height  [ord::dbu_to_microns [$bank_master getHeight]]
-set bank_gap     46.0
 set pin_channel  60.0
-set strip_width  [expr {4 * $bank_width + 3 * $bank_gap}]
-set strip_x0     [expr {($width - $strip_width) / 2.0}]
 
 set row_bottom {}
 set y $tile_height
@@ -105,10 +105,15 @@ for {set row 0} {$row < 3} {incr row} {
     lappend row_bottom $y
     set y [expr {$y + $bank_height}]
 }
+if {$y > $height} {
+    utl::error FLW 943 "the SRAM strip ends at $y um, above the die's $height um"
+}
 
-proc bank_x {slot} {
-    upvar strip_x0 strip_x0 bank_width bank_width bank_gap bank_gap grid_x grid_x
-    return [on_grid [expr {$strip_x0 + $slot * ($bank_width + $bank_gap)}] $grid_x]
+proc bank_x {column} {
+    upvar tile_x0 tile_x0 tile_pitch tile_pitch tile_width tile_width
+    upvar bank_width bank_width grid_x grid_x
+    set tile_centre [expr {$tile_x0 + $column * $tile_pitch + $tile_width / 2.0}]
+    return [on_grid [expr {$tile_centre - $bank_width / 2.0}] $grid_x]
 }
 
 dict for {number bank} $footprint {
@@ -118,14 +123,10 @@ dict for {number bank} $accumulator {
     place_macro_at $bank [bank_x $number] [lindex $row_bottom 2]
 }
 
-# Row 2's nets reach channel 1 through the gaps of row 1, so the gaps are
-# kept light for routing. Cells may still go there when they must.
-foreach row_y_low $row_bottom {
-    for {set slot 0} {$slot < 3} {incr slot} {
-        set gap_low [expr {[bank_x $slot] + $bank_width}]
-        keep_out $gap_low $row_y_low [bank_x [expr {$slot + 1}]] \
-            [expr {$row_y_low + $bank_height}] 1
-    }
-}
+# The bank's pins are all on its south edge in R0, where they face the
+# tiles, so no bank is flipped.
+set west_column [bank_x 0]
+set east_column [expr {$width - [bank_x 3] - $bank_width}]
+utl::info FLW 944 [format "logic columns beside the strip: west %.2f um, east %.2f um" $west_column $east_column]
 
-utl::info FLW 942 "placed 4 tiles from x $tile_x0 um and 12 banks in rows at y $row_bottom um"
+utl::info FLW 942 "placed 4 tiles from x $tile_x0 um and 12 banks in rows at y [lmap y $row_bottom {format %.2f $y}] um"

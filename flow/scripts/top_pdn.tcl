@@ -19,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TopMetal1 runs north to south over the whole die and carries the supply
 # pins, which leaves TopMetal2 to the chip. Each net has a strap every
-# 37.8 um, so every gap between banks (41 um) holds one of each.
+# 37.8 um.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid top_grid -layer Metal1 -width 0.44 -followpins

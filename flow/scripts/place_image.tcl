@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# place_image.tcl
+# Layout picture of the repaired placement
+# ----------------------------------------------------------------------
+
+read_db $::env(RESULTS_DIR)/3_6_place_repaired.odb
+
+set die        [[ord::get_db_block] getDieArea]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1000.0}]
+
+# The display settings work only inside the GUI, which runs offscreen
+# here (QT_QPA_PLATFORM=offscreen) and closes after the script. Wires and
+# supply shapes are hidden, so the cells, macros and pins stand out.
+gui::show "
+    gui::fit
+    gui::set_display_controls {*} visible false
+    gui::set_display_controls {Layers/*} visible true
+    gui::set_display_controls {Instances/*} visible true
+    gui::set_display_controls {Shape Types/Routing/*} visible false
+    gui::set_display_controls {Shape Types/Pins} visible true
+    gui::set_display_controls {Misc/Instances/Names} visible true
+    gui::set_display_controls {Misc/Scale bar} visible true
+    save_image -resolution $resolution $::env(IMAGE_FILE)
+" false
+utl::info FLW 970 "wrote $::env(IMAGE_FILE), $resolution um a pixel"
