@@ -11,7 +11,7 @@
     "data": ["tests/cases"],
     "instance": "dut.u_tile0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=framing", "+test=edges", "+test=saturate", "+test=registers", "+test=resets", "+test=wake", "+test=boundary", "+test=bist", "+test=two_blocks"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hesdin_model.py",

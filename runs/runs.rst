@@ -1,0 +1,76 @@
+=============
+Hesdin-BP Run
+=============
+
+1. Run Table
+============
+
+Every flow and sign-off run that decided something is listed below. Slack
+is at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
+uncertainty, in ns. Area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 8 8 8 8 8 20
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - placement, outline 1
+     - bp_tile
+     - detailed placement
+     - +0.27
+     - 0
+     - not run
+     - not run
+     - not run
+     - 541,400 um2, 85.2% of 840.5 x 756 um
+   * - placement, outline 1
+     - hesdin_bp
+     - detailed placement
+     - -2.66
+     - -304.7
+     - not run
+     - about 2,400 (placer estimate)
+     - not run
+     - not recorded
+   * - placement, outline 2
+     - bp_tile
+     - placement repair, global route
+     - +0.000 (-0.608 after global route)
+     - 0 (-26.52)
+     - not run
+     - 0
+     - not run
+     - 542,551 um2, 28,296 cells
+   * - placement, outline 2
+     - hesdin_bp
+     - placement repair
+     - -0.010
+     - -0.02
+     - not run
+     - see record
+     - not run
+     - 354,053 um2, 17,598 cells
+   * - bench, first integration
+     - hesdin_bp
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - workload fails at 2,996 ns
+
+2. Records
+==========
+
+The records of the runs are these files in this folder:
+``placement_outline.rst`` (outlines 1 and 2) and ``bench_first.rst`` (first
+integration of the bench).

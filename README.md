@@ -1,0 +1,79 @@
+# Hesdin-BP
+
+Hesdin-BP is the cone-beam FDK voxel backprojector of an inspection CT
+reconstruction chip, implemented as a hard macro on IHP SG13G2 at 133.33 MHz.
+It updates an 8x8x16 voxel block one view at a time from a 64-bit AXI4-Stream
+of projection windows and drains the finished block on a second stream. Four
+instances of the hardened tile `bp_tile` do the backprojection, and the top
+`hesdin_bp` holds the footprint feeder, eight footprint banks, four
+accumulator banks, the read crossbar, the drain and an AXI4-Lite register
+file. The function and interface are specified in `doc/specification.rst` and
+`doc/interface.rst`.
+
+<img src="runs/readme_tile.png" width="320" alt="bp_tile after placement">
+
+*bp_tile after placement (runs/bp_tile_placed.png; the top is in
+runs/hesdin_bp_placed.png where present).*
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized at full size
+and placed on the recomputed floorplan; clock trees, routing, GDS and the
+whole sign-off run are not done yet. The figures below come from the flow and
+bench runs on the working tree that became the commit named in
+`runs/runs.rst`, which lists every run.
+
+The targets against what has been measured so far are given in the table
+below.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.000 ns, top -0.010 ns after placement and repair | placement, outline 2 |
+| Placed WNS (trial-netlist goal) | no worse than -0.375 ns | met at both levels | placement, outline 2 |
+| Tile utilization | 58% | 52.8% at placement (core 1,006 x 1,021 um), about 58% expected after the clock tree and repair | placement, outline 2 |
+| Tile channels | at most 12 um | 12 um | placement, outline 2 |
+| Tile cells | 17,000 planned | 27,026 synthesized (REUSE_ENTRIES = 8) | synthesis, outline 2 |
+| Top's own cells | 13,000 planned | 14,638 synthesized | synthesis, outline 2 |
+| Global routing overflow | 0 | tile 0 | placement, outline 2 |
+| Sustained update rate | at least 2.5 per cycle | not measured: the workload run stops early | bench, first integration |
+| Bench against the model | every run passes | fails: read-bound assertion in the workload run | bench, first integration |
+| Skew, hold buffers, IR drop, idle power ratio | 0.6 ns, under 8%, 1.5% per level, 15% | not run (no clock tree or routing yet) | none |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface and design review documents.
+- Bit-exact reference model and generated cases in tests/cases.
+- Full RTL of both levels, with unit benches for the column setup, the
+  tile and the top.
+- Constraints by mode, the flow through placement for both levels with the
+  project's own floorplan, pin, grid, macro and scan scripts, and the
+  floorplan check script.
+
+Open, with the misses in `signoff/pending`:
+
+- The top-level bench fails (`hesdin_bp:bench`), so mutants are not yet in
+  CI and the update rate is not measured.
+- The tile is 59% larger in cells than planned, mostly flip-flops, so the
+  outline was recomputed (tile 1,010 x 1,025 um, die 4,130 x 1,650 um); see
+  `runs/placement_outline.rst`.
+- Clock trees, routing, GDS, hand-off views, the whole sign-off run and the
+  project's own post-layout scripts.
+
+## Use
+
+The project needs the machine's tools: the `signoff` command (the project's
+sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
+read_slang, Verilator, Python 3 with NumPy, and the IHP SG13G2 kit in
+`$PDK_ROOT`.
+
+| Command | Does |
+|---|---|
+| `make ci` | the CI test command: model self-test, sign-off checks lock, design and bench, the tile through placement, `signoff --early` on both levels and the floorplan check |
+| `make cases` | regenerates tests/cases from the reference model |
+| `make place` | both levels through placement |
+| `make -C flow judge` | placement repair, a global routing trial and the layout pictures |
+
+CI runs `.ci/run`, which installs the Debian packages it uses and calls
+`make ci`. The build folder is `build/`.
