@@ -63,7 +63,7 @@ place: tile-place top-place
 early: tile-place top-synth
 	$(SIGNOFF) run signoff/bp_tile.toml --early $(TILE_RESULTS)/3_place.odb \
 	    --out $(CI_DIR)/bp_tile_early -j $(JOBS)
-	$(SIGNOFF) run signoff/hesdin_bp.toml --early $(TOP_RESULTS)/1_synth.v \
+	$(SIGNOFF) run signoff/hesdin_bp.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	    --out $(CI_DIR)/hesdin_bp_early -j $(JOBS)
 
 check-floorplan:

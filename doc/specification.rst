@@ -468,7 +468,9 @@ Gate                               Clock it drives
 =================================  ===========================================================
 
 The four tile gates share one enable, so a feedthrough never crosses from a
-running tile into a stopped one. Inside the tile and the top, each register
+running tile into a stopped one. Every root gate and the register file's gates are
+open while their domain is in reset, so that each register behind them is
+cleared on the first clock edge of the reset, whatever its power-up state. Inside the tile and the top, each register
 group that holds its value for many cycles (column setup results, reuse
 buffer entries, view parameters, pipeline stages) sits behind its own
 RTL-instantiated gate.

@@ -67,10 +67,20 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - n/a
      - n/a
      - workload fails at 2,996 ns
+   * - bench, CI trial
+     - hesdin_bp
+     - RTL simulation, 11 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 of 11 runs pass, update rate 3.132
 
 2. Records
 ==========
 
 The records of the runs are these files in this folder:
-``placement_outline.rst`` (outlines 1 and 2) and ``bench_first.rst`` (first
-integration of the bench).
+``placement_outline.rst`` (outlines 1 and 2), ``bench_first.rst`` (first
+integration of the bench) and ``bench_ci_trial.rst`` (the bench in a trial
+of the CI script on a clean checkout of commit af8a54a).
