@@ -575,6 +575,37 @@ The sizes follow from these steps.
 * Top area. The die less four tiles (2.586 mm2) and twelve macros
   (1.155 mm2) leaves 1.08 mm2 for 0.40 mm2 of top cells.
 
+.. _recomputed-outline:
+
+The first synthesis gave 27,026 cells for the tile, of which 5,242 are
+flip-flops, and 541,400 um2 of placed cells with scan. That filled 85.2% of
+the first tile core, and the clock tree found no room. The outline was
+therefore recomputed before RTL freeze, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - First estimate
+     - Recomputed from the first synthesis
+   * - Tile cell area after placement
+     - 0.37 mm2
+     - 0.54 mm2, plus about 10% for the clock tree and repair
+   * - Tile
+     - 845 x 765 um
+     - 1,010 x 1,025 um, core 1,006 x 1,021 um
+   * - Die
+     - 3,470 x 1,390 um, 4.82 mm2
+     - 4,130 x 1,650 um, 6.81 mm2
+
+The recomputed sizes follow the same steps. A core of 0.595 mm2 of cells at
+58% needs 1.027 mm2. With the die 2.5 times as wide as tall, its width is
+four tiles, three 12 um channels and two 27 um margins, and its height is a
+tile, the 591 um SRAM strip and a 34 um north margin, which gives the tile
+1,010 x 1,025 um. The SRAM strip keeps its rows and pin channels, and the
+west and east columns widen to about 590 um.
+
 Channel 1 lies between the tiles and row 1. It holds the request FIFOs, the
 arbiters, the DOUT registers of row 1 and the return buses. Row 2's 224
 signals reach channel 1 through the gaps between row 1's macros, where about
