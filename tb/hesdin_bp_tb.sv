@@ -320,6 +320,7 @@ module hesdin_bp_tb;
         .start_writes (start_writes),
         .fp_tready    (fp_tready),
         .dr_tvalid    (dr_tvalid),
+        .irq          (irq),
         .axil_awready (axil_awready),
         .axil_wready  (axil_wready),
         .axil_arready (axil_arready),
@@ -531,12 +532,28 @@ module hesdin_bp_tb;
     logic [1:0]  master_read_response   = '0;
     bit          master_read_completed  = 1'b0;
 
+    // The master processes make these checks, so that each call expands to
+    // a few assignments
+    localparam int CHECK_NONE     = 0;
+    localparam int CHECK_RESPONSE = 1;
+    localparam int CHECK_DATA     = 2;
+
+    int          master_write_check            = CHECK_NONE;
+    logic [1:0]  master_write_expected         = '0;
+    string       master_write_what             = "";
+    int          master_read_check             = CHECK_NONE;
+    logic [31:0] master_read_expected          = '0;
+    logic [31:0] master_read_mask              = '0;
+    logic [1:0]  master_read_expected_response = '0;
+    string       master_read_what              = "";
+
     // Called at an axil_clk sample point; returns at one
     task automatic axil_write(input  logic [7:0]  address,
                               input  logic [31:0] data,
                               input  logic [3:0]  strobe,
                               output logic [1:0]  response,
                               output bit          completed);
+        master_write_check   = CHECK_NONE;
         master_write_address = address;
         master_write_data    = data;
         master_write_strobe  = strobe;
@@ -550,6 +567,7 @@ module hesdin_bp_tb;
                              output logic [31:0] data,
                              output logic [1:0]  response,
                              output bit          completed);
+        master_read_check   = CHECK_NONE;
         master_read_address = address;
         master_read_busy    = 1'b1;
         wait (!master_read_busy);
@@ -617,9 +635,11 @@ module hesdin_bp_tb;
                                         master_write_address, AXIL_TIMEOUT));
             end
 
-            axil_awvalid      = 1'b0;
-            axil_wvalid       = 1'b0;
-            axil_bready       = 1'b0;
+            axil_awvalid = 1'b0;
+            axil_wvalid  = 1'b0;
+            axil_bready  = 1'b0;
+            if (master_write_check != CHECK_NONE)
+                check_write();
             master_write_busy = 1'b0;
         end
     end
@@ -669,7 +689,9 @@ module hesdin_bp_tb;
                                         master_read_address, AXIL_TIMEOUT));
             end
 
-            axil_rready      = 1'b0;
+            axil_rready = 1'b0;
+            if (master_read_check != CHECK_NONE)
+                check_read();
             master_read_busy = 1'b0;
         end
     end
@@ -711,37 +733,28 @@ module hesdin_bp_tb;
                                 input logic [3:0]  strobe,
                                 input logic [1:0]  expected,
                                 input string       what);
-        logic [1:0]  response;
-        logic [31:0] keep;
-        bit          completed;
-
         axil_align();
-        axil_write(address, data, strobe, response, completed);
-        if (!completed) begin
-            fail($sformatf("%0s: write of 0x%08h to 0x%02h ended by axil_rst_n", what, data, address));
-        end else begin
-            if (response !== expected)
-                fail($sformatf("%0s: write of 0x%08h to 0x%02h (wstrb %b) answered %0s, expected %0s",
-                               what, data, address, strobe, response_name(response), response_name(expected)));
-            if (response === RESP_OKAY && rw_mask(address) != 0) begin
-                keep                 = ~strobe_mask(strobe);
-                shadow[address[7:2]] = ((shadow[address[7:2]] & keep) | (data & ~keep)) & rw_mask(address);
-            end
-        end
+        master_write_check    = CHECK_RESPONSE;
+        master_write_expected = expected;
+        master_write_what     = what;
+        master_write_address  = address;
+        master_write_data     = data;
+        master_write_strobe   = strobe;
+        master_write_busy     = 1'b1;
+        wait (!master_write_busy);
     endtask
 
     task automatic read_value(input  logic [7:0]  address,
                               output logic [31:0] data,
                               input  string       what);
-        logic [1:0] response;
-        bit         completed;
-
         axil_align();
-        axil_read(address, data, response, completed);
-        if (!completed)
-            fail($sformatf("%0s: read of 0x%02h ended by axil_rst_n", what, address));
-        else if (response !== RESP_OKAY)
-            fail($sformatf("%0s: read of 0x%02h answered %0s, expected OKAY", what, address, response_name(response)));
+        master_read_check             = CHECK_RESPONSE;
+        master_read_expected_response = RESP_OKAY;
+        master_read_what              = what;
+        master_read_address           = address;
+        master_read_busy              = 1'b1;
+        wait (!master_read_busy);
+        data = master_read_data;
     endtask
 
     task automatic read_expect(input logic [7:0]  address,
@@ -749,23 +762,49 @@ module hesdin_bp_tb;
                                input logic [31:0] mask,
                                input logic [1:0]  expected_response,
                                input string       what);
-        logic [31:0] data;
-        logic [1:0]  response;
-        bit          completed;
-
         axil_align();
-        axil_read(address, data, response, completed);
-        if (!completed) begin
-            fail($sformatf("%0s: read of 0x%02h ended by axil_rst_n", what, address));
-        end else begin
-            if (response !== expected_response)
-                fail($sformatf("%0s: read of 0x%02h answered %0s, expected %0s",
-                               what, address, response_name(response), response_name(expected_response)));
-            if ((data & mask) !== (expected & mask))
-                fail($sformatf("%0s: read of 0x%02h gave 0x%08h, expected 0x%08h (compared bits 0x%08h)",
-                               what, address, data, expected, mask));
-        end
+        master_read_check             = CHECK_DATA;
+        master_read_expected          = expected;
+        master_read_mask              = mask;
+        master_read_expected_response = expected_response;
+        master_read_what              = what;
+        master_read_address           = address;
+        master_read_busy              = 1'b1;
+        wait (!master_read_busy);
     endtask
+
+    function automatic void check_write();
+        logic [31:0] keep;
+
+        if (!master_write_completed) begin
+            fail($sformatf("%0s: write of 0x%08h to 0x%02h ended by axil_rst_n",
+                           master_write_what, master_write_data, master_write_address));
+            return;
+        end
+        if (master_write_response !== master_write_expected)
+            fail($sformatf("%0s: write of 0x%08h to 0x%02h (wstrb %b) answered %0s, expected %0s",
+                           master_write_what, master_write_data, master_write_address, master_write_strobe,
+                           response_name(master_write_response), response_name(master_write_expected)));
+        if (master_write_response === RESP_OKAY && rw_mask(master_write_address) != 0) begin
+            keep = ~strobe_mask(master_write_strobe);
+            shadow[master_write_address[7:2]] = ((shadow[master_write_address[7:2]] & keep)
+                                              | (master_write_data & ~keep)) & rw_mask(master_write_address);
+        end
+    endfunction
+
+    function automatic void check_read();
+        if (!master_read_completed) begin
+            fail($sformatf("%0s: read of 0x%02h ended by axil_rst_n", master_read_what, master_read_address));
+            return;
+        end
+        if (master_read_response !== master_read_expected_response)
+            fail($sformatf("%0s: read of 0x%02h answered %0s, expected %0s", master_read_what, master_read_address,
+                           response_name(master_read_response), response_name(master_read_expected_response)));
+        if (master_read_check == CHECK_DATA && (master_read_data & master_read_mask) !== (master_read_expected & master_read_mask))
+            fail($sformatf("%0s: read of 0x%02h gave 0x%08h, expected 0x%08h (compared bits 0x%08h)",
+                           master_read_what, master_read_address, master_read_data,
+                           master_read_expected, master_read_mask));
+    endfunction
 
     task automatic check_rw_registers(input string what);
         read_expect(REG_ORIGIN_XY,  shadow[REG_ORIGIN_XY[7:2]],  32'hFFFF_FFFF, RESP_OKAY, {what, ", ORIGIN_XY"});
@@ -1139,7 +1178,7 @@ module hesdin_bp_tb;
         logic [31:0] status;
         int          reads = 0;
 
-        // Core leaves reset within 4 clk cycles of the release
+        // Core logic leaves reset at most five clk edges after the release
         do begin
             read_value(REG_STATUS, status, what);
             reads = reads + 1;
@@ -1281,7 +1320,8 @@ module hesdin_bp_tb;
         bist_din = $urandom;
     endtask
 
-    // Read data is on bist_dout two cycles after the request
+    // Read data is on bist_dout three cycles after the cycle of the request
+    // and stays there while no other read or select follows
     task automatic bist_read_expect(input int sram, input logic port, input logic [7:0] address,
                                     input logic [31:0] expected, input string what);
         logic [31:0] got;
@@ -1295,13 +1335,15 @@ module hesdin_bp_tb;
         @(negedge clk);
         bist_men = 1'b0;
         bist_ren = 1'b0;
-        @(negedge clk);
+        wait_cycles(2);
         got = bist_dout;
-        if (got !== expected) begin
-            @(negedge clk);
+        @(negedge clk);
+        if (got !== expected)
             fail($sformatf("%0s: SRAM %0d port %0s address 0x%02h read 0x%08h, expected 0x%08h (one cycle later 0x%08h)",
                            what, sram, port ? "B" : "A", address, got, expected, bist_dout));
-        end
+        else if (bist_dout !== expected)
+            fail($sformatf("%0s: SRAM %0d port %0s address 0x%02h read 0x%08h, then 0x%08h one cycle later",
+                           what, sram, port ? "B" : "A", address, got, bist_dout));
     endtask
 
     // ----------------------------------------------------------------------
@@ -1692,23 +1734,47 @@ module hesdin_bp_tb;
         get_case(CASE_WORKLOAD, long_case);
         watchdog_cycles = 20 * block_limit(short_case) + 2 * block_limit(long_case);
 
-        // rst_n alone during view 3; START and the next block's first beat
-        // in the first cycle after it
+        // rst_n alone during view 3, with the register port used during the
+        // reset; START and the next block's first beat in the first cycle
+        // after it
         what = "resets rst_n mid-block";
         prepare_block(long_case);
         start_block(what);
         fp_start(long_case);
+        write_expect(REG_IRQ_ENABLE, IRQ_DONE | IRQ_RESET, 4'hF, RESP_OKAY, {what, ": IRQ_ENABLE"});
         wait_fp_beats(3 * VIEW_BEATS + 40, block_limit(long_case), what);
         program_case(short_case);
         offer_after_reset = 1'b1;
         offer_case        = short_case;
-        reset_pulse(RESET_CORE, 2 * MIN_RESET_CLK, 1'b1);
+        reset_pulse_done  = 1'b0;
+        fork
+            reset_pulse(RESET_CORE, 20 * MIN_RESET_CLK, 1'b1);
+        join_none
+        wait_cycles(6);
+        if (irq !== 1'b0)
+            fail($sformatf("%0s: irq %b in core reset", what, irq));
+        read_expect(REG_STATUS,      STATUS_CORE_RESET, 32'hFFFF_FFFF, RESP_OKAY, {what, ": STATUS in core reset"});
+        read_expect(REG_IRQ_STATUS,  IRQ_RESET,         32'hFFFF_FFFF, RESP_OKAY, {what, ": IRQ_STATUS in core reset"});
+        read_expect(REG_VIEW_COUNTS, 32'h0,             32'hFFFF_FFFF, RESP_OKAY, {what, ": VIEW_COUNTS in core reset"});
+        write_expect(REG_IRQ_STATUS, IRQ_ALL, 4'hF, RESP_OKAY, {what, ": IRQ_STATUS write in core reset"});
+        read_expect(REG_IRQ_STATUS,  IRQ_RESET,         32'hFFFF_FFFF, RESP_OKAY, {what, ": IRQ_STATUS after a write in core reset"});
+        write_expect(REG_CTRL, 32'h1, 4'hF, RESP_SLVERR, {what, ": START in core reset"});
+        check_rw_registers({what, ": RW registers in core reset"});
+        if (irq !== 1'b0)
+            fail($sformatf("%0s: irq %b in core reset", what, irq));
+        if (reset_pulse_done)
+            fail({what, ": register accesses outlasted the reset"});
+        wait (reset_pulse_done);
+
         arm_drain(short_case, 1'b1);
         start_writes = start_writes + 1;
         axil_write(REG_CTRL, 32'h1, 4'hF, write_response, write_done);
         note($sformatf("%0s: START in the first cycle after the reset answered %0s", what, response_name(write_response)));
+        expect_irq_level(1'b1, IRQ_LATENCY, {what, ": irq with IRQ_ENABLE.RESET after the reset"});
         read_expect(REG_IRQ_STATUS, IRQ_RESET, IRQ_RESET, RESP_OKAY, {what, ": RESET"});
         write_expect(REG_IRQ_STATUS, IRQ_RESET, 4'hF, RESP_OKAY, {what, ": clear RESET"});
+        write_expect(REG_IRQ_ENABLE, IRQ_DONE, 4'hF, RESP_OKAY, {what, ": IRQ_ENABLE"});
+        wait_irq_low(IRQ_LATENCY, {what, ": irq after clearing RESET"});
         check_rw_registers({what, ": RW registers kept"});
         if (write_response === RESP_OKAY) begin
             read_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY, RESP_OKAY, {what, ": BUSY after START"});
@@ -1758,11 +1824,12 @@ module hesdin_bp_tb;
             end
         end
 
-        // Minimum-length resets at random points of a block
-        for (int trial = 0; trial < 3; trial++) begin
+        // Minimum-length resets at random points of a block, from its first
+        // beat to past its drain
+        for (int trial = 0; trial < 5; trial++) begin
             what  = $sformatf("resets random %0d", trial);
             kind  = $urandom_range(RESET_BOTH, RESET_CORE);
-            delay = $urandom_range(2 * VIEW_BEATS + 600, 1);
+            delay = $urandom_range(short_case.fp_beats + 1400, 1);
             prepare_block(short_case);
             fp_gap_percent = 20;
             start_block(what);
@@ -1805,7 +1872,7 @@ module hesdin_bp_tb;
         wait_block_done(c, "wake after START");
         check_block_end(c, c.fp_beats, "wake after START");
 
-        // fp_tvalid waiting old_value START
+        // fp_tvalid waiting before START
         wait_cycles(300);
         prepare_block(c);
         fp_start(c);
