@@ -33,7 +33,7 @@ model-test:
 # The tile is tested where it stands, by the top's bench, so its own
 # configuration repeats only the checks that need no simulation.
 function:
-	$(SIGNOFF) run signoff/hesdin_bp.toml --only lock,design,bench \
+	$(SIGNOFF) run signoff/hesdin_bp.toml --only lock,design,bench,mutants \
 	    --out $(CI_DIR)/hesdin_bp_function -j $(JOBS)
 	$(SIGNOFF) run signoff/bp_tile.toml --only lock,design \
 	    --out $(CI_DIR)/bp_tile_function -j $(JOBS)

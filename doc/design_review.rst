@@ -11,7 +11,7 @@ could show. Rows R1 to R9 come from the review of the first plan and rows S1
 to S4 from a second review of the corrected plan. The plan was corrected for
 every row, and the findings are listed below. A cover written as
 ``+test=NAME`` is a run of the top-level testbench. The status is the
-result of the CI trial and the placement runs listed in the run table of
+result of the CI trial, the bench and mutants run and the placement runs listed in the run table of
 the runs folder.
 
 .. list-table::
@@ -77,7 +77,7 @@ the runs folder.
        gates open independently of the reset, holds both streams off, blocks
        functional access and holds MEN low around each change.
      - ``+test=bist``
-     - fails: the bist run expects a 2-cycle read-back
+     - passed in the bench and mutants run
    * - R7
      - An inferred clock gate has its test input tied low or has none, so in
        shift its enable toggles with the shifted data and the chains lose
@@ -119,7 +119,7 @@ the runs folder.
        clear, so assertion and release take effect on the domain's own edges.
      - ``+test=resets``, with a reset in each cycle of a transfer between
        the clocks
-     - fails in the resets run, in the bench's own checker
+     - passed in the bench and mutants run
    * - S2
      - The weight (1/W)^2 rounds to zero in Q8.16 at the workload's depth of
        about 2,400 voxels, so every contribution is zero.
@@ -137,7 +137,7 @@ the runs folder.
        cycles, and IRQ_STATUS.RESET reports a core reset.
      - ``+test=resets``, each reset alone and both at the minimum length,
        mid-traffic, with an access in the first cycle after
-     - fails in the resets run, in the bench's own checker
+     - passed in the bench and mutants run
    * - S4
      - A write to the origin or WSHIFT during a block changes the geometry
        between views, and a second START restarts the sequencer mid-block.

@@ -53,3 +53,24 @@ the feeder waits about 74 cycles every other view for a half to be freed.
 
 Mutants, coverage and gate-level simulation were not run. Mutants join CI
 with the first landing whose bench passes.
+
+5. Bench and Mutants after the Bench Fix
+========================================
+
+The bench of commit 390ac94 expects the 3-cycle BIST read-back and keeps its
+reset checker's window to the cycles after a release. The command was
+``signoff run signoff/hesdin_bp.toml --only lock,design,bench,mutants``.
+All eleven runs passed, with the same figures as above.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 403 s
+           fail all: 70 % (at least 85), 21 of 30 caught (1 others proved
+           equivalent, 3 set aside)
+
+The survivors of the default draw are a stuck BIST read flag, a bit of a
+FIFO's bank field, tile 3's done flag stuck at 1, an odd-row pending slot,
+the drain's and an arbiter's flags left without reset, tile 3's accumulate
+busy bit, a low bit of P01 in tile 1, and two faults in a read port's
+accounting and replacement. The control draw met its bar. Each survivor
+needs a better test, and the item stands in signoff/pending.

@@ -76,6 +76,15 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - n/a
      - n/a
      - 9 of 11 runs pass, update rate 3.132
+   * - bench and mutants
+     - hesdin_bp
+     - RTL simulation and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 runs pass, 21 of 30 mutants caught
 
 2. Records
 ==========
@@ -83,4 +92,5 @@ uncertainty, in ns. Area is the placed standard-cell area.
 The records of the runs are these files in this folder:
 ``placement_outline.rst`` (outlines 1 and 2), ``bench_first.rst`` (first
 integration of the bench) and ``bench_ci_trial.rst`` (the bench in a trial
-of the CI script on a clean checkout of commit af8a54a).
+of the CI script on a clean checkout of commit af8a54a), whose section 5
+also gives the bench and mutants run of commit 390ac94.

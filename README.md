@@ -35,8 +35,9 @@ below.
 | Tile cells | 17,000 planned | 27,026 synthesized (REUSE_ENTRIES = 8) | synthesis, outline 2 |
 | Top's own cells | 13,000 planned | 14,638 synthesized | synthesis, outline 2 |
 | Global routing overflow | 0 | tile 0 | placement, outline 2 |
-| Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views, drain 512 cycles) | bench, CI trial |
-| Bench against the model | every run passes | 9 of 11 runs pass; bist and resets fail in the bench's own expectations | bench, CI trial |
+| Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views, drain 512 cycles) | bench and mutants |
+| Bench against the model | every run passes | 11 of 11 runs pass, 5.6 s of simulation | bench and mutants |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 70% of 30 (miss), control bar met | bench and mutants |
 | Skew, hold buffers, IR drop, idle power ratio | 0.6 ns, under 8%, 1.5% per level, 15% | not run (no clock tree or routing yet) | none |
 
 ## Closed and open
@@ -53,11 +54,11 @@ Closed:
 
 Open, with the misses in `signoff/pending`:
 
-- Two of the eleven bench runs fail (`hesdin_bp:bench`): the bist run
-  expects the BIST read-back one cycle earlier than the 3-cycle path that
-  the interface now specifies, and the resets run trips its own checker at
-  the first `axil_clk` edge of an `axil_rst_n` pulse. The bench therefore
-  does not pass yet, and mutants are not yet in CI.
+- The bench passes, and mutants are now in CI, but 9 of the 30 mutants of
+  the default draw survive (`hesdin_bp:mutants:all`), each needing a
+  better test.
+- Coverage, gate-level simulation and the scan shift simulation are not
+  run yet.
 - The tile is 59% larger in cells than planned, mostly flip-flops, so the
   outline was recomputed (tile 1,010 x 1,025 um, die 4,130 x 1,650 um); see
   `runs/placement_outline.rst`.
