@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module bp_tile #(
-    parameter int REUSE_ENTRIES = 8
+    parameter int REUSE_ENTRIES = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,
