@@ -16,7 +16,7 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hesdin_bp/config.mk \
 
 TILE_VIEWS = $(BUILD_DIR)/bp_tile/views
 
-.PHONY: all tile-synth tile-place tile-views top-synth top-place \
+.PHONY: all tile-synth tile-place tile-cts tile-views top-synth top-place \
         tile-judge top-judge judge check-tile check-top check clean-tile clean-top
 
 all: top-place check
@@ -30,6 +30,9 @@ tile-synth:
 
 tile-place:
 	$(TILE) place
+
+tile-cts: tile-place
+	$(TILE) cts
 
 # Each corner is written in a session of its own, so that the fast view
 # keeps the fast clock-to-output times. The constraints are read without

@@ -43,7 +43,7 @@ uncertainty, in ns. Area is the placed standard-cell area.
    * - placement, outline 2
      - bp_tile
      - placement repair, global route
-     - +0.000 (-0.608 after global route)
+     - +0.20 (-0.608 after global route)
      - 0 (-26.52)
      - not run
      - 0
@@ -51,13 +51,13 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - 542,551 um2, 28,296 cells
    * - placement, outline 2
      - hesdin_bp
-     - placement repair
-     - -0.010
-     - -0.02
+     - placement repair, global route
+     - +0.014 (-6.73 after global route)
+     - 0 (-277.94)
      - not run
-     - see record
+     - 10,790
      - not run
-     - 354,053 um2, 17,598 cells
+     - 353,545 um2, 17,517 cells
    * - bench, first integration
      - hesdin_bp
      - RTL simulation

@@ -76,7 +76,7 @@ export PDN_TCL                = $(FLOW_SCRIPTS)/tile_pdn.tcl
 # Placement
 # ----------------------------------------------------------------------
 
-# The target density follows the cells: about 0.63 at the 53% that the
+# The target density follows the cells: about 0.65 at the 53% that the
 # tile reads before the tree and repair.
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1

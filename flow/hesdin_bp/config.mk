@@ -82,6 +82,12 @@ export MAX_ROUTING_LAYER      = Metal5
 export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal2
 
+# Global routing reaches TopMetal1 with no capacity there (fastroute.tcl),
+# so the detailed router is held to Metal5 by name.
+export ROUTING_LAYER_ABOVE    = TopMetal1
+export DETAILED_ROUTE_ARGS    = -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+                                -verbose 1 -drc_report_iter_step 5
+
 export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export PRE_PDN_TCL            = $(FLOW_SCRIPTS)/scan_replace.tcl

@@ -22,3 +22,9 @@ estimate_parasitics -global_routing
 utl::info FLW 965 [format "global route: slow WNS %.3f ns, TNS %.2f ns" \
     [expr {min([sta::worst_slack_cmd max], 0.0) * 1e9}] \
     [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+
+set report [open $::env(REPORTS_DIR)/3_7_place_grt.rpt w]
+with_output_to_variable paths "report_checks -path_delay max -group_path_count 10 \
+    -endpoint_path_count 1 -format end -sort_by_slack"
+puts $report $paths
+close $report

@@ -8,6 +8,10 @@ read_db $::env(RESULTS_DIR)/3_6_place_repaired.odb
 set die        [[ord::get_db_block] getDieArea]
 set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1000.0}]
 
+# Standard cells are not drawn once a pixel is wider than a row (3.78 um),
+# so a larger level shows the placement density map in their place.
+set density [expr {$resolution > 3.78 ? "true" : "false"}]
+
 # The display settings work only inside the GUI, which runs offscreen
 # here (QT_QPA_PLATFORM=offscreen) and closes after the script. Wires and
 # supply shapes are hidden, so the cells, macros and pins stand out.
@@ -19,7 +23,7 @@ gui::show "
     gui::set_display_controls {Shape Types/Routing/*} visible false
     gui::set_display_controls {Shape Types/Pins} visible true
     gui::set_display_controls {Misc/Instances/Names} visible true
-    gui::set_display_controls {Misc/Scale bar} visible true
+    gui::set_display_controls {Heat Maps/Placement Density} visible $density
     save_image -resolution $resolution $::env(IMAGE_FILE)
 " false
 utl::info FLW 970 "wrote $::env(IMAGE_FILE), $resolution um a pixel"

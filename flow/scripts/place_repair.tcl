@@ -39,7 +39,7 @@ proc path_lines {report_text} {
         } elseif {[regexp {^Endpoint: (\S+)} $line -> end]} {
         } elseif {[regexp {clock network delay} $line] && $section eq "launch"} {
             set section data
-        } elseif {[regexp {([-\d.]+)\s+[-\d.]+\s+input external delay} $line -> delay]} {
+        } elseif {[regexp {([-\d.]+)\s+[-\d.]+ (?:[\^v] )?input external delay} $line -> delay]} {
             set external $delay
             set section  data
         } elseif {[regexp {data arrival time} $line]} {

@@ -10,10 +10,11 @@ accumulator banks, the read crossbar, the drain and an AXI4-Lite register
 file. The function and interface are specified in `doc/specification.rst` and
 `doc/interface.rst`.
 
-<img src="runs/readme_tile.png" width="320" alt="bp_tile after placement">
+<img src="runs/readme_top.png" width="480" alt="hesdin_bp after placement">
 
-*bp_tile after placement (runs/bp_tile_placed.png; the top is in
-runs/hesdin_bp_placed.png where present).*
+*hesdin_bp after placement: four tiles on the south edge, the SRAM strip
+above them and the top's cells as a density map (runs/hesdin_bp_placed.png;
+the tile is in runs/bp_tile_placed.png).*
 
 ## Status
 
@@ -28,13 +29,13 @@ below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.000 ns, top -0.010 ns after placement and repair | placement, outline 2 |
-| Placed WNS (trial-netlist goal) | no worse than -0.375 ns | met at both levels | placement, outline 2 |
-| Tile utilization | 58% | 52.8% at placement (core 1,006 x 1,021 um), about 58% expected after the clock tree and repair | placement, outline 2 |
-| Tile channels | at most 12 um | 12 um | placement, outline 2 |
-| Tile cells | 17,000 planned | 27,026 synthesized (REUSE_ENTRIES = 8) | synthesis, outline 2 |
+| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.20 ns, top +0.014 ns after placement and repair (ideal clocks) | placement, outline 2 |
+| Placed WNS (trial-netlist goal) | no worse than -0.375 ns | met at both levels (top -0.187 ns before repair) | placement, outline 2 |
+| Tile utilization | 58% | 53.1% at placement (core 1,006 x 1,021 um); 60.4% after a trial clock tree | placement, outline 2 |
+| Tile channels | at most 12 um | 11.92 um | placement, outline 2 |
+| Tile cells | 17,000 planned | 27,026 synthesized with REUSE_ENTRIES = 8; now set to 4 | synthesis, outline 2 |
 | Top's own cells | 13,000 planned | 14,638 synthesized | synthesis, outline 2 |
-| Global routing overflow | 0 | tile 0 | placement, outline 2 |
+| Global routing overflow | 0 | tile 0; top 10,790 (pin channel 1 too narrow) | placement, outline 2 |
 | Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views, drain 512 cycles) | bench and mutants |
 | Bench against the model | every run passes | 11 of 11 runs pass, 5.6 s of simulation | bench and mutants |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 70% of 30 (miss), control bar met | bench and mutants |
@@ -62,8 +63,14 @@ Open, with the misses in `signoff/pending`:
 - The tile is 59% larger in cells than planned, mostly flip-flops, so the
   outline was recomputed (tile 1,010 x 1,025 um, die 4,130 x 1,650 um); see
   `runs/placement_outline.rst`.
-- Clock trees, routing, GDS, hand-off views, the whole sign-off run and the
-  project's own post-layout scripts.
+- The top overflows in global routing (10,790), mostly over the banks and
+  the tiles' north edges, because the 60 um pin channel between the tiles
+  and the strip cannot carry the read-return and request buses.
+- The tile's column setup has a path at -0.61 ns on global routes (a
+  row-step select ahead of a 49-bit add), and `fp_tvalid` feeds the
+  sequencer's counters with +0.014 ns to spare.
+- Clock trees (a tile trial completed), routing, GDS, hand-off views, the
+  whole sign-off run and the project's own post-layout scripts.
 
 ## Use
 
