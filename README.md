@@ -20,9 +20,10 @@ the tile is in runs/bp_tile_placed.png).*
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on the recomputed floorplan; clock trees, routing, GDS and the
-whole sign-off run are not done yet. The figures below come from the flow and
-bench runs on the working tree that became the commit named in
-`runs/runs.rst`, which lists every run.
+whole sign-off run are not done yet. The bench and mutants figures come from a run of the CI script on a clean
+checkout of commit 5f9ad43. The placement figures come from
+`make -C flow judge` with the RTL of commit 390ac94 (REUSE_ENTRIES was then
+8) and the flow of commit 27bee73. `runs/runs.rst` lists every run.
 
 The targets against what has been measured so far are given in the table
 below.
