@@ -12,7 +12,7 @@ to S4 from a second review of the corrected plan. The plan was corrected for
 every row, and the findings are listed below. A cover written as
 ``+test=NAME`` is a run of the top-level testbench. The status is the
 result of the CI trial, the bench and mutants run and the placement runs listed in the run table of
-the runs folder.
+the runs folder, or of the later bench, mutants and coverage run recorded there.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +58,10 @@ the runs folder.
      - minor
      - The window runs from the first accepted beat to the last drain beat,
        which leaves 385 cycles per view (66.5% of peak).
-     - ``+test=workload``, figure ``update_rate`` against the goal of 2.5
-     - passed in the CI trial (3.132 updates per cycle)
+     - ``+test=workload``, which fails below 2.5 updates per cycle and
+       prints the figure ``update_rate``
+     - passed in the bench, mutants and coverage run (3.132 updates per
+       cycle)
    * - R5
      - Both voxels of a drain beat lie in one accumulator bank, so a drain
        through port B alone sends a beat every two cycles, 1,024 cycles per

@@ -191,6 +191,11 @@ def centred_window(matrix, block):
     return iu_low - (model.WINDOW - width) // 2, iv_low - (model.WINDOW - height) // 2
 
 
+def random_window(generator):
+    return [[generator.randint(-32768, 32767) for _ in range(model.WINDOW)]
+            for _ in range(model.WINDOW)]
+
+
 def orbit_view(angle, block, data_angle=None):
     matrix = orbit_matrix(angle)
     c0, r0 = centred_window(matrix, block)
@@ -516,6 +521,112 @@ def make_saturate():
     assert status == model.IRQ_DONE
 
 # ----------------------------------------------------------------------
+# Far block origin
+# ----------------------------------------------------------------------
+
+FAR_ORIGIN = (-32768, 32760, -32768)
+FAR_SEED   = 9203
+
+
+def far_matrix(row_step=169):
+    # W = 130 everywhere, with X, Y and Z0 near the ends of their range.
+    # P01 carries fraction bits down to bit 0, and with Y near 2^15 a change
+    # of its bit 1 moves u by about two fraction steps. P11 cancels P12 * Z0, and c0 brings
+    # 130 * X back into the window.
+    return [
+        [q16(130), ONE + 0x2B57, 0, q16(20.5)],
+        [0, q16(row_step), q16(row_step), q16(1.7)],
+        [0, 0, 0, q16(130)],
+    ]
+
+
+def make_far_origin():
+    generator = random.Random(FAR_SEED)
+    block = block_of(FAR_ORIGIN, WORKLOAD_SHIFT)
+
+    # Two views inside the window, then numerators saturated high and low
+    # by the window origin, and a row step of 200 rows per voxel, beyond
+    # the range of dv
+    settings = [
+        (far_matrix(), -32475, -12),
+        (far_matrix(), -32477, -11),
+        (far_matrix(), -32768, -12),
+        (far_matrix(), 32767, 32767),
+        (far_matrix(26000), -32475, -12),
+    ]
+    views = [model.new_view(matrix, c0, r0, random_window(generator)) for matrix, c0, r0 in settings]
+
+    for view in views[:2]:
+        iu_low, iu_high, iv_low, iv_high = footprint(view["p"], block, view["c0"], view["r0"])
+        assert 0 <= iu_low and iu_high <= 30 and 0 <= iv_low and iv_high <= 30, "far origin footprint"
+    saturated = {"an high": 0, "an low": 0, "bn low": 0, "dv": 0}
+    for view in views[2:]:
+        for _, _, _, column in all_columns(view, block):
+            assert column["ok"], "far origin column nearer than W = 128"
+            saturated["an high"] += column["an"] == INT32_MAX
+            saturated["an low"] += column["an"] == INT32_MIN
+            saturated["bn low"] += column["bn"] == INT32_MIN
+            saturated["dv"] += column["dv"] == (1 << 23) - 1
+    assert all(saturated.values()), "far origin saturations %s" % saturated
+
+    stream = [model.encode_view(view) for view in views]
+    _, status, _ = write_case("far_origin", stream, FAR_ORIGIN, WORKLOAD_SHIFT, len(views))
+    assert status == model.IRQ_DONE
+
+# ----------------------------------------------------------------------
+# Bank contention
+# ----------------------------------------------------------------------
+
+CONTENTION_ORIGIN = (0, 0, 0)
+CONTENTION_SEED   = 4117
+
+
+def contention_matrices():
+    # W = 688 - 40x - 40y, so tile 3 sees the nearest columns, with row
+    # steps up to 3.1 rows per voxel, while tile 0 steps about 0.6 rows.
+    # Tile 3 needs a new word on nearly every voxel and the others on far
+    # fewer, so bank conflicts hold tile 3 back and it finishes each view
+    # well after the others. Every tile reads the first window columns,
+    # which the feeder writes first.
+    slope = q16(40)
+    near_tile3 = [
+        [0, 0, 0, q16(0.3 * 128)],
+        [0, 0, q16(400), 0],
+        [-slope, -slope, 0, q16(688)],
+    ]
+
+    # W = 256 everywhere, one window column per voxel column in x and
+    # 2.3 rows per voxel in z, so all four tiles read the same banks in an
+    # irregular order and the request queues fill up
+    depth = q16(256)
+    level = [
+        [depth, 0, 0, 0],
+        [0, 0, q16(2.3 * 256), q16(0.25 * 256)],
+        [0, 0, 0, depth],
+    ]
+    return near_tile3, level
+
+
+def make_contention():
+    generator = random.Random(CONTENTION_SEED)
+    block = block_of(CONTENTION_ORIGIN, WORKLOAD_SHIFT)
+    near_tile3, level = contention_matrices()
+
+    views = []
+    for index in range(4):
+        views.append(model.new_view(near_tile3, 0, -1 - index, random_window(generator)))
+    for index in range(4):
+        views.append(model.new_view(level, -4 - index, 0, random_window(generator)))
+
+    for view in views:
+        for _, _, _, column in all_columns(view, block):
+            assert column["ok"], "contention case has a column nearer than W = 128"
+
+    stream = [model.encode_view(view) for view in views]
+    _, status, _ = write_case("contention", stream, CONTENTION_ORIGIN, WORKLOAD_SHIFT, len(views))
+    assert status == model.IRQ_DONE
+
+# ----------------------------------------------------------------------
 # Column setup vectors
 # ----------------------------------------------------------------------
 
@@ -721,6 +832,8 @@ def main():
     make_all_discarded(views)
     make_depth()
     make_saturate()
+    make_far_origin()
+    make_contention()
     make_setup_vectors()
     if "--stats" in sys.argv[1:]:
         workload_statistics(views)

@@ -58,3 +58,12 @@ reason = "scan flops, chains and lockup latches are added by the flow after synt
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "core_sequencer"
+text   = ["default: begin"]
+reason = "the core reset clears state_q, and after it the register takes only the three codes of block_state_t, so no input reaches the fourth"

@@ -48,6 +48,7 @@ module hesdin_bp_tb;
     localparam int MIN_RESET_CLK   = 8;
     localparam int AXIL_TIMEOUT    = 400;
     localparam int IRQ_LATENCY     = 16;
+    localparam real RATE_TARGET    = 2.5;
 
     localparam int RESET_CORE      = 0;
     localparam int RESET_AXIL      = 1;
@@ -66,6 +67,8 @@ module hesdin_bp_tb;
     localparam string CASE_DEPTH         = "depth";
     localparam string CASE_SATURATE      = "saturate";
     localparam string CASE_BOUNDARY      = "boundary";
+    localparam string CASE_CONTENTION    = "contention";
+    localparam string CASE_FAR_ORIGIN    = "far_origin";
 
     typedef struct {
         string       name;
@@ -1346,6 +1349,16 @@ module hesdin_bp_tb;
                            what, sram, port ? "B" : "A", address, got, bist_dout));
     endtask
 
+    // Read-back holds while the same SRAM is written or its port changes
+    task automatic bist_hold_expect(input int sram, input logic [31:0] expected, input string what);
+        for (int i = 0; i < 6; i++) begin
+            if (bist_dout !== expected)
+                fail($sformatf("%0s: SRAM %0d read-back changed to 0x%08h without a read, expected 0x%08h",
+                               what, sram, bist_dout, expected));
+            @(negedge clk);
+        end
+    endtask
+
     // ----------------------------------------------------------------------
     // Test: workload
     // ----------------------------------------------------------------------
@@ -1353,6 +1366,7 @@ module hesdin_bp_tb;
     task automatic test_workload();
         case_t  c;
         longint window;
+        real    rate;
         longint drain_cycles;
         real    load_start_ns;
         real    load_end_ns;
@@ -1374,7 +1388,10 @@ module hesdin_bp_tb;
         if (drain_cycles != longint'(DRAIN_BEATS))
             note($sformatf("drain took %0d cycles for %0d beats with dr_tready high", drain_cycles, DRAIN_BEATS));
 
-        $display("FIGURE update_rate %0.3f", real'(c.accepted) * 1024.0 / real'(window));
+        rate = real'(c.accepted) * 1024.0 / real'(window);
+        $display("FIGURE update_rate %0.3f", rate);
+        if (rate < RATE_TARGET)
+            fail($sformatf("workload: %0.3f voxel updates per cycle, below the target of %0.1f", rate, RATE_TARGET));
         $display("FIGURE cycles %0d", window);
         $display("FIGURE drain_cycles %0d", drain_cycles);
         $display("FIGURE load_start_ns %0.1f", load_start_ns);
@@ -1454,13 +1471,16 @@ module hesdin_bp_tb;
     task automatic test_edges();
         case_t edges;
         case_t depth;
+        case_t far;
 
         get_case(CASE_EDGES, edges);
         get_case(CASE_DEPTH, depth);
-        watchdog_cycles = block_limit(edges) + block_limit(depth);
+        get_case(CASE_FAR_ORIGIN, far);
+        watchdog_cycles = block_limit(edges) + block_limit(depth) + block_limit(far);
 
         run_case(edges, "edges window and GEOM");
         run_case(depth, "edges DEPTH");
+        run_case(far, "edges far block origin");
     endtask
 
     // ----------------------------------------------------------------------
@@ -1481,10 +1501,16 @@ module hesdin_bp_tb;
 
     task automatic test_boundary();
         case_t c;
+        case_t contention;
 
         get_case(CASE_BOUNDARY, c);
-        watchdog_cycles = block_limit(c);
+        get_case(CASE_CONTENTION, contention);
+        watchdog_cycles = block_limit(c) + block_limit(contention);
         run_case(c, "boundary");
+
+        // Tile 3 behind the others while the next views wait for its
+        // footprint half, then all four tiles on the same banks
+        run_case(contention, "boundary bank contention");
     endtask
 
     // ----------------------------------------------------------------------
@@ -1732,7 +1758,7 @@ module hesdin_bp_tb;
 
         get_case(CASE_SMALL, short_case);
         get_case(CASE_WORKLOAD, long_case);
-        watchdog_cycles = 20 * block_limit(short_case) + 2 * block_limit(long_case);
+        watchdog_cycles = 22 * block_limit(short_case) + 2 * block_limit(long_case);
 
         // rst_n alone during view 3, with the register port used during the
         // reset; START and the next block's first beat in the first cycle
@@ -1849,6 +1875,45 @@ module hesdin_bp_tb;
             wait_block_done(short_case, what);
             check_block_end(short_case, short_case.fp_beats, what);
         end
+
+        // In test_mode rst_n reaches the core without the synchronizer, so
+        // irq falls before the next clk edge and rises at the first edge
+        // after the release. Outside test_mode each takes three edges.
+        what = "resets test_mode";
+        reset_pulse(RESET_CORE, MIN_RESET_CLK, 1'b0);
+        wait_cycles(8);
+        read_expect(REG_STATUS, 32'h0, STATUS_CORE_RESET, RESP_OKAY, {what, ": CORE_RESET after a reset"});
+        write_expect(REG_IRQ_ENABLE, IRQ_RESET, 4'hF, RESP_OKAY, {what, ": IRQ_ENABLE RESET"});
+        expect_irq_level(1'b1, IRQ_LATENCY, {what, ": irq with RESET pending"});
+        @(negedge clk);
+        test_mode = 1'b1;
+        wait_cycles(4);
+        if (irq !== 1'b1)
+            fail($sformatf("%0s: irq %b after test_mode rose", what, irq));
+
+        reset_pulse_done = 1'b0;
+        fork
+            reset_pulse(RESET_CORE, MIN_RESET_CLK, 1'b0);
+        join_none
+        @(posedge check_clk);
+        if (irq !== 1'b0)
+            fail($sformatf("%0s: irq %b before the first clk edge of the reset", what, irq));
+        read_expect(REG_STATUS, STATUS_CORE_RESET, 32'hFFFF_FFFF, RESP_OKAY, {what, ": STATUS in core reset"});
+        wait (reset_pulse_done);
+        @(posedge clk);
+        @(posedge check_clk);
+        if (irq !== 1'b1)
+            fail($sformatf("%0s: irq %b after the first clk edge after the release", what, irq));
+
+        wait_cycles(4);
+        test_mode = 1'b0;
+        write_expect(REG_IRQ_ENABLE, 32'h0, 4'hF, RESP_OKAY, {what, ": IRQ_ENABLE off"});
+        check_after_reset(RESET_CORE, what);
+        prepare_block(short_case);
+        start_block(what);
+        fp_start(short_case);
+        wait_block_done(short_case, what);
+        check_block_end(short_case, short_case.fp_beats, what);
     endtask
 
     // ----------------------------------------------------------------------
@@ -1938,6 +2003,17 @@ module hesdin_bp_tb;
         for (int sram = 0; sram < 12; sram++)
             foreach (addresses[i])
                 bist_read_expect(sram, 1'b1, addresses[i], bist_pattern(sram, 1, addresses[i]), "BIST A to B");
+
+        // A write after a read of the other port leaves bist_dout alone
+        for (int sram = 0; sram < 12; sram++) begin
+            for (int port = 0; port < 2; port++) begin
+                bist_read_expect(sram, 1'(!port), 8'h00, bist_pattern(sram, 1, 8'h00), "BIST read before a write");
+                bist_read_expect(sram, 1'(port), 8'h5A, bist_pattern(sram, 1, 8'h5A), "BIST read before a write");
+                bist_write(sram, 1'(!port), 8'hFF, bist_pattern(sram, 1, 8'hFF), 32'hFFFF_FFFF);
+                bist_port = 1'(port);
+                bist_hold_expect(sram, bist_pattern(sram, 1, 8'h5A), "BIST write after a read");
+            end
+        end
 
         // Port B writes, read through both ports
         foreach (port_b_srams[i]) begin

@@ -1,0 +1,185 @@
+===========================
+Bench, Mutants and Coverage
+===========================
+
+1. Runs
+=======
+
+The top's bench, mutant and coverage checks were run on the RTL of both
+levels with the commands below, first on the bench as it stood and again
+after the tests of section 3 were added. Each command empties its folder, so
+build/verif_bench, build/verif_mutants and build/verif_cov hold the second
+runs. The RTL was the same in both runs except rtl/top/core_sequencer.sv,
+whose view counts were moved to nets of their own between them.
+
+.. code-block:: text
+
+   signoff run signoff/hesdin_bp.toml --only bench --out build/verif_bench -j 4
+   signoff run signoff/hesdin_bp.toml --only mutants --out build/verif_mutants -j 4
+   signoff run signoff/hesdin_bp.toml --only coverage --out build/verif_cov -j 4
+
+2. Survivors
+============
+
+The first mutant run caught 21 of the 30 mutants of the default draw. The
+survivors, with mutant 26 of the second runs, are listed below with what
+each changes at the top's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 42 16
+
+   * - Mutant
+     - Change
+     - Seen at the ports
+     - After
+   * - 3
+     - BIST read flag set by every selected access (``bist_ren`` stuck at 1)
+     - A BIST write after a read of the other port of the same SRAM replaces
+       ``bist_dout`` with that port's last read
+     - caught, ``+test=bist``
+   * - 6
+     - On a pop, the request FIFO of tile 0, port 0, gives entry 2 the bank
+       field of entry 1 instead of entry 3
+     - With four requests queued, a read goes to the wrong bank and the
+       drain differs from the model
+     - caught, ``+test=boundary``
+   * - 10
+     - Tile 3's ``view_done`` stuck at 1
+     - Tile 3 reports a view finished as soon as its tag reaches the
+       contribution register, so when tile 3 lags, its half is refilled
+       under it
+     - caught, ``+test=boundary``
+   * - 27
+     - Bit 1 of P01 inverted in tile 1
+     - At Y near 2^15 and W = 130, u moves by about two fraction steps
+     - caught, ``+test=edges``
+   * - 8
+     - Tile 2's odd-row pending flag ignores whether slot 3 is valid
+     - Another reuse entry is replaced, and a word may be read twice
+     - survives
+   * - 28
+     - Bit 1 of tile 2's odd-port unconsumed count stuck at 1
+     - The count reads high, so the port stalls for single cycles
+     - survives
+   * - 29
+     - Tile 2's odd-port replacement pointer returns to entry 0
+     - Another reuse entry is replaced
+     - survives
+   * - 11
+     - Drain ``stage1_valid_q`` without reset
+     - Nothing within the specified reset length
+     - survives
+   * - 24
+     - ``pipeline_busy[3]`` stuck at 0
+     - Nothing, because the status chain outlasts the update pipeline
+     - survives
+   * - 26
+     - Tile 3's broadcast ``west_q`` without reset
+     - Nothing within the specified reset length
+     - set aside in the first run, survives in the second
+
+Mutants 8, 28 and 29 change only the reuse and stall cycles of tile 2's odd
+read port. The reuse buffer may change only the number of bank reads, never
+a result (Hesdin-BP Specification, section 4), and neither the requests nor
+their number reach the top's ports. The count of mutant 28 only ever reads
+high, so the return queue cannot overflow. The workload run repeated with
+each of the three mutants gave the same 10,462 cycles and 3.132 updates per
+cycle, so the rate target cannot see them either.
+
+Mutants 11 and 26 are flops that lose their asynchronous clear. Each takes
+its input from a register that is cleared, and its clock runs during reset
+because the root gates are open then (Hesdin-BP Specification, section 9.3).
+Every core reset lasts at least six ``clk`` cycles (section 8.3), so the flop
+is cleared on the first edge of the reset while every register that reads it
+is still held. Only a reset shorter than one ``clk`` cycle would show them.
+
+Tile 3 marks a view finished with its last contribution. That contribution
+is written three cycles later, and before the view is retired the finished
+flag passes tile 3's east register and the sequencer's status register, so
+the block leaves the active state after the write whatever tile 3's busy bit
+says. A monitor of the sequencer in a copy of the bench found no cycle of the
+boundary, workload, two_blocks and edges runs in which that bit alone held
+the block. The command's proof cuts instances out, so the tiles' status
+chain is not part of it.
+
+3. Tests Added
+==============
+
+The changes to the bench and the generated cases are as follows.
+
+* bist. For every SRAM and port, the other port is read at 0x00 and this port
+  at 0x5A, the other port is written, and ``bist_dout`` must keep the 0x5A
+  word for six cycles (Hesdin-BP Interface, section 11).
+* boundary. The new case contention follows the boundary block. Its first
+  four views have W = 688 - 40x - 40y, so tile 3 needs a new word on nearly
+  every voxel, bank conflicts hold it back, and it finishes each view well
+  after the other tiles while the next views wait for its half. Its last four have
+  W = 256 everywhere and 2.3 rows per voxel, so all tiles read the same banks
+  in an irregular order and the request FIFOs hold up to four entries.
+* edges. The new case far_origin places the block at (-32768, 32760, -32768)
+  with W = 130. Two views lie inside the window, and three saturate An high,
+  An and Bn low, and dv.
+* resets. In ``test_mode`` a reset of ``rst_n`` must clear ``irq`` before the
+  next ``clk`` edge and let it rise at the first edge after the release
+  (Hesdin-BP Interface, section 12), and a block must run after
+  ``test_mode`` returns to 0.
+* workload. The run fails below 2.5 updates per cycle (Hesdin-BP
+  Specification, section 7).
+
+Each new check was seen to fail once: the read-back check on mutant 3, the
+drain comparisons of the new cases on mutants 6, 10 and 27, the
+``test_mode`` checks with ``test_mode`` held at 0 and the rate check with a
+target of 3.5, both in a copy of the bench. The control survivors 91, 95 and
+97 are caught by the boundary run as well. The sequencer's default arm, which
+no input reaches, is excluded from coverage with its reason in
+signoff/hesdin_bp.toml.
+
+4. Results
+==========
+
+The second runs reported the lines below.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 116 s
+   figures: bench_update_rate=3.132 bench_cycles=10462 bench_drain_cycles=512
+   OPEN  mutants      1 of 2 items passed, 648 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved
+           equivalent, 2 set aside)
+   PASS  coverage     4 of 4 items passed, 129 s
+           lines 99.829 % (at least 90), 1166 of 1168 covered
+           branches 99.738 % (at least 90), 381 of 382 covered
+
+The figures before and after are compared below. Bench time is the sum of
+the eleven runs' simulation times, which vary with the load of the machine.
+
+==============================  ========================  ========================
+Figure                          First runs                Second runs
+==============================  ========================  ========================
+Mutants, default draw           21 of 30 (70%)            24 of 30 (80%), bar 85%
+Mutants, control draw           15 of 20 (75%)            18 of 20 (90%), bar 70%
+Line coverage                   99.15% (1160 of 1170)     99.83% (1166 of 1168)
+Branch coverage                 98.17% (376 of 383)       99.74% (381 of 382)
+Bench runs passed               11 of 11                  11 of 11
+Bench simulation                10.4 s                    10.0 s
+Update rate                     3.132 per cycle           3.132 per cycle
+==============================  ========================  ========================
+
+5. Open
+=======
+
+The default draw stays 2 mutants short of its bar of 26, and the item stands
+in signoff/pending with this figure. Its six survivors change no result at
+the ports, for the reasons of section 2. In the first run mutant 26 was set
+aside by rule and replaced by mutant 33, which the boundary run catches. In
+both later runs the analysis left it a survivor. The control survivors 99
+(tile 3's odd-port replacement pointer) and 105 (an arbiter's read flag
+without reset) belong to the same classes as mutants 29 and 11.
+
+Negative saturation of the accumulator (accumulate_pipeline.sv, line 169) is
+still not reached. It needs a block of at least 257 views of the most
+negative contribution, about 4 s more of simulation, and was not added.
+Gate-level simulation was not run. The case table of Generated Test Cases
+does not list contention and far_origin yet, and the run table of Hesdin-BP
+Run does not list these runs.
