@@ -114,6 +114,19 @@ module core_sequencer (
     logic        any_accepted_q;
     logic        first_pending_q;
 
+    // The next counts are kept as nets of their own. Merged with the
+    // enable, synthesis turns each count into an add with view_end as
+    // carry-in, which puts the 16-bit carry chain after fp_tvalid.
+    (* keep *) logic [15:0] views_left_next;
+    (* keep *) logic [15:0] received_next;
+    (* keep *) logic [15:0] accepted_next;
+    (* keep *) logic [15:0] discarded_next;
+
+    assign views_left_next = views_left_q - 16'd1;
+    assign received_next   = received_q + 16'd1;
+    assign accepted_next   = accepted_q + 16'd1;
+    assign discarded_next  = discarded_q + 16'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             views_left_q    <= '0;
@@ -130,14 +143,14 @@ module core_sequencer (
             any_accepted_q  <= 1'b0;
             first_pending_q <= 1'b1;
         end else if (view_end) begin
-            views_left_q <= views_left_q - 16'd1;
-            received_q   <= received_q + 16'd1;
+            views_left_q <= views_left_next;
+            received_q   <= received_next;
             if (view_accepted) begin
-                accepted_q      <= accepted_q + 16'd1;
+                accepted_q      <= accepted_next;
                 any_accepted_q  <= 1'b1;
                 first_pending_q <= 1'b0;
             end else begin
-                discarded_q <= discarded_q + 16'd1;
+                discarded_q <= discarded_next;
             end
         end
     end
