@@ -124,3 +124,11 @@ set_input_delay  {*}$outside -max [expr {0.50 * $clk_period}] [get_ports {scan_i
 set_input_delay  {*}$outside -min 0.0                          [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max [expr {0.50 * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0                          [get_ports scan_out*]
+
+# With scan free the flow times shift paths at the functional period, a
+# fifth of the shift clock's. The scan ports then take no outside delay,
+# which still leaves less time inside than the shift mode's half period.
+if {$scan_free} {
+    set_input_delay  {*}$outside -max 0.0 [get_ports {scan_in* scan_en test_mode}]
+    set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
+}

@@ -18,6 +18,13 @@ if {$mode ni {func shift capture}} {
     error "hesdin_bp.sdc: unknown mode $mode"
 }
 
+# View generation leaves the port drivers out, because write_timing_model
+# would otherwise add the driver's delay to every arc of the Liberty view.
+# The flow and view generation leave scan_en and test_mode free, so that
+# hold is repaired on the shift paths too and one view holds every arc.
+set with_drivers [expr {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)}]
+set scan_free    [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
+
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
@@ -45,7 +52,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Case analysis
 # ----------------------------------------------------------------------
 
-switch $mode {
+switch [expr {$scan_free ? "free" : $mode}] {
     func {
         # Functional mode: scan muxes and clock-gate test enables closed
         set_case_analysis 0 [get_ports scan_en]
@@ -64,6 +71,8 @@ switch $mode {
         # Scan capture: reset synchronizers bypassed from the ports
         set_case_analysis 1 [get_ports test_mode]
     }
+    free {
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -79,7 +88,9 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {$with_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------
@@ -139,6 +150,14 @@ set_input_delay  {*}$core_outside -min 0.0        [get_ports {scan_in* scan_en t
 set_output_delay {*}$core_outside -max $half_core [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0        [get_ports scan_out*]
 
+# With scan free the flow times shift paths at the functional period, a
+# fifth of the shift clock's. The scan ports then take no outside delay,
+# which still leaves less time inside than the shift mode's half period.
+if {$scan_free} {
+    set_input_delay  {*}$core_outside -max 0.0 [get_ports {scan_in* scan_en test_mode}]
+    set_output_delay {*}$core_outside -max 0.0 [get_ports scan_out*]
+}
+
 # ----------------------------------------------------------------------
 # AXI4-Lite (axil_clk)
 # ----------------------------------------------------------------------
@@ -154,10 +173,14 @@ set_output_delay {*}$axil_outside -min 0.0      $axil_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------
 
-set_input_delay {*}$core_outside -max $half_core [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0.0        [get_ports rst_n]
-set_input_delay {*}$axil_outside -max $axil_ns   [get_ports axil_rst_n]
-set_input_delay {*}$axil_outside -min 0.0        [get_ports axil_rst_n]
+# The resets are asynchronous, so their delays count from the clock's
+# ideal edge rather than from a register's arrival. Against the mean
+# arrival, the tree's latency of about 5 ns would fall inside the bound
+# below and leave no time for the wire to the synchronizer.
+set_input_delay -clock clk      -max $half_core [get_ports rst_n]
+set_input_delay -clock clk      -min 0.0        [get_ports rst_n]
+set_input_delay -clock axil_clk -max $axil_ns   [get_ports axil_rst_n]
+set_input_delay -clock axil_clk -min 0.0        [get_ports axil_rst_n]
 
 # Both resets may change at any time and enter two-flop synchronizers
 # (or, in test mode, bypass them from the port), so each path from the
