@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # Makefile
-# Flow runs of the tile and the top through placement
+# Flow runs of the tile and the top
 # ----------------------------------------------------------------------
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -16,10 +16,12 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hesdin_bp/config.mk \
 
 TILE_VIEWS = $(BUILD_DIR)/bp_tile/views
 
-.PHONY: all tile-synth tile-place tile-cts tile-views top-synth top-place \
-        tile-judge top-judge judge check-tile check-top check clean-tile clean-top
+.PHONY: all tile-synth tile-place tile-cts tile-grt tile-route tile-final \
+        tile-views tile-views-placed top-synth top-place top-cts top-grt \
+        top-route top-final top-views tile-judge top-judge judge check-tile check-top \
+        check clean-tile clean-top
 
-all: top-place check
+all: top-final check
 
 # ----------------------------------------------------------------------
 # Tile
@@ -34,25 +36,73 @@ tile-place:
 tile-cts: tile-place
 	$(TILE) cts
 
+tile-grt: tile-cts
+	$(TILE) grt
+
+tile-route: tile-grt
+	$(TILE) route
+
+tile-final: tile-route
+	$(TILE) finish
+
 # Each corner is written in a session of its own, so that the fast view
 # keeps the fast clock-to-output times. The constraints are read without
-# port drivers and with the scan controls free (see bp_tile.sdc).
-tile-views: tile-place
+# port drivers and with the scan controls free (see bp_tile.sdc). The
+# hand-off views come from the routed tile; the placed views let the
+# top's synthesis and placement run in CI.
+define WRITE_VIEWS
 	for corner in slow fast typ; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) SDC_NO_DRIVERS=1 SDC_SCAN_FREE=1 \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) VIEW_SOURCE=$(1) \
+	    SDC_NO_DRIVERS=1 SDC_SCAN_FREE=1 \
 	    $(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
-	        RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	        RUN_LOG_NAME_STEM=views_$(1)_$$corner || exit 1; \
 	done
+endef
+
+tile-views: tile-final
+	$(call WRITE_VIEWS,6_final)
+
+tile-views-placed: tile-place
+	$(call WRITE_VIEWS,3_place)
 
 # ----------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------
 
-top-synth: tile-views
+# The top reads whichever tile views were written last
+TILE_VIEWS_READY = test -f $(TILE_VIEWS)/bp_tile_slow.lib || \
+    { echo "no tile views in $(TILE_VIEWS): make tile-views first"; exit 1; }
+
+top-synth:
+	$(TILE_VIEWS_READY)
 	$(TOP) synth
 
-top-place: tile-views
+top-place:
+	$(TILE_VIEWS_READY)
 	$(TOP) place
+
+top-cts: top-place
+	$(TOP) cts
+
+top-grt: top-cts
+	$(TOP) grt
+
+top-route: top-grt
+	$(TOP) route
+
+top-final: top-route
+	$(TOP) finish
+
+# The top's own hand-off views, one corner a session like the tile's
+TOP_VIEWS = $(BUILD_DIR)/hesdin_bp/views
+
+top-views: top-final
+	for corner in slow fast typ; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SOURCE=6_final \
+	    SDC_NO_DRIVERS=1 SDC_SCAN_FREE=1 \
+	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
+	        RUN_LOG_NAME_STEM=views_6_final_$$corner || exit 1; \
+	done
 
 # ----------------------------------------------------------------------
 # Placement judged at the slow corner

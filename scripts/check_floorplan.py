@@ -22,7 +22,7 @@ TILE_UTILIZATION_TOL = 3.0
 TILE_CHANNEL_MAX     = 12.0
 DIE_ASPECT           = 2.5
 DIE_ASPECT_TOL       = 0.2
-PIN_CHANNEL          = 60.0
+PIN_CHANNELS         = (180.0, 120.0, 120.0)
 ROW_HEIGHT           = 3.78
 TOLERANCE            = 0.01
 
@@ -334,12 +334,15 @@ def check_tiles_and_banks(block, macros):
             miss(f"footprint banks lie in {len(rows)} rows, expected 2")
 
         # Rows snap to the row grid, so a pin channel may come out up to
-        # half a row short of its 60 um
+        # half a row short of its height
         below = max(b[3] for b in boxes)
-        for bottom in sorted({round(box_um(block, b.getBBox())[1], 2) for b in banks}):
+        bottoms = sorted({round(box_um(block, b.getBBox())[1], 2) for b in banks})
+        if len(bottoms) != len(PIN_CHANNELS):
+            miss(f"banks lie in {len(bottoms)} rows, expected {len(PIN_CHANNELS)}")
+        for bottom, pin_channel in zip(bottoms, PIN_CHANNELS):
             channel = bottom - below
             note(f"pin channel under the bank row at y {bottom:.2f} um: {channel:.2f} um")
-            if channel < PIN_CHANNEL - ROW_HEIGHT / 2.0:
+            if channel < pin_channel - ROW_HEIGHT / 2.0:
                 miss(f"pin channel under the bank row at y {bottom:.2f} um is {channel:.2f} um")
             below = max(box_um(block, b.getBBox())[3] for b in banks
                         if abs(box_um(block, b.getBBox())[1] - bottom) < TOLERANCE)

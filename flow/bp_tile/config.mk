@@ -25,6 +25,11 @@ export SYNTH_HDL_FRONTEND  = slang
 
 export SDC_FILE               = $(PROJECT_DIR)/constraints/bp_tile.sdc
 export LEVEL_SDC_FILE         = $(PROJECT_DIR)/constraints/bp_tile.sdc
+
+# The flow times scan_en and test_mode free, so that one run repairs hold
+# on the shift paths as well as on the functional ones. Sign-off holds
+# them by case analysis in each mode.
+export SDC_SCAN_FREE          = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # ----------------------------------------------------------------------
@@ -54,11 +59,13 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Sized from the first synthesis: 541,400 um2 of placed cells and about
-# 10% more for the tree and repair fill 58% of a 1.027 mm2 core. A 2 um
-# inset; the core snaps to the rows, 1,005.6 x 1,020.6 um.
-export DIE_AREA  = 0 0 1010 1025
-export CORE_AREA = 2 2 1008 1023
+# Sized from synthesis with four reuse entries: 446,700 um2 of cells,
+# 76,000 more for scan flops and 15% for the tree and repair fill 58%
+# of a 1.03 mm2 core. The tile is wider than tall, so that the top's die
+# keeps its 2.5 to 1 outline with a 220 um pin channel over the tile
+# row. A 2 um inset; the core snaps to the rows, 1,055.5 x 970.2 um.
+export DIE_AREA  = 0 0 1060 975
+export CORE_AREA = 2 2 1058 973
 
 export MAKE_TRACKS            = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -99,4 +106,26 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-export HOLD_SLACK_MARGIN      = 0.03
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.05
+
+# ----------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------
+
+# Metal2 carries the cells' pin access, so the global router leaves most
+# of it to the detailed router (pre_global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export ROUTE_ADJUST_METAL2           = 0.65
+export ROUTE_ADJUST_METAL3           = 0.15
+export ROUTE_ADJUST_ABOVE            = 0.15
+# Antennas are repaired after detailed routing only. The global router's
+# antenna check took about 25 minutes a pass on the tile.
+export MAX_REPAIR_ANTENNAS_ITER_GRT  =
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 5
+export PRE_DETAIL_ROUTE_TCL          = $(FLOW_SCRIPTS)/pre_detail_route.tcl
+
+export PRE_FINAL_REPORT_TCL          = $(FLOW_SCRIPTS)/final_names.tcl
+
+# Fill without decaps, which leave Metal1 spacing errors beside the rails
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -29,6 +29,11 @@ export SYNTH_HDL_FRONTEND  = slang
 
 export SDC_FILE               = $(PROJECT_DIR)/constraints/hesdin_bp.sdc
 export LEVEL_SDC_FILE         = $(PROJECT_DIR)/constraints/hesdin_bp.sdc
+
+# The flow times scan_en and test_mode free, so that one run repairs hold
+# on the shift paths as well as on the functional ones. Sign-off holds
+# them by case analysis in each mode.
+export SDC_SCAN_FREE          = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # ----------------------------------------------------------------------
@@ -37,7 +42,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef \
                          $(TILE_VIEWS)/bp_tile.lef
-export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds \
+                         $(PROJECT_DIR)/build/flow/bp_tile/results/ihp-sg13g2/bp_tile/base/6_final.gds
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(IHP_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -70,10 +76,10 @@ export REMOVE_ABC_BUFFERS = 1
 # ----------------------------------------------------------------------
 
 # The width holds four tiles, three 12 um channels and two 27 um margins.
-# The height holds the tile row, three 137 um bank rows with a 60 um pin
-# channel under each, and a 34 um north margin.
-export DIE_AREA  = 0 0 4130 1650
-export CORE_AREA = 0 0 4130 1650
+# The height holds the tile row, three 137 um bank rows with pin channels
+# of 180, 120 and 120 um under them, and a 37 um north margin: 2.35 to 1.
+export DIE_AREA  = 0 0 4330 1845
+export CORE_AREA = 0 0 4330 1845
 
 export MAKE_TRACKS            = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -83,10 +89,8 @@ export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal2
 
 # Global routing reaches TopMetal1 with no capacity there (fastroute.tcl),
-# so the detailed router is held to Metal5 by name.
+# so the detailed router is held to Metal5 (pre_detail_route.tcl).
 export ROUTING_LAYER_ABOVE    = TopMetal1
-export DETAILED_ROUTE_ARGS    = -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-                                -verbose 1 -drc_report_iter_step 5
 
 export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/top_floorplan.tcl
@@ -119,4 +123,33 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-export HOLD_SLACK_MARGIN      = 0.03
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.05
+
+# ----------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------
+
+# Metal2 carries the cells' pin access and Metal3 the channels' long
+# horizontal buses, so the global router leaves them a larger reserve.
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
+export ROUTE_ADJUST_METAL2           = 0.65
+export ROUTE_ADJUST_METAL3           = 0.5
+export ROUTE_ADJUST_ABOVE            = 0.15
+# Antennas are repaired after detailed routing only. The global router's
+# antenna check took about 25 minutes a pass on the tile.
+export MAX_REPAIR_ANTENNAS_ITER_GRT  =
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 5
+
+# Global routing still overflows over the bank rows (runs/first_full_pass),
+# so the first pass goes on to detailed routing with the overflow left in
+# and a bounded number of detailed routing iterations.
+export GLOBAL_ROUTE_ARGS             = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                                       -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION  = 20
+export PRE_DETAIL_ROUTE_TCL          = $(FLOW_SCRIPTS)/pre_detail_route.tcl
+
+export PRE_FINAL_REPORT_TCL          = $(FLOW_SCRIPTS)/final_names.tcl
+
+# Fill without decaps, which leave Metal1 spacing errors beside the rails
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

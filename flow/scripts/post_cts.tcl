@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # post_cts.tcl
-# Constraints read again on the built tree, then repair
+# Constraints read again on the built tree, clocks balanced, then repair
 # ----------------------------------------------------------------------
 
 # Port delays count from the registers' mean clock arrival, which only
@@ -9,6 +9,52 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# axil_clk tree matched to clk
+# ----------------------------------------------------------------------
+
+# The two clocks enter with aligned edges, but the tree builder balances
+# each alone. The clk tree follows the tiles' own insertion delay, about
+# 4 ns deeper than the small axil_clk tree, which leaves every crossing
+# between the register file and the core with that much hold skew. Delay
+# cells at the axil_clk root close the gap at the slow corner, and hold
+# repair takes what is left at the fast corner.
+proc mean_register_latency {clock corner} {
+    set skip {bp_tile RM_IHPSG13_2P_256x32_c2_bm_bist}
+    set latencies [::clock_arrival::latencies $skip]
+    if {![dict exists $latencies $clock]} {
+        return 0.0
+    }
+    set total 0.0
+    set count 0
+    dict for {pin corners} [dict get $latencies $clock] {
+        set total [expr {$total + [dict get $corners $corner]}]
+        incr count
+    }
+    return [expr {$total / $count * 1e9}]
+}
+
+if {[llength [get_clocks -quiet axil_clk]] && [llength [get_clocks -quiet clk]]} {
+    set root_port [get_ports axil_clk]
+    set root_net  [get_full_name [get_nets -of_objects $root_port]]
+    set location  [[[ord::get_db_block] findBTerm axil_clk] getBBox]
+    set x [ord::dbu_to_microns [$location xMin]]
+    set y [ord::dbu_to_microns [$location yMin]]
+    set core_mean [mean_register_latency clk slow]
+    for {set count 0} {$count < 24} {incr count} {
+        set gap [expr {$core_mean - [mean_register_latency axil_clk slow]}]
+        utl::info FLW 970 [format "axil_clk tree %.3f ns behind clk after %d delay cells" $gap $count]
+        if {$gap < 0.4} break
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $root_net \
+            -location [list $x $y] -buffer_name axil_clk_delay_$count
+        estimate_parasitics -placement
+    }
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
 
 repair_timing_helper
 

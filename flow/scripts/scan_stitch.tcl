@@ -83,7 +83,7 @@ proc scan_port_source {block bterm} {
     }
     set name   scan_port_[$net getId]
     set buffer [scan_port_buffer $block $bterm $name]
-    set behind [odb::dbNet_create $block $name]
+    set behind [odb::dbNet_create $block ${name}_out]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $behind

@@ -80,8 +80,14 @@ for {set number 0} {$number < 3} {incr number} {
 # ----------------------------------------------------------------------
 
 # Three rows of four banks with their pins south, toward the tiles, and a
-# 60 um pin channel under each row. Each column of banks is centred over a
-# tile. Every tile reads every footprint bank alike, since the banks are
+# pin channel under each row. Channel 1, over the tiles, carries the read
+# returns, the read requests and the feeder's writes to the first row
+# along the die, about 500 signals across its middle, so it is 180 um
+# high. Channels 2 and 3 each carry a row's write data, addresses and
+# BIST bus along the die and its read data to the gaps between columns.
+# At 60 um they overflowed horizontally, and the global router then sent
+# the detoured nets straight over the banks, so they are 120 um high.
+# Each column of banks is centred over a tile. Every tile reads every footprint bank alike, since the banks are
 # interleaved on the low row and column bits, so the footprint banks go by
 # read port: F0, F1, F4 and F5 serve port 0 and stand over u_tile0 and
 # u_tile1, F2, F3, F6 and F7 serve port 1 and stand over u_tile2 and
@@ -96,11 +102,11 @@ if {[dict size $footprint] != 8 || [dict size $accumulator] != 4} {
 set bank_master  [[dict get $footprint 0] getMaster]
 set bank_width   [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height  [ord::dbu_to_microns [$bank_master getHeight]]
-set pin_channel  60.0
+set pin_channels {180.0 120.0 120.0}
 
 set row_bottom {}
 set y $tile_height
-for {set row 0} {$row < 3} {incr row} {
+foreach pin_channel $pin_channels {
     set y [on_grid [expr {$y + $pin_channel}] $row_y]
     lappend row_bottom $y
     set y [expr {$y + $bank_height}]

@@ -16,6 +16,9 @@ foreach lib $::env([dict get $lib_lists $corner]) {
     read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$source.odb
+
+# Clocks propagate once the tree is built
+set ::clock_tree_built [expr {$source ni {2_floorplan 3_place}}]
 read_sdc $::env(LEVEL_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
