@@ -11,10 +11,12 @@ CI_DIR   := build/ci
 TILE_RESULTS := build/flow/bp_tile/results/ihp-sg13g2/bp_tile/base
 TOP_RESULTS  := build/flow/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base
 
-.PHONY: all cases model-test function tile-place tile-views top-synth \
-        top-place place early check-floorplan ci clean
+.PHONY: all cases model-test function tile-place tile-views-placed top-synth \
+        top-place place early check-floorplan ci layout handoff signoff \
+        signoff-runs own-checks tile-utilization tile-channels tile-pin-pairs \
+        hold-buffers timing-netlists flat-timing layout-checks clean
 
-all: place
+all: handoff
 
 # ----------------------------------------------------------------------
 # Reference model and test inputs
@@ -33,7 +35,7 @@ model-test:
 # The tile is tested where it stands, by the top's bench, so its own
 # configuration repeats only the checks that need no simulation.
 function:
-	$(SIGNOFF) run signoff/hesdin_bp.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/hesdin_bp.toml --only lock,design,bench,mutants,coverage \
 	    --out $(CI_DIR)/hesdin_bp_function -j $(JOBS)
 	$(SIGNOFF) run signoff/bp_tile.toml --only lock,design \
 	    --out $(CI_DIR)/bp_tile_function -j $(JOBS)
@@ -45,8 +47,8 @@ function:
 tile-place:
 	$(MAKE) -C flow tile-place
 
-tile-views:
-	$(MAKE) -C flow tile-views
+tile-views-placed:
+	$(MAKE) -C flow tile-views-placed
 
 top-synth:
 	$(MAKE) -C flow top-synth
@@ -54,13 +56,13 @@ top-synth:
 top-place:
 	$(MAKE) -C flow top-place
 
-place: tile-place top-place
+place: tile-place tile-views-placed top-place
 
 # ----------------------------------------------------------------------
 # Constraints and floorplan checks before routing
 # ----------------------------------------------------------------------
 
-early: tile-place top-synth
+early: tile-place tile-views-placed top-synth
 	$(SIGNOFF) run signoff/bp_tile.toml --early $(TILE_RESULTS)/3_place.odb \
 	    --out $(CI_DIR)/bp_tile_early -j $(JOBS)
 	$(SIGNOFF) run signoff/hesdin_bp.toml --early $(TOP_RESULTS)/1_2_yosys.v \
@@ -75,5 +77,92 @@ check-floorplan:
 
 ci: model-test function tile-place early check-floorplan
 
+# ----------------------------------------------------------------------
+# Layout and hand-off views
+# ----------------------------------------------------------------------
+
+HANDOFF   := build/handoff
+TOP_VIEWS := build/flow/hesdin_bp/views
+
+# The tile is routed and its views written before the top starts, so the
+# top's tree and timing read the routed tile.
+layout:
+	$(MAKE) -C flow tile-views
+	$(MAKE) -C flow top-views
+
+handoff: layout
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/hesdin_bp.gds
+	cp $(TOP_VIEWS)/hesdin_bp.lef $(HANDOFF)/hesdin_bp.lef
+	cp $(TOP_VIEWS)/hesdin_bp_slow.lib $(TOP_VIEWS)/hesdin_bp_typ.lib \
+	   $(TOP_VIEWS)/hesdin_bp_fast.lib $(HANDOFF)/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/hesdin_bp.v
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/bp_tile.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/hesdin_bp.spef
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/bp_tile.spef
+	cp constraints/hesdin_bp.sdc $(HANDOFF)/hesdin_bp.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(HANDOFF)/hesdin_bp_scan_chains.txt
+	cp $(TILE_RESULTS)/scan_chains.txt $(HANDOFF)/bp_tile_scan_chains.txt
+
+# ----------------------------------------------------------------------
+# Sign-off: every level from a clean build, then the project's own checks
+# ----------------------------------------------------------------------
+
+signoff-runs:
+	$(SIGNOFF) run signoff/bp_tile.toml --out build/signoff/bp_tile -j $(JOBS)
+	$(SIGNOFF) run signoff/hesdin_bp.toml --out build/signoff/hesdin_bp -j $(JOBS)
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) handoff
+	$(MAKE) -k signoff-runs own-checks
+
+# ----------------------------------------------------------------------
+# Own layout and timing checks on the routed databases
+# ----------------------------------------------------------------------
+
+LAYOUTCHECK  := build/layoutcheck
+OPENROAD_PY  := openroad -python -exit -no_splash -threads 2
+OPENROAD_TCL := openroad -no_init -no_splash -exit -threads 2
+STA          := sta -no_init -no_splash -exit -threads 2
+
+tile-utilization:
+	$(OPENROAD_PY) scripts/tile_utilization.py $(TILE_RESULTS)/6_final.odb
+
+tile-channels:
+	$(OPENROAD_PY) scripts/tile_channels.py $(TOP_RESULTS)/6_final.odb
+
+tile-pin-pairs:
+	mkdir -p $(LAYOUTCHECK)
+	$(OPENROAD_PY) scripts/tile_pin_pairs.py $(TOP_RESULTS)/6_final.odb \
+	    --lef build/flow/bp_tile/views/bp_tile.lef --report $(LAYOUTCHECK)/tile_pin_pairs.txt
+
+hold-buffers:
+	$(OPENROAD_PY) scripts/hold_buffer_area.py $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+timing-netlists:
+	mkdir -p $(LAYOUTCHECK)
+	TIMING_ODB=$(TILE_RESULTS)/6_final.odb TIMING_NETLIST=$(LAYOUTCHECK)/bp_tile_6_final.v \
+	    $(OPENROAD_TCL) scripts/timing_netlist.tcl
+	TIMING_ODB=$(TOP_RESULTS)/6_final.odb TIMING_NETLIST=$(LAYOUTCHECK)/hesdin_bp_6_final.v \
+	    $(OPENROAD_TCL) scripts/timing_netlist.tcl
+
+# Flat timing and skew over both levels, one corner and mode a session
+flat-timing: timing-netlists
+	status=0; \
+	for corner in slow fast; do for mode in func shift capture; do \
+	    FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode \
+	    FLAT_TOP_NETLIST=$(LAYOUTCHECK)/hesdin_bp_6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    FLAT_TILE_NETLIST=$(LAYOUTCHECK)/bp_tile_6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    $(STA) scripts/flat_timing.tcl \
+	        > $(LAYOUTCHECK)/flat_timing_$${corner}_$${mode}.log 2>&1 || status=$$?; \
+	    grep -E '^(MISS|flat_timing)' $(LAYOUTCHECK)/flat_timing_$${corner}_$${mode}.log; \
+	done; done; exit $$status
+
+layout-checks: tile-utilization tile-channels tile-pin-pairs hold-buffers flat-timing
+
+own-checks: layout-checks
+
 clean:
-	rm -rf build/flow build/ci build/signoff
+	rm -rf build/flow build/ci build/signoff build/handoff build/layoutcheck

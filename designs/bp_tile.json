@@ -3,7 +3,7 @@
   "files": ["rtl/lib/clock_gate.sv", "rtl/tile/*.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 7.5, "target_ns": 7.5}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "hesdin_bp_tb",
     "files": ["rtl/lib/reset_sync.sv", "rtl/lib/sram_2p_256x32.sv", "rtl/top/*.sv", "tb/*.sv"],

@@ -16,7 +16,7 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hesdin_bp/config.mk \
 
 TILE_VIEWS = $(BUILD_DIR)/bp_tile/views
 
-.PHONY: all tile-synth tile-place tile-cts tile-grt tile-route tile-final \
+.PHONY: all tile-synth tile-place tile-cts tile-grt tile-route tile-final tile-eco \
         tile-views tile-views-placed top-synth top-place top-cts top-grt \
         top-route top-final top-views tile-judge top-judge judge check-tile check-top \
         check clean-tile clean-top
@@ -45,6 +45,19 @@ tile-route: tile-grt
 tile-final: tile-route
 	$(TILE) finish
 
+# Timing and electrical ECO on the routed tile, with the parasitics that
+# sign-off extracts from it. The finish stages then run again without
+# their dependencies, which would restart the flow from synthesis.
+TILE_ECO_SIGNOFF = $(PROJECT_DIR)/build/signoff/bp_tile_eco
+
+tile-eco: tile-final
+	cd $(PROJECT_DIR) && signoff run signoff/bp_tile.toml --only parasitics \
+	    --out $(TILE_ECO_SIGNOFF) -j $(NUM_CORES)
+	ECO_SPEF_DIR=$(TILE_ECO_SIGNOFF)/parasitics \
+	    $(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TILE) do-finish
+	$(TILE) do-gds
+
 # Each corner is written in a session of its own, so that the fast view
 # keeps the fast clock-to-output times. The constraints are read without
 # port drivers and with the scan controls free (see bp_tile.sdc). The
@@ -59,7 +72,7 @@ define WRITE_VIEWS
 	done
 endef
 
-tile-views: tile-final
+tile-views: tile-eco
 	$(call WRITE_VIEWS,6_final)
 
 tile-views-placed: tile-place

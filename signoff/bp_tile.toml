@@ -29,6 +29,14 @@ name = "capture"
 sdc  = ["constraints/bp_tile.sdc"]
 
 # ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The tile holds no SRAM, but the top's bench that tests it does
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------
 # Port budgets of the tile
 # ----------------------------------------------------------------------
 
@@ -44,6 +52,20 @@ load_ff    = 20.0
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
+
+# Each chain ends on a latch that is open while the clock is low, so the
+# next chain segment captures its last bit with half a cycle of hold
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the scan chain ends, added by the flow's scan stitching"
+
+# The tile carries test_mode so that every level has the same test pins.
+# It has no reset synchronizer to bypass, so nothing inside reads it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile's resets come synchronized from the top, so test_mode selects nothing inside it"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -46,6 +46,13 @@ lib  = { slow = "build/flow/bp_tile/views/bp_tile_slow.lib", typical = "build/fl
 # Scan
 # ----------------------------------------------------------------------
 
+# Each chain ends on a latch that is open while the clock is low, so the
+# next chain segment captures its last bit with half a cycle of hold
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the scan chain ends, added by the flow's scan stitching"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -36,9 +36,9 @@ proc mean_register_latency {clock corner} {
 }
 
 if {[llength [get_clocks -quiet axil_clk]] && [llength [get_clocks -quiet clk]]} {
-    set root_port [get_ports axil_clk]
-    set root_net  [get_full_name [get_nets -of_objects $root_port]]
-    set location  [[[ord::get_db_block] findBTerm axil_clk] getBBox]
+    set root_port [[ord::get_db_block] findBTerm axil_clk]
+    set root_net  [[$root_port getNet] getName]
+    set location  [$root_port getBBox]
     set x [ord::dbu_to_microns [$location xMin]]
     set y [ord::dbu_to_microns [$location yMin]]
     set core_mean [mean_register_latency clk slow]

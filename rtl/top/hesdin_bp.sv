@@ -588,9 +588,11 @@ module hesdin_bp (
     // Quiet tiles behind closed gates
     // A request or contribution left on the pins of a stopped tile would be
     // taken again in every cycle while the crossbar or accumulator runs.
+    // The port reset also disables it, since at power-up the synchronized
+    // core reset can read as released before rst_n has reached it.
     for (genvar tile = 0; tile < 4; tile++) begin : g_tile_check
         tile_quiet_when_gated : assert property (
-            @(posedge clk) disable iff (!core_rst_n)
+            @(posedge clk) disable iff (!rst_n || !core_rst_n)
             tile_enable || !(rq_valid[2 * tile] || rq_valid[2 * tile + 1] || ac_valid[tile])
         );
     end
