@@ -577,10 +577,13 @@ The sizes follow from these steps.
 
 .. _recomputed-outline:
 
-The first synthesis gave 27,026 cells for the tile, of which 5,242 are
-flip-flops, and 541,400 um2 of placed cells with scan. That filled 85.2% of
-the first tile core, and the clock tree found no room. The outline was
-therefore recomputed before RTL freeze, as listed below.
+The first synthesis gave 27,026 cells for the tile with eight reuse
+entries, of which 5,242 are flip-flops, and 541,400 um2 of placed cells
+with scan. That filled 85.2% of the first tile core, and the clock tree
+found no room, so the outline was recomputed (outline 2). Its top then
+overflowed at global routing, because a 60 um pin channel 1 could not carry
+the read returns, requests and feeder writes along the die. The outline
+fixed at RTL freeze (outline 3) is listed below with the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -588,29 +591,48 @@ therefore recomputed before RTL freeze, as listed below.
 
    * - Item
      - First estimate
-     - Recomputed from the first synthesis
-   * - Tile cell area after placement
-     - 0.37 mm2
-     - 0.54 mm2, plus about 10% for the clock tree and repair
+     - Fixed at RTL freeze
+   * - Tile cell area
+     - 0.37 mm2 after repair
+     - 446,700 um2 synthesized with four reuse entries, 0.60 mm2 after
+       scan, the tree and repair
    * - Tile
      - 845 x 765 um
-     - 1,010 x 1,025 um, core 1,006 x 1,021 um
+     - 1,060 x 975 um, core 1,055.5 x 970.2 um
+   * - Pin channels 1, 2 and 3
+     - 60 um each
+     - 180, 120 and 120 um
    * - Die
      - 3,470 x 1,390 um, 4.82 mm2
-     - 4,130 x 1,650 um, 6.81 mm2
+     - 4,330 x 1,845 um, 7.99 mm2, 2.35 to 1
 
-The recomputed sizes follow the same steps. A core of 0.595 mm2 of cells at
-58% needs 1.027 mm2. With the die 2.5 times as wide as tall, its width is
-four tiles, three 12 um channels and two 27 um margins, and its height is a
-tile, the 591 um SRAM strip and a 34 um north margin, which gives the tile
-1,010 x 1,025 um. The SRAM strip keeps its rows and pin channels, and the
-west and east columns widen to about 590 um.
+The fixed sizes follow from these steps.
+
+* Tile. Synthesis with four reuse entries gives 446,700 um2 of cells with
+  5,070 flip-flops. Scan flip-flops add about 15 um2 each (76,000 um2), and
+  the tree and repair about 15% more, about 600,000 um2 in all. At 58% that
+  needs a core of 1.03 mm2. The tile is made wider than tall, 1,060 x
+  975 um with a 2 um border, so that the die keeps close to its 2.5 to 1
+  outline with taller pin channels.
+* Width. The tile pitch is the widest multiple of the 0.48 um track pitch
+  within 1,060 + 12 um, 1,071.84 um, so each channel is 11.84 um. The row
+  takes 3 x 1,071.84 + 1,060 = 4,275.5 um, and a 4,330 um die leaves
+  27.2 um on each side.
+* Height. The tile row, the channels of 180, 120 and 120 um and three
+  136.97 um macro rows, each row snapped to the 3.78 um row grid, end at
+  1,807.7 um, and a 37 um north margin gives 1,845 um.
+* Strip. Each column of three banks is centred over a tile, which leaves
+  gaps of 369 um between columns and 206 um logic columns at the west and
+  east edges.
 
 Channel 1 lies between the tiles and row 1. It holds the request FIFOs, the
-arbiters, the DOUT registers of row 1 and the return buses. Row 2's 224
-signals reach channel 1 through the gaps between row 1's macros, where about
-660 tracks on Metal2 and Metal4 are free, because Metal5 runs horizontally
-and TopMetal1 carries the grid.
+arbiters, the DOUT registers of row 1 and the return buses. Channels 2 and
+3 carry their row's write data, addresses and the BIST bus along the die.
+Signals between the channels pass through the gaps between columns, where
+Metal2 and Metal4 are free, because Metal5 runs horizontally and TopMetal1
+carries the grid. The global router counts no vertical capacity over a
+bank, and when a channel overflowed horizontally it sent the detoured nets
+straight over the banks, so channels 2 and 3 were doubled.
 
 The top's ports are placed as follows. The footprint stream and AXI4-Lite
 use the west edge, and the drain stream and ``irq`` the east edge. The

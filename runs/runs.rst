@@ -85,6 +85,51 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - n/a
      - n/a
      - 11 of 11 runs pass, 21 of 30 mutants caught
+   * - first full pass, outline 3
+     - bp_tile
+     - routed, fill and GDS (0 DRC after routing), then sign-off
+     - -1.12 (shift scan outputs); -0.024 functional
+     - -4.30 in shift
+     - +0.028
+     - 0
+     - 0 (sign-off DRC passes)
+     - 607,210 um2, 59.45% of 1,055.5 x 970.2 um
+   * - timing ECO, outline 3
+     - bp_tile
+     - ECO on the routed tile, then sign-off
+     - -1.12 (shift scan outputs); functional met
+     - -4.29 in shift
+     - met
+     - 0
+     - 0 in routing, antenna 0
+     - one buffer and one resized cell added
+   * - first full pass, outline 3a
+     - hesdin_bp
+     - global route (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - 23,143
+     - not run
+     - channels 220, 60, 60 um
+   * - first full pass, outline 3
+     - hesdin_bp
+     - clock tree, global route with overflow, detailed route in antenna rounds
+     - -0.09 after the tree; -2.28 on global routes
+     - -49.3 after the tree
+     - -0.078 after the tree
+     - about 7,300
+     - 434 after the first detailed routing, 1,606 after antenna rounds
+     - channels 180, 120, 120 um
+   * - bench, mutants and coverage
+     - hesdin_bp
+     - RTL simulation, mutants, coverage (CI trial of 2dac406)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 runs pass, 24 of 30 mutants caught, 99.83% lines
 
 2. Records
 ==========
@@ -93,4 +138,8 @@ The records of the runs are these files in this folder:
 ``placement_outline.rst`` (outlines 1 and 2), ``bench_first.rst`` (first
 integration of the bench) and ``bench_ci_trial.rst`` (the bench in a trial
 of the CI script on a clean checkout of commit af8a54a), whose section 5
-also gives the bench and mutants run of commit 390ac94.
+also gives the bench and mutants run of commit 390ac94,
+``bench_mutants_coverage.rst`` (the added tests and the survivors),
+``first_full_pass.rst`` (both levels through routing on outline 3 and the
+tile's sign-off) and ``own_layout_checks.rst`` (the project's own layout
+and flat timing checks).

@@ -143,10 +143,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT  = 5
 
 # Global routing still overflows over the bank rows (runs/first_full_pass),
 # so the first pass goes on to detailed routing with the overflow left in
-# and a bounded number of detailed routing iterations.
+# and eight detailed routing iterations at most.
 export GLOBAL_ROUTE_ARGS             = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                        -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION  = 20
+export DETAILED_ROUTE_END_ITERATION  = 8
 export PRE_DETAIL_ROUTE_TCL          = $(FLOW_SCRIPTS)/pre_detail_route.tcl
 
 export PRE_FINAL_REPORT_TCL          = $(FLOW_SCRIPTS)/final_names.tcl

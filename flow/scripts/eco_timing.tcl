@@ -7,8 +7,8 @@
 # parasitics that sign-off extracted. Only resized and new cells move, and
 # only their nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
+load_design 5_route_before_eco.odb 5_route.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
@@ -53,6 +53,13 @@ global_route -end_incremental
 
 source [file join [file dirname [info script]] pre_detail_route.tcl]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+
+# Rerouted nets can break the antenna rule again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -iterations 5
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

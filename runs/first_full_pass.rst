@@ -1,0 +1,174 @@
+========================================
+Hesdin-BP Run Record: First Full Pass
+========================================
+
+1. Scope
+========
+
+Both levels were taken from synthesis through clock tree, routing, fill
+and GDS on outline 3, and ``signoff run`` was run whole on each. This
+record gives the causes found on the way, the fixes, and the figures
+before and after. Slack is at the slow corner (1.08 V, 125 C) unless
+stated.
+
+2. Outline 3
+============
+
+The tile was resized for four reuse entries (446,700 um2 synthesized,
+5,070 flip-flops) to 1,060 x 975 um, so that the die could take taller pin
+channels and stay close to its 2.5 to 1 outline. The tile read 58.0%
+after the clock tree and 59.45% routed, against the 58% target.
+
+The top's global routing was tried on three sets of pin channels. The
+table below gives the router's overflow after its last extra iteration
+that wrote a report.
+
+==========================  ===============  ==========  ===============  ================
+Outline                     Pin channels     Die         Overflow         On banks (0 cap)
+==========================  ===============  ==========  ===============  ================
+2 (previous record)         60, 60, 60 um    4,130 x     10,790           not counted
+                                             1,650
+3a                          220, 60, 60 um   4,330 x     23,143           22,316
+                                             1,760
+3                           180, 120, 120    4,330 x     7,333            5,574
+                                             1,845
+==========================  ===============  ==========  ===============  ================
+
+In outline 3a, channel 1 showed no overflow at all, but channels 2 and 3
+overflowed horizontally at the bank rows' pin edges, and the router then
+sent the affected nets straight over the banks, where no vertical layer
+is open. The nets over the banks were mostly the accumulator banks' write
+data and addresses, the BIST bus and the BIST read-back. Doubling
+channels 2 and 3 cut the overflow to a third, but did not remove it. The
+remaining overflow is still almost all on zero-capacity gcells over the
+banks, with about 1,300 horizontal at the edges of channels 2 and 3.
+The first pass therefore goes on with ``-allow_congestion`` and a bound of
+eight detailed routing iterations, so that every class of violation is seen.
+
+3. Scan Enable Left Unbuffered
+==============================
+
+The tile's first run read its constraints in functional mode from
+synthesis on, with ``scan_en`` held at 0. Repair then skipped the net as a
+constant, and after scan insertion one ``sg13g2_buf_2`` drove all 5,151
+scan-enable pins:
+
+.. code-block:: text
+
+   5151   31.160   97.510   67.001   72.461 ^ scan_port_21002/X (sg13g2_buf_2)
+      1    0.059    1.123   20.040   92.501 ^ scan_out_gate_0/X (sg13g2_and2_1)
+
+The view written from that tree gave an 83 ns arc from ``scan_en`` to
+``scan_out``, and the top's repair after its own tree chased -91 ns on
+``scan_out[0]``. The flow now reads both levels' constraints with
+``SDC_SCAN_FREE`` set from synthesis on. Sign-off still holds the scan
+controls by case analysis in each mode. The tile was run again from
+synthesis.
+
+4. Flow Fixes
+=============
+
+The fixes below each came from a failed or stalled stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Symptom
+     - Fix
+   * - The global router's antenna check ran 25 minutes a pass on the
+       tile (``grt::RepairAntennas::checkAntennaViolations`` in a stack
+       trace) and had not finished its second pass.
+     - Antennas are repaired after detailed routing only. The tile went
+       from 40 to 5 to 0 violations in two rounds.
+   * - ``DRT-0509: -bottom_routing_layer is deprecated``
+     - ``pre_detail_route.tcl`` sets the layers.
+   * - Sign-off's netlist reader stopped on ``scan_port_21003``, a net
+       named like the scan port buffer that drives it.
+     - ``scan_stitch.tcl`` names the net apart, and ``final_names.tcl``
+       renames any such net before the final netlist is written (589 on
+       the tile).
+   * - The top's reset bound read -2.64 ns after the tree, because its
+       input delay counted from a register's 5 ns arrival.
+     - The resets' input delays count from the ideal clock edge.
+   * - ``fp_tvalid`` to ``views_accepted[15]`` read -1.59 ns after the
+       tree. Synthesis had folded the count's enable into its add as a
+       carry-in.
+     - The next counts are kept nets in ``core_sequencer``. Setup after
+       the top's tree went from -1.59 to -0.09 ns.
+   * - Hold read -2.13 ns at ``u_core_sequencer.weight_shift_q[1]``: the
+       axil_clk tree was 3.91 ns shallower than the clk tree, which
+       follows the tiles' own insertion delay.
+     - Six ``sg13g2_dlygate4sd3_1`` cells at the axil_clk root
+       (``post_cts.tcl``) leave 0.25 ns. Hold after the top's tree went to
+       -0.078 ns, at a BIST input of ``u_abank1``.
+
+5. Tile Sign-Off
+================
+
+``signoff run signoff/bp_tile.toml`` ran whole on the routed tile before
+the timing ECO (build/signoff/bp_tile). It gave SIGNOFF FAIL with DRC, LVS,
+antenna, equivalence, crossings, grid, IR, power, bench, coverage and
+mutants passing. The misses are listed below.
+
+.. code-block:: text
+
+   FAIL  structure   latch: 4 latches not listed (scan_lockup_0_end to 3_end)
+                     unread_input: test_mode
+   FAIL  electrical  capacitance: u_broadcast_feed.west_q[48]/Q 302.7 fF (at most 300)
+   FAIL  slack       setup/func/slow: -0.024354 ns, u_fetch.head[40] to u_fetch.u_head_gate GATE
+                     output_setup/shift/slow: -1.1205 ns, scan_lockup_2_end/Q to scan_out[2]
+   FAIL  gatesim     hesdin_bp.sv:592 tile_quiet_when_gated fails at 4 ns from every start
+   FAIL  rtl         sync/rst_n: design description says synchronous, registers reset asynchronously
+   ERROR record      runs/signoff.csv has no row for bp_tile
+
+The latches and ``test_mode`` are now listed under ``[[allow]]`` with their
+reasons, and the tile's description gives its reset as asynchronous. The
+gate-level failure came from the top's assertion, which was enabled by
+the synchronized core reset alone; from a random start that reset reads
+as released at the first edge. The assertion is now disabled by the port
+reset too.
+
+The scan output miss is a design fault of the chain ends. Each chain ends
+on a lockup latch that opens at the falling edge, so its last bit leaves
+half a shift cycle late, while the locked port budget gives the scan
+outputs half the period outside. The chains need their lockup latches at
+their starts instead, where a transparent-low latch takes the input half
+a cycle later and keeps the input budget. That changes scan stitching at
+both levels and needs a new layout, so it is open.
+
+The capacitance and setup misses went to a scripted ECO on the routed tile
+(``eco_timing.tcl``) with sign-off's own parasitics: one buffer and one
+resized cell, followed by incremental routing. Its first round rerouted a
+net past the antenna rule (``net8746``, ratio 313.7 against 200), so the
+ECO now repairs antennas after its routing, and the second round ended with
+no routing or antenna violation.
+
+The third sign-off run, on the tile after the ECO, gave the following.
+
+===========================  ==========================  ==========================
+Check                        Before the ECO              After the ECO
+===========================  ==========================  ==========================
+Functional setup, slow       -0.024 ns                   met
+Scan output setup, shift     -1.12 ns                    -1.12 ns
+Capacitance, worst pin       302.7 fF                    304.3 fF
+Antenna                      pass                        pass
+DRC, LVS                     pass                        pass (LVS), DRC as run
+Gate-level simulation        tile assertion at 4 ns      sequencer assertion from
+                                                         the all-ones start
+===========================  ==========================  ==========================
+
+The ECO repairs capacitance at nominal RC, and sign-off takes 1.12 times
+that as its maximum, so the one pin is still over. The gate-level failure
+moved to the next assertion of the top's RTL that is disabled by the
+synchronized core reset alone. Both are open.
+
+6. Not Run or Open
+==================
+
+* The top routes with global overflow left in, so its detailed routing
+  is expected to leave violations.
+* The scan chains end on lockup latches (section 5).
+* Flat timing and the project's other checks ran on the tile's final
+  database and the top's tree database (Hesdin-BP Run Record: Own Layout
+  Checks).

@@ -12,66 +12,82 @@ file. The function and interface are specified in `doc/specification.rst` and
 
 <img src="runs/readme_top.png" width="480" alt="hesdin_bp after placement">
 
-*hesdin_bp after placement: four tiles on the south edge, the SRAM strip
-above them and the top's cells as a density map (runs/hesdin_bp_placed.png;
-the tile is in runs/bp_tile_placed.png).*
+*hesdin_bp after placement on outline 2: four tiles on the south edge, the
+SRAM strip above them and the top's cells as a density map
+(runs/hesdin_bp_placed.png). The routed tile of outline 3 is in
+runs/bp_tile_routed.png.*
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on the recomputed floorplan; clock trees, routing, GDS and the
-whole sign-off run are not done yet. The bench and mutants figures come from a run of the CI script on a clean
-checkout of commit 5f9ad43. The placement figures come from
-`make -C flow judge` with the RTL of commit 390ac94 (REUSE_ENTRIES was then
-8) and the flow of commit 27bee73. `runs/runs.rst` lists every run.
+The design is **not signed off**, and RTL freeze is not declared. This is
+the first full pass on outline 3 (tile 1,060 x 975 um, die 4,330 x
+1,845 um, Hesdin-BP Specification, section 11). The tile went through the
+whole flow to GDS, a timing ECO and a whole sign-off run. The top went
+through its clock tree, global routing with overflow left in and detailed
+routing, which was still in its antenna rounds at commit time; its whole
+sign-off run has not been made.
 
-The targets against what has been measured so far are given in the table
-below.
+The figures below come from these runs, all on the RTL of commit 2dac406
+unless stated: the CI script on a clean checkout of commit 2dac406 (bench,
+mutants, coverage, early checks); the tile flow with the ECO of
+`flow/scripts/eco_timing.tcl` and `signoff run signoff/bp_tile.toml`
+(build/signoff/bp_tile, the third run of the pass); and the top's flow
+logs. `runs/first_full_pass.rst` records the pass and `runs/runs.rst`
+lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.20 ns, top +0.014 ns after placement and repair (ideal clocks) | placement, outline 2 |
-| Placed WNS (trial-netlist goal) | no worse than -0.375 ns | met at both levels (top -0.187 ns before repair) | placement, outline 2 |
-| Tile utilization | 58% | 53.1% at placement (core 1,006 x 1,021 um); 60.4% after a trial clock tree | placement, outline 2 |
-| Tile channels | at most 12 um | 11.92 um | placement, outline 2 |
-| Tile cells | 17,000 planned | 27,026 synthesized with REUSE_ENTRIES = 8; now set to 4 | synthesis, outline 2 |
-| Top's own cells | 13,000 planned | 14,638 synthesized | synthesis, outline 2 |
-| Global routing overflow | 0 | tile 0; top 10,790 (pin channel 1 too narrow) | placement, outline 2 |
-| Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views, drain 512 cycles) | bench and mutants |
-| Bench against the model | every run passes | 11 of 11 runs pass, 5.6 s of simulation | bench and mutants |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 70% of 30 (miss), control bar met | bench and mutants |
-| Skew, hold buffers, IR drop, idle power ratio | 0.6 ns, under 8%, 1.5% per level, 15% | not run (no clock tree or routing yet) | none |
+| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile: functional and capture setup met; shift misses -1.12 ns at the scan outputs (lockup latch at each chain end); top: -0.09 ns after its tree, -2.28 ns on global routes with overflow | tile sign-off, top flow |
+| Hold, slow and fast | >= 0 | tile met (+0.028 ns before the ECO); top -0.078 ns after its tree | tile sign-off, top flow |
+| Tile utilization | 58% | 59.45% routed (56% to 60% accepted) | own layout checks |
+| Tile channels | at most 12 um | 11.84 um | own layout checks, top tree database |
+| Tile pin pairs at equal offsets | every pair | 81 of 81 in the LEF, 243 of 243 nets at the top | own layout checks |
+| Hold buffers | under 8% of cell area | tile 0.37%, top 5.17% (tree stage) | own layout checks |
+| Skew across top and tiles | 0.6 ns | 2.07 ns (estimate without the top's parasitics) | own layout checks |
+| Global routing overflow | 0 | tile 0; top about 7,300, mostly over the banks | first full pass |
+| Tile DRC, LVS, antenna | clean | clean (sign-off) | tile sign-off |
+| Tile cells | 17,000 planned | 26,543 synthesized with REUSE_ENTRIES = 4 | tile flow |
+| Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views, drain 512 cycles) | CI trial |
+| Bench against the model | every run passes | 11 of 11 runs pass | CI trial |
+| Coverage | 90% of lines and branches | 99.83% of lines, 99.74% of branches | CI trial |
+| Mutants | 26 of 30 drawn, 14 of 20 in control logic | 24 of 30 (miss), 18 of 20 | CI trial |
+| Static IR drop | 1.5% per level | tile passes its sign-off check; top not run | tile sign-off |
+| Idle to full-load power | at most 15% | not measured on a netlist yet | none |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface and design review documents.
-- Bit-exact reference model and generated cases in tests/cases.
-- Full RTL of both levels, with unit benches for the column setup, the
-  tile and the top.
-- Constraints by mode, the flow through placement for both levels with the
-  project's own floorplan, pin, grid, macro and scan scripts, and the
-  floorplan check script.
+- Specification, interface and design review documents, the reference
+  model and generated cases.
+- Full RTL of both levels, the testbench with coverage in CI (99.83% of
+  lines, 99.74% of branches), and unit benches.
+- The tile's flow from synthesis to GDS with scan stitching, clock tree,
+  routing, antenna repair, fill, a scripted timing ECO on the routed
+  database and hand-off views written one corner a session. Its DRC, LVS,
+  antenna, equivalence, crossings, grid, IR drop, bench and coverage
+  checks pass in sign-off.
+- The project's own layout checks (`make layout-checks`): tile
+  utilization, channel width, tile pin pairs, hold buffers and flat timing
+  with skew.
 
 Open, with the misses in `signoff/pending`:
 
-- The bench passes, and mutants are now in CI, but 9 of the 30 mutants of
-  the default draw survive (`hesdin_bp:mutants:all`), each needing a
-  better test.
-- Coverage, gate-level simulation and the scan shift simulation are not
-  run yet.
-- The tile is 59% larger in cells than planned, mostly flip-flops, so the
-  outline was recomputed (tile 1,010 x 1,025 um, die 4,130 x 1,650 um); see
-  `runs/placement_outline.rst`.
-- The top overflows in global routing (10,790), mostly over the banks and
-  the tiles' north edges, because the 60 um pin channel between the tiles
-  and the strip cannot carry the read-return and request buses.
-- The tile's column setup has a path at -0.61 ns on global routes (a
-  row-step select ahead of a 49-bit add), and `fp_tvalid` feeds the
-  sequencer's counters with +0.014 ns to spare.
-- Clock trees (a tile trial completed), routing, GDS, hand-off views, the
-  whole sign-off run and the project's own post-layout scripts.
+- Each scan chain ends on a lockup latch, so the scan outputs miss their
+  half-period budget in shift mode by 1.12 ns. The latches belong at the
+  chain starts, which needs new scan stitching and layouts at both levels.
+- One tile pin (`u_broadcast_feed.west_q[48]`) drives 304.3 fF against a
+  300 fF limit at sign-off's maximum RC.
+- The top overflows in global routing over its bank rows (about 7,300 on
+  outline 3), its detailed routing leaves violations, and its whole
+  sign-off run, GDS check and hand-off views are not done.
+- Flat timing, the scan shift simulation, the four-state reset
+  simulation and the idle power ratio have not been run on the final
+  netlists of both levels.
+- 24 of 30 mutants are caught against a bar of 26. The six survivors
+  are argued in `runs/bench_mutants_coverage.rst`.
+- RTL freeze waits for the top's routing result, because the routing
+  overflow may call for changes to the feeder's writes or the BIST bus.
 
 ## Use
 
@@ -82,10 +98,13 @@ read_slang, Verilator, Python 3 with NumPy, and the IHP SG13G2 kit in
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test command: model self-test, sign-off checks lock, design and bench, the tile through placement, `signoff --early` on both levels and the floorplan check |
+| `make ci` | the CI test command: model self-test, sign-off checks lock, design, bench, mutants and coverage, the tile through placement, `signoff --early` on both levels and the floorplan check |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make place` | both levels through placement |
 | `make -C flow judge` | placement repair, a global routing trial and the layout pictures |
+| `make handoff` | both levels to GDS and the hand-off views in build/handoff (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, scan chain files) |
+| `make signoff` | a clean rebuild of every level, `signoff run` at both levels and the project's own checks |
+| `make layout-checks` | the project's own layout and flat timing checks on the routed databases |
 
 CI runs `.ci/run`, which installs the Debian packages it uses and calls
 `make ci`. The build folder is `build/`.
