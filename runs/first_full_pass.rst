@@ -137,6 +137,9 @@ their starts instead, where a transparent-low latch takes the input half
 a cycle later and keeps the input budget. That changes scan stitching at
 both levels and needs a new layout, so it is open.
 
+The third run was made with ``--record``, which wrote the tile's figures
+to ``runs/signoff.csv``.
+
 The capacitance and setup misses went to a scripted ECO on the routed tile
 (``eco_timing.tcl``) with sign-off's own parasitics: one buffer and one
 resized cell, followed by incremental routing. Its first round rerouted a
@@ -153,7 +156,7 @@ Functional setup, slow       -0.024 ns                   met
 Scan output setup, shift     -1.12 ns                    -1.12 ns
 Capacitance, worst pin       302.7 fF                    304.3 fF
 Antenna                      pass                        pass
-DRC, LVS                     pass                        pass (LVS), DRC as run
+DRC, LVS                     pass                        pass
 Gate-level simulation        tile assertion at 4 ns      sequencer assertion from
                                                          the all-ones start
 ===========================  ==========================  ==========================
@@ -166,8 +169,11 @@ synchronized core reset alone. Both are open.
 6. Not Run or Open
 ==================
 
-* The top routes with global overflow left in, so its detailed routing
-  is expected to leave violations.
+* The top was routed with global overflow left in. Its detailed routing
+  went from 13,041 violations to 434 over its nine passes, and to 1,606
+  after four antenna rounds (255, 11, 1 and then no antenna violation). Fill
+  and GDS were written, but its whole sign-off run had not finished when
+  this record was written.
 * The scan chains end on lockup latches (section 5).
 * Flat timing and the project's other checks ran on the tile's final
   database and the top's tree database (Hesdin-BP Run Record: Own Layout

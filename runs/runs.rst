@@ -114,12 +114,12 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - channels 220, 60, 60 um
    * - first full pass, outline 3
      - hesdin_bp
-     - clock tree, global route with overflow, detailed route in antenna rounds
+     - clock tree, global route with overflow, detailed route, fill, GDS
      - -0.09 after the tree; -2.28 on global routes
      - -49.3 after the tree
      - -0.078 after the tree
      - about 7,300
-     - 434 after the first detailed routing, 1,606 after antenna rounds
+     - 434 after the first detailed routing, 1,606 after the antenna rounds (router's count)
      - channels 180, 120, 120 um
    * - bench, mutants and coverage
      - hesdin_bp
@@ -142,4 +142,6 @@ also gives the bench and mutants run of commit 390ac94,
 ``bench_mutants_coverage.rst`` (the added tests and the survivors),
 ``first_full_pass.rst`` (both levels through routing on outline 3 and the
 tile's sign-off) and ``own_layout_checks.rst`` (the project's own layout
-and flat timing checks).
+and flat timing checks). ``signoff.csv`` is written by ``signoff run
+--record`` and holds the figures of the last such run of each level (the
+tile's third sign-off run of the first full pass).

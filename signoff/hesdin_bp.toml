@@ -60,6 +60,21 @@ stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
 
 # ----------------------------------------------------------------------
+# AXI4-Lite
+# ----------------------------------------------------------------------
+
+# Registers are 32-bit words, and the only responses are OKAY and SLVERR
+[[allow]]
+what   = "unread_input"
+names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits select nothing"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 

@@ -10,12 +10,11 @@ accumulator banks, the read crossbar, the drain and an AXI4-Lite register
 file. The function and interface are specified in `doc/specification.rst` and
 `doc/interface.rst`.
 
-<img src="runs/readme_top.png" width="480" alt="hesdin_bp after placement">
+<img src="runs/hesdin_bp_routed.png" width="480" alt="hesdin_bp after detailed routing">
 
-*hesdin_bp after placement on outline 2: four tiles on the south edge, the
-SRAM strip above them and the top's cells as a density map
-(runs/hesdin_bp_placed.png). The routed tile of outline 3 is in
-runs/bp_tile_routed.png.*
+*hesdin_bp on outline 3 after detailed routing: four tiles on the south
+edge, three rows of banks above them and the top's cells as a density map
+(runs/hesdin_bp_routed.png; the routed tile is runs/bp_tile_routed.png).*
 
 ## Status
 
@@ -23,9 +22,10 @@ The design is **not signed off**, and RTL freeze is not declared. This is
 the first full pass on outline 3 (tile 1,060 x 975 um, die 4,330 x
 1,845 um, Hesdin-BP Specification, section 11). The tile went through the
 whole flow to GDS, a timing ECO and a whole sign-off run. The top went
-through its clock tree, global routing with overflow left in and detailed
-routing, which was still in its antenna rounds at commit time; its whole
-sign-off run has not been made.
+through its clock tree, global routing with overflow left in, detailed
+routing (1,606 violations left by the router after its antenna rounds),
+fill and GDS; its whole sign-off run was started on that GDS and had not
+finished at commit time, so no top sign-off figure is reported.
 
 The figures below come from these runs, all on the RTL of commit 2dac406
 unless stated: the CI script on a clean checkout of commit 2dac406 (bench,
@@ -38,11 +38,11 @@ lists every run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile: functional and capture setup met; shift misses -1.12 ns at the scan outputs (lockup latch at each chain end); top: -0.09 ns after its tree, -2.28 ns on global routes with overflow | tile sign-off, top flow |
-| Hold, slow and fast | >= 0 | tile met (+0.028 ns before the ECO); top -0.078 ns after its tree | tile sign-off, top flow |
+| Hold, slow and fast | >= 0 | tile +0.029 ns (sign-off after the ECO); top -0.078 ns after its tree | tile sign-off, top flow |
 | Tile utilization | 58% | 59.45% routed (56% to 60% accepted) | own layout checks |
-| Tile channels | at most 12 um | 11.84 um | own layout checks, top tree database |
-| Tile pin pairs at equal offsets | every pair | 81 of 81 in the LEF, 243 of 243 nets at the top | own layout checks |
-| Hold buffers | under 8% of cell area | tile 0.37%, top 5.17% (tree stage) | own layout checks |
+| Tile channels | at most 12 um | 11.84 um | own layout checks on the routed top |
+| Tile pin pairs at equal offsets | every pair | 81 of 81 in the LEF, 243 of 243 nets at the top | own layout checks on the routed top |
+| Hold buffers | under 8% of cell area | tile 0.37%, top 4.73% | own layout checks on both routed levels |
 | Skew across top and tiles | 0.6 ns | 2.07 ns (estimate without the top's parasitics) | own layout checks |
 | Global routing overflow | 0 | tile 0; top about 7,300, mostly over the banks | first full pass |
 | Tile DRC, LVS, antenna | clean | clean (sign-off) | tile sign-off |
@@ -79,11 +79,12 @@ Open, with the misses in `signoff/pending`:
 - One tile pin (`u_broadcast_feed.west_q[48]`) drives 304.3 fF against a
   300 fF limit at sign-off's maximum RC.
 - The top overflows in global routing over its bank rows (about 7,300 on
-  outline 3), its detailed routing leaves violations, and its whole
-  sign-off run, GDS check and hand-off views are not done.
-- Flat timing, the scan shift simulation, the four-state reset
-  simulation and the idle power ratio have not been run on the final
-  netlists of both levels.
+  outline 3), and its detailed routing leaves 1,606 violations. Its GDS
+  exists, but its whole sign-off run and its hand-off views are not done.
+- Flat timing stops on the final netlists at four unread inputs without
+  parasitics. The scan shift simulation, the four-state reset simulation
+  and the idle power ratio have not been run on the final netlists of both
+  levels, and their scripts are not yet in the repository.
 - 24 of 30 mutants are caught against a bar of 26. The six survivors
   are argued in `runs/bench_mutants_coverage.rst`.
 - RTL freeze waits for the top's routing result, because the routing
