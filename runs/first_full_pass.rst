@@ -166,7 +166,35 @@ that as its maximum, so the one pin is still over. The gate-level failure
 moved to the next assertion of the top's RTL that is disabled by the
 synchronized core reset alone. Both are open.
 
-6. Not Run or Open
+6. Top Sign-Off, First Checks
+=============================
+
+``signoff run signoff/hesdin_bp.toml`` was started on the top's GDS
+(build/signoff/hesdin_bp). When this record was written, its DRC, LVS, IR
+drop, mutants and later checks had not finished. Lock, size, design,
+equivalence, antenna, bench, coverage, placement, grid, gate-level
+simulation, parasitics, power and corners had passed. The failures so far
+are listed below.
+
+.. code-block:: text
+
+   FAIL  structure    constant_output axil_bresp[0], axil_rresp[0]; unread_input axil_araddr[1:0], axil_awaddr[1:0]
+   FAIL  crossings    unlisted/func: rst_n and axil_rst_n into their synchronizers
+                      unlisted/capture: 774 crossings through the test bypass of both resets
+   FAIL  electrical   slew/func/slow: 1,849 pins, worst u_fbank0 B_DIN[0] 10.66 ns (at most 0.5952)
+                      capacitance/func/slow: 132 pins, worst u_fbank6 B_DOUT[17] 263.5 fF (at most 64)
+   FAIL  slack        setup/func/slow: -4.4468 ns, bist_active to u_fbank1 B_BIST_MEN, 1,262 endpoints
+                      hold/func/slow: -0.78765 ns, origin_q[0] to first_pending_q SCD, 158 endpoints
+                      output_setup/shift/slow: -3.0555 ns, scan_lockup_4_end to scan_out[4]
+
+The structure items are now listed under ``[[allow]]`` with their reasons.
+The electrical and setup misses follow from routing with the overflow left
+in and no repair after global routing: the detoured nets into the banks
+are long and unbuffered. The hold miss lies on a scan input in functional
+mode, between the feeder and the sequencer. Each stands in
+``signoff/pending`` with its figure.
+
+7. Not Run or Open
 ==================
 
 * The top was routed with global overflow left in. Its detailed routing

@@ -24,8 +24,9 @@ the first full pass on outline 3 (tile 1,060 x 975 um, die 4,330 x
 whole flow to GDS, a timing ECO and a whole sign-off run. The top went
 through its clock tree, global routing with overflow left in, detailed
 routing (1,606 violations left by the router after its antenna rounds),
-fill and GDS; its whole sign-off run was started on that GDS and had not
-finished at commit time, so no top sign-off figure is reported.
+fill and GDS; its whole sign-off run was started on that GDS, and the
+checks that had finished at commit time are reported (build/signoff/hesdin_bp,
+run record First Full Pass, section 6).
 
 The figures below come from these runs, all on the RTL of commit 2dac406
 unless stated: the CI script on a clean checkout of commit 2dac406 (bench,
@@ -37,8 +38,8 @@ lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile: functional and capture setup met; shift misses -1.12 ns at the scan outputs (lockup latch at each chain end); top: -0.09 ns after its tree, -2.28 ns on global routes with overflow | tile sign-off, top flow |
-| Hold, slow and fast | >= 0 | tile +0.029 ns (sign-off after the ECO); top -0.078 ns after its tree | tile sign-off, top flow |
+| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile: functional and capture setup met; shift misses -1.12 ns at the scan outputs (lockup latch at each chain end); top: -0.09 ns after its tree, -4.45 ns routed with the overflow (sign-off, BIST enable into the banks) | tile sign-off, top sign-off (partial) |
+| Hold, slow and fast | >= 0 | tile +0.029 ns (sign-off after the ECO); top -0.788 ns routed (sign-off, a scan input between feeder and sequencer) | tile sign-off, top sign-off (partial) |
 | Tile utilization | 58% | 59.45% routed (56% to 60% accepted) | own layout checks |
 | Tile channels | at most 12 um | 11.84 um | own layout checks on the routed top |
 | Tile pin pairs at equal offsets | every pair | 81 of 81 in the LEF, 243 of 243 nets at the top | own layout checks on the routed top |
@@ -46,6 +47,7 @@ lists every run.
 | Skew across top and tiles | 0.6 ns | 2.07 ns (estimate without the top's parasitics) | own layout checks |
 | Global routing overflow | 0 | tile 0; top about 7,300, mostly over the banks | first full pass |
 | Tile DRC, LVS, antenna | clean | clean (sign-off) | tile sign-off |
+| Top antenna, equivalence, gate-level simulation | pass | pass; top DRC and LVS not finished | top sign-off (partial) |
 | Tile cells | 17,000 planned | 26,543 synthesized with REUSE_ENTRIES = 4 | tile flow |
 | Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views, drain 512 cycles) | CI trial |
 | Bench against the model | every run passes | 11 of 11 runs pass | CI trial |
