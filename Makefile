@@ -14,7 +14,8 @@ TOP_RESULTS  := build/flow/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base
 .PHONY: all cases model-test function tile-place tile-views-placed top-synth \
         top-place place early check-floorplan ci layout handoff signoff \
         signoff-runs own-checks tile-utilization tile-channels tile-pin-pairs \
-        hold-buffers timing-netlists flat-timing layout-checks clean
+        hold-buffers timing-netlists flat-timing layout-checks reset-x scan-tile \
+        scan-top idle-power sim-checks clean
 
 all: handoff
 
@@ -162,7 +163,36 @@ flat-timing: timing-netlists
 
 layout-checks: tile-utilization tile-channels tile-pin-pairs hold-buffers flat-timing
 
-own-checks: layout-checks
+# ----------------------------------------------------------------------
+# Own simulation checks: reset X on RTL, scan shift and idle power on the
+# final netlists
+# ----------------------------------------------------------------------
+
+SIMCHECK := build/simcheck
+
+reset-x:
+	$(PYTHON) scripts/check_reset_x.py --out $(SIMCHECK)/reset_x
+
+scan-tile:
+	$(PYTHON) scripts/check_scan_shift.py --level bp_tile \
+	    --netlist $(TILE_RESULTS)/6_final.v --chains $(TILE_RESULTS)/scan_chains.txt \
+	    --out $(SIMCHECK)/scan_bp_tile
+
+scan-top:
+	$(PYTHON) scripts/check_scan_shift.py --level hesdin_bp \
+	    --netlist $(TOP_RESULTS)/6_final.v --chains $(TOP_RESULTS)/scan_chains.txt \
+	    --tile-netlist $(TILE_RESULTS)/6_final.v --tile-chains $(TILE_RESULTS)/scan_chains.txt \
+	    --out $(SIMCHECK)/scan_hesdin_bp
+
+idle-power:
+	$(PYTHON) scripts/check_idle_power.py \
+	    --netlist $(TOP_RESULTS)/6_final.v --spef $(TOP_RESULTS)/6_final.spef \
+	    --tile-netlist $(TILE_RESULTS)/6_final.v --tile-spef $(TILE_RESULTS)/6_final.spef \
+	    --out $(SIMCHECK)/power
+
+sim-checks: reset-x scan-tile scan-top idle-power
+
+own-checks: layout-checks sim-checks
 
 clean:
-	rm -rf build/flow build/ci build/signoff build/handoff build/layoutcheck
+	rm -rf build/flow build/ci build/signoff build/handoff build/layoutcheck build/simcheck

@@ -142,6 +142,7 @@ also gives the bench and mutants run of commit 390ac94,
 ``bench_mutants_coverage.rst`` (the added tests and the survivors),
 ``first_full_pass.rst`` (both levels through routing on outline 3 and the
 tile's sign-off) and ``own_layout_checks.rst`` (the project's own layout
-and flat timing checks). ``signoff.csv`` is written by ``signoff run
+and flat timing checks), ``own_simulation_checks.rst`` (reset X, scan shift
+and idle power). ``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the last such run of each level (the
 tile's third sign-off run of the first full pass).

@@ -54,7 +54,7 @@ lists every run.
 | Coverage | 90% of lines and branches | 99.83% of lines, 99.74% of branches | CI trial |
 | Mutants | 26 of 30 drawn, 14 of 20 in control logic | 24 of 30 (miss), 18 of 20 | CI trial |
 | Static IR drop | 1.5% per level | tile passes its sign-off check; top not run | tile sign-off |
-| Idle to full-load power | at most 15% | not measured on a netlist yet | none |
+| Idle to full-load power | at most 15% | 3.84% (idle 7.11 mW, load 185.3 mW standard cells, typical corner, final netlists and parasitics) | own simulation checks |
 
 ## Closed and open
 
@@ -84,9 +84,10 @@ Open, with the misses in `signoff/pending`:
   outline 3), and its detailed routing leaves 1,606 violations. Its GDS
   exists, but its whole sign-off run and its hand-off views are not done.
 - Flat timing stops on the final netlists at four unread inputs without
-  parasitics. The scan shift simulation, the four-state reset simulation
-  and the idle power ratio have not been run on the final netlists of both
-  levels, and their scripts are not yet in the repository.
+  parasitics. The scan shift simulation (all eight chains of the final
+  netlists), the four-state reset simulation (RTL) and the idle power
+  ratio pass (`make sim-checks`, runs/own_simulation_checks.rst); scan
+  capture and the slow-corner power ratio were not run.
 - 24 of 30 mutants are caught against a bar of 26. The six survivors
   are argued in `runs/bench_mutants_coverage.rst`.
 - RTL freeze waits for the top's routing result, because the routing
@@ -108,6 +109,7 @@ read_slang, Verilator, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make handoff` | both levels to GDS and the hand-off views in build/handoff (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, scan chain files) |
 | `make signoff` | a clean rebuild of every level, `signoff run` at both levels and the project's own checks |
 | `make layout-checks` | the project's own layout and flat timing checks on the routed databases |
+| `make sim-checks` | the four-state reset check, the scan shift simulation of every chain and the idle power ratio |
 
 CI runs `.ci/run`, which installs the Debian packages it uses and calls
 `make ci`. The build folder is `build/`.
