@@ -75,6 +75,24 @@ names  = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
 
 # ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+
+# In test mode each synchronizer passes its raw reset straight through, so
+# the tester drives every register's reset directly in shift and capture
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds each reset steady around every capture pulse"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
