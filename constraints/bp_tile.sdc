@@ -119,10 +119,15 @@ set_input_delay  {*}$outside -min 0.0                          [get_ports rst_n]
 set_input_delay  {*}$outside -max [expr {0.50 * $clk_period}] [get_ports tile_id*]
 set_input_delay  {*}$outside -min 0.0                          [get_ports tile_id*]
 
-# Scan: chains enter on the west edge and leave on the east edge
-set_input_delay  {*}$outside -max [expr {0.50 * $clk_period}] [get_ports {scan_in* scan_en test_mode}]
-set_input_delay  {*}$outside -min 0.0                          [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$outside -max [expr {0.50 * $clk_period}] [get_ports scan_out*]
+# Scan: chains enter on the west edge and leave on the east edge. The
+# lockup latch at each chain end releases the last bit at the falling
+# edge, so scan_out keeps 40% of the period outside and the next tile's
+# scan_in takes the remaining 60%.
+set_input_delay  {*}$outside -max [expr {0.50 * $clk_period}] [get_ports {scan_en test_mode}]
+set_input_delay  {*}$outside -min 0.0                          [get_ports {scan_en test_mode}]
+set_input_delay  {*}$outside -max [expr {0.60 * $clk_period}] [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0.0                          [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.40 * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0                          [get_ports scan_out*]
 
 # With scan free the flow times shift paths at the functional period, a

@@ -40,8 +40,19 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Port budgets of the tile
 # ----------------------------------------------------------------------
 
-# Every tile port is registered inside the tile; the top's budget for the
-# read return and the feedthrough channel sets these numbers.
+# The scan chains end on lockup latches that release the last bit at the
+# falling edge, so scan_out keeps 40% of the period outside, and scan_in,
+# which the previous tile's scan_out drives, takes the other 60%
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["scan_in*"]
+input_pct  = [0.0, 60.0]
+
+# Every other tile port is registered inside the tile; the top's budget
+# for the read return and the feedthrough channel sets these numbers.
 [[timing.port]]
 name       = ["*"]
 input_pct  = [0.0, 50.0]
