@@ -448,6 +448,17 @@ top adds four chains of its own. The top's ``scan_in[3:0]`` and
 ``scan_out[7:4]`` the top's chains. The RTL ties every ``scan_out`` to zero,
 and scan insertion connects the chains.
 
+A lockup latch is open while its clock is low, so the last bit of a tile's
+chain leaves half a cycle after the rising edge, and the next tile captures
+it with half a cycle of hold margin whatever the skew between the tiles'
+roots. Inside the top, a latch is placed wherever a chain passes from one
+clock root to another. The chains end at the chip's pins without a latch,
+because the top's scan outputs keep half the period outside. For the tile
+chains, a tail flop on ``u_tile3``'s clock takes the last bit from the tile's
+latch at the next rising edge, so each of these chains is one flop longer
+than the four tiles' chains together. Every ``scan_out`` passes an AND gate
+with ``scan_en`` and is held at 0 outside shift.
+
 9.3 Clock Gating
 ----------------
 
@@ -666,7 +677,10 @@ Idle standard-cell power             at most 15% of full load
 ===================================  ======================
 
 The external delays at the ports are listed below. Ports not listed (BIST
-and scan) are budgeted at half the period on each side.
+and scan) are budgeted at half the period on each side, except the tile's
+scan ports. A tile's ``scan_out`` leaves its lockup latch at the falling
+edge, so it keeps 40% of the period outside, and the next tile's
+``scan_in`` takes the other 60%.
 
 ==========  ==============  ============
 Ports       External delay  Clock

@@ -139,8 +139,8 @@ def driven_by_port(net, port):
 
 def scan_sink(net, scan_enable):
     """The next scan element behind a net, through any repair buffers, and
-    its output pin: a flop's SCD, a lockup's D, the gate that holds scan_out
-    low outside shift, or a block's scan_in."""
+    its output pin: a flop's SCD, a lockup's or tail flop's D, the gate
+    that holds scan_out low outside shift, or a block's scan_in."""
     pending = [net]
     visited = set()
     while pending:
@@ -156,7 +156,7 @@ def scan_sink(net, scan_enable):
             master = inst.getMaster().getName()
             if name == "SCD":
                 return iterm, "Q"
-            if name == "D" and is_lockup(inst):
+            if name == "D" and (is_lockup(inst) or inst.getName().startswith("scan_tail_")):
                 return iterm, "Q"
             if master.startswith("sg13g2_and2") and name in ("A", "B"):
                 other = inst.findITerm("B" if name == "A" else "A").getNet()

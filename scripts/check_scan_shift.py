@@ -275,6 +275,9 @@ def main():
             fail(f"{options.tile_chains} describes chains {sorted(tile_chains)}, expected {level['through']}")
         for chain in level["through"]:
             expected[chain] = tile_count * len(tile_chains[chain])
+            # Tail flop behind the last tile, added by the top's stitching
+            if f"scan_tail_{chain}" in instances[options.level]:
+                expected[chain] += 1
 
     # Simulation copies with delayed flop outputs
     used = set()

@@ -113,6 +113,8 @@ export TNS_END_PERCENT        = 100
 export SCAN_CHAIN_NUMBERS     = 4 5 6 7
 export SCAN_SPLIT_AXIS        = x
 export SCAN_MACRO_CHAINS      = 0 1 2 3
+# The chains end at the chip's pins, so no lockup latch at their ends
+export SCAN_END_LOCKUP        = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------

@@ -9,6 +9,11 @@ set chain_numbers $::env(SCAN_CHAIN_NUMBERS)
 set split_axis    $::env(SCAN_SPLIT_AXIS)
 set strip_width   25.0
 
+# A lockup latch at each chain end suits a block whose scan_out feeds the
+# next block across a channel. Where the chain ends at the chip's pins,
+# the last flop drives the port for the full output budget.
+set end_lockup [expr {![info exists ::env(SCAN_END_LOCKUP)] || $::env(SCAN_END_LOCKUP)}]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -233,21 +238,26 @@ foreach chain $chain_numbers {
     }
 
     # The port's buffer leaves the RTL's tie, which other ports may share.
-    # An AND with scan_en after the last lockup holds the port at 0 outside
-    # shift, so the half-cycle path from the latch exists only at the shift
-    # clock.
+    # An AND with scan_en holds the port at 0 outside shift, so the
+    # half-cycle path from an end latch exists only at the shift clock.
     lassign [scan_port_feed $block $scan_out scan_chain_${chain}_out] out_net
-    set latch [scan_lockup $block scan_lockup_${chain}_end [lindex $previous 0]]
-    set gate  [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_out_gate_$chain]
-    $gate setLocation [[$latch getBBox] xMin] [[$latch getBBox] yMin]
+    set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_out_gate_$chain]
+    set last [lindex $previous 0]
+    if {$end_lockup} {
+        set latch [scan_lockup $block scan_lockup_${chain}_end $last]
+        set held  [odb::dbNet_create $block scan_chain_${chain}_held]
+        [$latch findITerm Q] connect $held
+        incr lockups
+    } else {
+        set held $data_net
+    }
+    $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
     $gate setPlacementStatus PLACED
-    set held [odb::dbNet_create $block scan_chain_${chain}_held]
-    [$latch findITerm Q] connect $held
     [$gate findITerm A] connect $held
     [$gate findITerm B] connect $scan_enable
     [$gate findITerm X] connect $out_net
 
-    utl::info FLW 922 "chain $chain: [llength $chain_flops] flops, [expr {$lockups + 1}] lockup latches"
+    utl::info FLW 922 "chain $chain: [llength $chain_flops] flops, $lockups lockup latches"
 }
 close $report
 
@@ -256,10 +266,14 @@ close $report
 # ----------------------------------------------------------------------
 
 # The RTL runs these chains through the tiles to the top's scan_out. The
-# tile's Liberty view cannot show that its scan_out is held at 0 outside
-# shift, so an AND with scan_en in front of the port makes that visible
-# to the top's own modes.
+# last tile releases its chain's last bit from a lockup latch at the
+# falling edge, half a cycle late for the top's output budget, so a tail
+# flop on that tile's clock takes it at the next rising edge. The tile's
+# Liberty view cannot show that its scan_out is held at 0 outside shift,
+# so an AND with scan_en in front of the port makes that visible to the
+# top's own modes.
 set macro_chains [expr {[info exists ::env(SCAN_MACRO_CHAINS)] ? $::env(SCAN_MACRO_CHAINS) : {}}]
+set chain_ends   [open $::env(RESULTS_DIR)/scan_chain_ends.txt w]
 foreach chain $macro_chains {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     lassign [scan_port_feed $block $scan_out scan_chain_${chain}_out] out_net source
@@ -267,14 +281,32 @@ foreach chain $macro_chains {
     foreach iterm [$source getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
+    set macro [$driver getInst]
+    set clock [[$macro findITerm clk] getNet]
+    set x     [[$driver getBBox] xMin]
+    set y     [[$driver getBBox] yMin]
+
+    set tail [odb::dbInst_create $block [$db findMaster sg13g2_dfrbpq_1] scan_tail_$chain]
+    set tie  [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_tail_${chain}_tie]
+    set high [odb::dbNet_create $block scan_tail_${chain}_high]
+    set held [odb::dbNet_create $block scan_tail_${chain}_q]
     set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_out_gate_$chain]
-    $gate setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
-    $gate setPlacementStatus PLACED
-    [$gate findITerm A] connect $source
+    foreach inst [list $tail $tie $gate] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    [$tie findITerm L_HI] connect $high
+    [$tail findITerm RESET_B] connect $high
+    [$tail findITerm CLK] connect $clock
+    [$tail findITerm D] connect $source
+    [$tail findITerm Q] connect $held
+    [$gate findITerm A] connect $held
     [$gate findITerm B] connect $scan_enable
     [$gate findITerm X] connect $out_net
-    utl::info FLW 923 "chain $chain: scan_out held low outside shift behind [[$driver getInst] getName]"
+    puts $chain_ends "$chain [$macro getName] scan_tail_$chain"
+    utl::info FLW 923 "chain $chain: tail flop on [$clock getName] behind [$macro getName], scan_out held low outside shift"
 }
+close $chain_ends
 
 # Tie cells left without a load
 foreach inst [$block getInsts] {
