@@ -14,8 +14,8 @@ TOP_RESULTS  := build/flow/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base
 .PHONY: all cases model-test function tile-place tile-views-placed top-synth \
         top-place place early check-floorplan ci layout handoff signoff \
         signoff-runs own-checks tile-utilization tile-channels tile-pin-pairs \
-        hold-buffers timing-netlists flat-timing layout-checks reset-x scan-tile \
-        scan-top idle-power sim-checks clean
+        hold-buffers clock-gates timing-netlists flat-timing layout-checks reset-x \
+        scan-tile scan-top idle-power sim-checks clean
 
 all: handoff
 
@@ -142,6 +142,12 @@ tile-pin-pairs:
 hold-buffers:
 	$(OPENROAD_PY) scripts/hold_buffer_area.py $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 
+# Synthesis is where a gate would be inferred, so its netlists are read too
+clock-gates:
+	$(OPENROAD_PY) scripts/check_clock_gates.py \
+	    $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/6_final.odb \
+	    $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb
+
 timing-netlists:
 	mkdir -p $(LAYOUTCHECK)
 	TIMING_ODB=$(TILE_RESULTS)/6_final.odb TIMING_NETLIST=$(LAYOUTCHECK)/bp_tile_6_final.v \
@@ -161,7 +167,7 @@ flat-timing: timing-netlists
 	    grep -E '^(MISS|flat_timing)' $(LAYOUTCHECK)/flat_timing_$${corner}_$${mode}.log; \
 	done; done; exit $$status
 
-layout-checks: tile-utilization tile-channels tile-pin-pairs hold-buffers flat-timing
+layout-checks: tile-utilization tile-channels tile-pin-pairs hold-buffers clock-gates flat-timing
 
 # ----------------------------------------------------------------------
 # Own simulation checks: reset X on RTL, scan shift and idle power on the

@@ -7,79 +7,110 @@ Hesdin-BP Design Review
 
 Before design work, the plan was reviewed by engineers who had no part in it.
 They worked concrete cases through it and reported only faults that they
-could show. Rows R1 to R9 come from the review of the first plan and rows S1
-to S4 from a second review of the corrected plan. The plan was corrected for
-every row, and the findings are listed below. A cover written as
-``+test=NAME`` is a run of the top-level testbench. The status is the
-result of the CI trial, the bench and mutants run and the placement runs listed in the run table of
-the runs folder, or of the later bench, mutants and coverage run recorded there.
+could show. Rows R1 to R9 carry the finding numbers of the review of the
+first plan, and rows S1 to S4 come from a second review of the corrected
+plan. The plan was corrected for every row.
+
+The findings are listed below with the fix in the design, the test or run
+that covers each fix and its latest result. A cover is marked full only
+where the named test, as read from its source, checks the whole fix. A
+partial cover says what it leaves out, and section 3 gives what would close
+it. A cover written as ``+test=NAME`` is a run of the top-level testbench,
+and the other names are found through section 2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 19 8
+   :widths: 4 20 6 22 30 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Cover
-     - Status
+     - Result and record
    * - R1
      - With four read credits per port, a credit is reused only in the cycle
-       after its data reaches E4. A port then sustains four reads in five
-       cycles, and the tile loses rate at steep row steps.
+       after its data reaches E4, so a port carries four reads in five
+       cycles.
      - serious
-     - Five credits per port and five-entry request FIFOs, with the read path
-       unchanged (Hesdin-BP Specification, section 5).
-     - Read-bound assertion in the read crossbar, ``+test=workload``
-     - passed in the CI trial
+     - Five credits per port and five-entry request FIFOs, with the
+       four-stage read path unchanged (Hesdin-BP Specification, section 5).
+     - Partial. The assertion ``read_return_within_four_cycles`` checks in
+       every bench run that an uncontended read is registered at E4 four
+       cycles after E0, and ``read_request_fifo_no_overflow`` that no FIFO
+       takes a sixth request. No check shows one read per cycle on a port.
+     - No assertion failed in the 11 bench runs, pass (Bench, Mutants and
+       Coverage, section 4).
    * - R2
-     - With the feeder's gate closed and ``fp_tready`` high, beat 0 completes
-       before the feeder's first clock edge. Beat 1 is taken as beat 0 and the
-       first view after every idle period is discarded.
+     - With the feeder's gate closed and ``fp_tready`` high, beat 0
+       completes before the feeder's first clock edge, so the first view
+       after every idle period is discarded.
      - serious
-     - ``fp_tready`` comes from an ungated register, is low while the feeder
-       gate is closed and rises one cycle after it opens.
-     - ``+test=wake``, ``+test=resets``
-     - passed in the CI trial
+     - ``fp_tready`` comes from an ungated register, is 0 while the feeder
+       gate is closed and rises one cycle after it opens (Hesdin-BP
+       Interface, section 3.3).
+     - Full. ``+test=wake`` offers the first beat 200 cycles after START,
+       before START, in the first cycle after the START handshake, in the
+       first cycle after a core reset, and after gaps of 500, 400 and 300
+       cycles in mid-view, at a view boundary and after the matrix.
+       ``+test=resets`` offers it in the first cycle after each reset.
+     - pass (Bench, Mutants and Coverage, section 4).
    * - R3
      - The last column of one view and the first of the next can address the
        same window word, so a reuse tag without the half hits the previous
        view's samples.
      - serious
-     - The half joins every reuse tag and in-flight match, and the reuse
-       buffer is flushed at every view change.
-     - ``+test=boundary``
-     - passed in the CI trial
+     - The half is part of every reuse tag and in-flight match, and the
+       reuse buffer is flushed at every view change (Hesdin-BP
+       Specification, section 4).
+     - Partial. ``+test=boundary`` runs three views, each the previous one
+       moved by (3, 3) with other samples, so column (0, 0) of every tile
+       reads the words that column (3, 3) read in the view before. The
+       results are checked, but those words have left the reuse buffer
+       before they are read again (section 3).
+     - pass (Bench, Mutants and Coverage, section 4).
    * - R4
      - The throughput budget allowed 409 cycles per view and left the first
-       view's load and the drain outside the measured window, so a design
-       within it could miss 2.5 updates per cycle.
+       view's load and the drain outside the measured window.
      - minor
-     - The window runs from the first accepted beat to the last drain beat,
-       which leaves 385 cycles per view (66.5% of peak).
-     - ``+test=workload``, which fails below 2.5 updates per cycle and
-       prints the figure ``update_rate``
-     - passed in the bench, mutants and coverage run (3.132 updates per
-       cycle)
+     - The window runs from the first accepted footprint beat to the last
+       drain beat, which leaves 385 cycles per view, 66.5% of peak
+       (Hesdin-BP Specification, section 7).
+     - Full. ``+test=workload`` measures that window over 32 views, prints
+       ``FIGURE update_rate`` and fails below 2.5. The sign-off check
+       ``goals`` holds ``bench_update_rate`` to at least 2.5.
+     - 3.132 updates per cycle in 10,462 cycles, pass (Bench, Mutants and
+       Coverage, section 4, and runs/signoff.csv). The check ``goals`` has
+       no recorded top-level run yet.
    * - R5
      - Both voxels of a drain beat lie in one accumulator bank, so a drain
-       through port B alone sends a beat every two cycles, 1,024 cycles per
-       block.
+       through port B alone takes 1,024 cycles per block.
      - minor
-     - The drain reads through both ports, 512 cycles per block.
-     - ``+test=workload``, ``+test=backpressure``
-     - passed in the CI trial (512 cycles)
+     - The drain reads through both ports, one beat per cycle and 512
+       cycles per block (Hesdin-BP Specification, section 6).
+     - Partial. ``+test=workload`` prints ``FIGURE drain_cycles`` with
+       ``dr_tready`` held at 1, but a longer drain only prints a note.
+       ``+test=backpressure`` checks the drain's data under back-pressure.
+     - 512 cycles (Bench, Mutants and Coverage, section 4, and
+       runs/signoff.csv).
    * - R6
      - After power-on the SRAM root gate is closed, so BIST writes never
        reach the macros. A BIST access during a view corrupts a feeder write
        and returns BIST data to a tile.
      - serious
-     - ``bist_en`` changes only while idle, forces the SRAM and read-back
-       gates open independently of the reset, holds both streams off, blocks
-       functional access and holds MEN low around each change.
-     - ``+test=bist``
-     - passed in the bench and mutants run
+     - The registered ``bist_en`` forces the SRAM and read-back gates open
+       independently of the reset, holds both streams off and blocks
+       functional access. BIST_MEN is forced to 0 around each change, and
+       ``bist_en`` may change only while idle (Hesdin-BP Interface,
+       section 11).
+     - Partial. ``+test=bist`` writes and reads all twelve SRAMs through
+       both ports right after reset, then raises ``bist_en`` during a view
+       and during the drain and checks that no beat is taken.
+       tb/bist_hold_checker.sv holds ``fp_tready`` and ``dr_tvalid`` at 0
+       while ``bist_en`` is set in every run. BIST traffic during a view and
+       the BIST_MEN guard are not covered (section 3).
+     - pass (Bench in the CI Trial, section 5, and Bench, Mutants and
+       Coverage, section 4).
    * - R7
      - An inferred clock gate has its test input tied low or has none, so in
        shift its enable toggles with the shifted data and the chains lose
@@ -87,64 +118,230 @@ the runs folder, or of the later bench, mutants and coverage run recorded there.
      - serious
      - Synthesis infers no gates. Every gate is an RTL instance of the
        clock-gate wrapper on ``sg13g2_slgcp_1`` with its test enable on
-       ``scan_en``.
-     - Scan shift simulation through every chain, and a netlist check that
-       every clock gate's test pin is on ``scan_en``, both planned and not
-       yet run
-     - not run
+       ``scan_en`` (Hesdin-BP Specification, section 9.3).
+     - Full. The scan shift simulation (scripts/check_scan_shift.py,
+       ``make scan-tile`` and ``make scan-top``) shifts a pattern through
+       the four tile chains and the eight top chains of the final
+       netlists. The clock-gate check (scripts/check_clock_gates.py,
+       ``make clock-gates``) traces the test enable of every clock-gate
+       cell in the synthesized and final netlists of both levels to the
+       ``scan_en`` port and fails on any other gate cell.
+     - Scan shift pass on the final netlists of both levels (Own
+       Simulation Checks, section 3.2). Clock gates pass, 77 in the tile
+       and 52 in the top (Own Layout and Timing Checks, section 6).
    * - R8
      - A view count of 0, a discarded first view or a block whose views are
        all discarded drains the previous block's totals or shifts the view
        count.
      - minor
-     - START with a count of 0 is refused, discarded views count toward the
-       block, the first accepted view carries the first-view flag and a block
-       with no accepted view drains zeros.
-     - ``+test=framing``, ``+test=registers``
-     - passed in the CI trial
+     - START with a count of 0 returns SLVERR, discarded views count toward
+       the block, the first accepted view carries the first-view flag and a
+       block with no accepted view drains zeros (Hesdin-BP Interface,
+       sections 3.2 and 9.4).
+     - Full. ``+test=registers`` checks that START with VIEWS 0 returns
+       SLVERR and takes no beat. ``+test=framing`` runs the case
+       discard_first and then all_discarded, which must drain zeros after a
+       block with nonzero totals. Stale totals in the first block show
+       only when the banks start nonzero, as in the gate-level runs, which
+       fill the memories first.
+     - pass on RTL (Bench, Mutants and Coverage, section 4) and on the top's
+       netlists (Hesdin-BP Run Record: First Full Pass, section 6).
    * - R9
      - 0.37 mm2 of cells at 58% needs 0.638 mm2 of core, but an 845 x 745 um
        tile holds 0.629 mm2, and the tile cannot widen without losing the
        27 um margin at the die edge.
      - serious
-     - Tile 845 x 765 um with a core of 841 x 761 um at 57.8%, recomputed
-       from the first synthesis to 1,010 x 1,025 um in a 4,130 x 1,650 um
-       die, because the tile's cells came out at 0.54 mm2.
-     - Floorplan check script (utilization, pins)
-     - passed at placement after the outline was recomputed; not run on a routed tile
+     - The outline was recomputed from the first synthesis, which gave
+       541,400 um2 of placed tile cells. The outline fixed at RTL freeze has
+       a 1,060 x 975 um tile (core 1,055.5 x 970.2 um) in a 4,330 x
+       1,845 um die (Hesdin-BP Specification, section 11).
+     - Full. scripts/tile_utilization.py (``make tile-utilization``)
+       measures the routed tile against 58% within 2 points.
+       scripts/check_floorplan.py (``make check-floorplan``, in CI) checks
+       the placed tile.
+     - 59.45% on the routed tile, pass (Own Layout and Timing Checks,
+       section 2). The outlines are recorded in Placement with the
+       Recomputed Outline, section 2, and First Full Pass, section 2.
    * - S1
      - A reset asserted asynchronously in one domain changes registers that
        drive the other domain between that domain's clock edges, where
        static timing of the related clocks does not cover them.
      - serious
      - Both synchronizer stages sample the port without an asynchronous
-       clear, so assertion and release take effect on the domain's own edges.
-     - ``+test=resets``, with a reset in each cycle of a transfer between
-       the clocks
-     - passed in the bench and mutants run
+       clear, so assertion and release take effect on the domain's own edges
+       (Hesdin-BP Specification, section 8.2).
+     - Partial. ``+test=resets`` applies each reset in each of the four
+       ``clk`` cycles of a START crossing between the clocks and runs a
+       block after it. The timing rests on the sign-off check
+       ``crossings``, which has no recorded pass at the top (section 3).
+     - Bench pass (Bench, Mutants and Coverage, section 4). ``crossings``
+       failed on the unlisted reset crossings (First Full Pass, section 6).
    * - S2
      - The weight (1/W)^2 rounds to zero in Q8.16 at the workload's depth of
        about 2,400 voxels, so every contribution is zero.
      - serious
      - The weight is (2^k/W)^2 with k = WSHIFT and fixed binary points, and a
-       depth below 128 gives zero and sets DEPTH.
-     - ``+test=workload`` at WSHIFT 11, ``+test=saturate``
-     - passed in the CI trial
+       depth below 128 gives zero and sets DEPTH (Hesdin-BP Specification,
+       section 3).
+     - Full. ``+test=workload`` at WSHIFT 11 compares every total with the
+       model. ``+test=edges`` runs the case depth, with W from about 120 to
+       148 and from -200 to 850, and expects DEPTH. ``+test=saturate`` runs
+       at WSHIFT 31, where the weight saturates.
+     - pass (Bench, Mutants and Coverage, section 4).
    * - S3
      - A reset of the AXI4-Lite domain alone clears the registers while the
        core runs on, and a pulse shorter than the synchronizers' sampling can
        be lost in one domain.
      - serious
      - Either reset aborts the block, the minimum length is 4 ``axil_clk``
-       cycles, and IRQ_STATUS.RESET reports a core reset.
-     - ``+test=resets``, each reset alone and both at the minimum length,
-       mid-traffic, with an access in the first cycle after
-     - passed in the bench and mutants run
+       cycles, and IRQ_STATUS.RESET reports a core reset (Hesdin-BP
+       Specification, section 8.3).
+     - Full. ``+test=resets`` applies each reset alone in mid-block with
+       accesses in the first cycle after, each alone and both at the
+       minimum length across a START crossing and at five random points of a
+       block, and a reset in ``test_mode``. The four-state reset check
+       (scripts/check_reset_x.py, ``make reset-x``) starts from an unknown
+       state.
+     - Bench pass (Bench, Mutants and Coverage, section 4), top netlists
+       pass (First Full Pass, section 6), four-state check pass (Own
+       Simulation Checks, section 2.1).
    * - S4
      - A write to the origin or WSHIFT during a block changes the geometry
        between views, and a second START restarts the sequencer mid-block.
      - serious
      - START copies the parameters into the core, and START while busy
-       returns SLVERR with no effect.
-     - ``+test=two_blocks``, ``+test=registers``
-     - passed in the CI trial
+       returns SLVERR with no effect (Hesdin-BP Interface, section 9.4).
+     - Full. ``+test=registers`` writes new ORIGIN_XY, ORIGIN_Z, VIEWS and
+       WSHIFT and three STARTs while a block runs and drains, and the drain
+       must still equal the model. ``+test=two_blocks`` programs the second
+       block while the first runs.
+     - pass (Bench, Mutants and Coverage, section 4).
+
+2. Tests and Records
+====================
+
+The covers named in section 1 are found as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Cover
+     - Source
+     - Run by
+   * - ``+test=NAME``
+     - task ``test_NAME`` in tb/hesdin_bp_tb.sv, with the cases of
+       tests/cases/
+     - sign-off check ``bench`` on RTL (``make function``, CI) and
+       ``gatesim`` on the netlists
+   * - ``read_return_within_four_cycles``
+     - assertion in rtl/top/read_crossbar.sv
+     - every bench run
+   * - ``read_request_fifo_no_overflow``
+     - assertion in rtl/top/read_request_fifo.sv
+     - every bench run
+   * - BIST stream hold
+     - tb/bist_hold_checker.sv
+     - every bench run
+   * - ``bench_update_rate``
+     - goal in signoff/hesdin_bp.limits.toml
+     - sign-off check ``goals``
+   * - Scan shift simulation
+     - scripts/check_scan_shift.py, tests/scan_shift/scan_shift_tb.sv
+     - ``make scan-tile``, ``make scan-top``
+   * - Four-state reset check
+     - scripts/check_reset_x.py, tests/reset_x/reset_x_tb.sv
+     - ``make reset-x``
+   * - Tile utilization
+     - scripts/tile_utilization.py
+     - ``make tile-utilization``
+   * - Floorplan check
+     - scripts/check_floorplan.py
+     - ``make check-floorplan``
+   * - Reset crossings
+     - ``[[crossing]]`` tables in signoff/hesdin_bp.toml
+     - sign-off check ``crossings``
+
+A bench run passes only when it ends with BENCH PASS. That needs every drain
+beat equal to the reference model, the expected footprint beat count,
+IRQ_STATUS, VIEW_COUNTS and STATUS at the end of each block, and no checker
+or assertion failure. The gate-level runs of the check ``gatesim`` start the
+netlists and memories from random values and from all ones.
+
+The results are taken from the run records listed below.
+
+=========================================  ================================
+Record                                     File
+=========================================  ================================
+Bench in the CI Trial                      runs/bench_ci_trial.rst
+Bench, Mutants and Coverage                runs/bench_mutants_coverage.rst
+Hesdin-BP Run Record: First Full Pass      runs/first_full_pass.rst
+Own Layout and Timing Checks               runs/own_layout_checks.rst
+Own Simulation Checks                      runs/own_simulation_checks.rst
+Placement with the Recomputed Outline      runs/placement_outline.rst
+Figures of the last recorded sign-off run  runs/signoff.csv
+=========================================  ================================
+
+3. Open Covers
+==============
+
+The rows below have no full cover yet. Each entry gives what is missing and
+what would cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - ID
+     - Not covered
+     - Would be covered by
+   * - R1
+     - No check shows that a port sustains one read per cycle without
+       contention. The tile bench tests/unit/tile/tb_bp_tile.sv fails above
+       five reads in flight and prints the tile's rate, but it checks no
+       rate and has no run record. The run that shows the read-bound
+       assertion failing on a crossbar with an added cycle
+       (tests/unit/top/Makefile, target ``mutant``) has no run record
+       either.
+     - A check in the tile bench that, at contention 0 and with a new word
+       on every voxel (as in the first views of the case contention), each
+       port issues a read in every cycle with five in flight, seen to fail
+       once with four credits.
+   * - R3
+     - By the reference model's read addresses, the last three voxels of
+       column (3, 3) read rows 21 to 24 and the first three voxels of column
+       (0, 0) of the next view read rows 7 to 10, in all four tiles. With
+       four reuse entries (two per port) the earlier view's words are
+       replaced long before the next view reaches their rows, so a tag
+       without the half finds no stale entry and the case would pass
+       without the fix. This follows from reasoning, and no such mutant was
+       run.
+     - A case in which the first voxels of a view read the words that the
+       last voxels of the view before read, with other samples (for
+       example a row step near zero), seen to fail once with the half
+       removed from the tags and the flush removed.
+   * - R5
+     - A drain of 1,024 cycles would still pass, because the workload run
+       only prints a note when the drain takes longer than 512 cycles, and
+       the rate would still exceed 2.5.
+     - The workload run failing when the drain takes more than 512 cycles
+       with ``dr_tready`` held at 1, or a goal on ``bench_drain_cycles`` of
+       at most 512 in signoff/hesdin_bp.toml.
+   * - R6
+     - No BIST access is issued while functional traffic runs, so the block
+       of functional SRAM access is not seen. After ``bist_en`` is raised
+       during a view, only the stream ports are checked and the block is
+       then reset. The BIST_MEN guard around each change of ``bist_en`` is
+       not exercised, because the bench keeps ``bist_men`` at 0 itself, as
+       the controller must. BIST while ``rst_n`` is held low is not run.
+     - Assertions in the top's RTL that no functional SRAM access is issued
+       while the registered ``bist_en`` is 1 and that BIST_MEN is 0 in the
+       cycle before and after each change, a ``+test=bist`` step that
+       drives ``bist_men`` across a change of ``bist_en``, and a BIST pass
+       with ``rst_n`` held low.
+   * - S1
+     - The top's ``crossings`` check failed on the reset crossings before
+       their scheme was listed in signoff/hesdin_bp.toml, and no later run
+       of it is recorded.
+     - A recorded run of ``signoff run signoff/hesdin_bp.toml --only
+       crossings`` that passes.

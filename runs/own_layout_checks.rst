@@ -21,6 +21,7 @@ Script                      Tool                 Target                         
 ``tile_channels.py``        openroad -python     at most 12 um                    top ``6_final.odb``
 ``tile_pin_pairs.py``       openroad -python     equal offsets, no unmatched pin  top ``6_final.odb``, tile LEF
 ``hold_buffer_area.py``     openroad -python     under 8% per level               both ``6_final.odb``
+``check_clock_gates.py``    openroad -python     slgcp only, SCE on ``scan_en``   synthesis and ``6_final.odb``
 ``flat_timing.tcl``         sta                  no negative slack, skew 0.6 ns   both netlists and SPEF
 ``timing_netlist.tcl``      openroad             (writes the netlists for sta)    each ``6_final.odb``
 ==========================  ===================  ===============================  ==============================
@@ -221,3 +222,100 @@ stopped with ``CANNOT RUN`` and exit 2.
   placement, the top's clock tree inserted 1,222 delay buffers and the
   spread was 28.9 ns. The flow's own top build, with views from the tile's
   later stages, does not show this, and the cause was not traced.
+
+6. Clock Gates
+==============
+
+Every clock gate must be an instance of the clock-gate wrapper on
+``sg13g2_slgcp_1`` with its test enable on ``scan_en`` (Hesdin-BP
+Specification, section 9.3). A gate inferred by synthesis has its test input
+tied low or has none, and it drops shift edges (Hesdin-BP Design Review,
+finding R7). ``check_clock_gates.py`` holds each level to the rule in its
+synthesized netlist ``1_2_yosys.v``, parsed in Python, and in its
+``6_final.odb``, read through OpenROAD. ``make clock-gates`` runs it on the
+four files, and ``make layout-checks`` includes it. A netlist passes when:
+
+* No cell that the kit Liberty marks as a clock gate appears other than
+  ``sg13g2_slgcp_1``. The kit's other one, ``sg13g2_lgcp_1``, has no test
+  input.
+* Every ``sg13g2_slgcp_1`` is named ``<path>.u_cell``, the cell inside the
+  wrapper. A gate inferred by synthesis carries a generated name.
+* CLK and GATE of every gate are on a net with a driver, and CLK is not
+  tied.
+* SCE leads back to the level's ``scan_en`` port through ``sg13g2_buf_*``
+  and ``sg13g2_dlygate*`` cells only. In the top the ``scan_en`` pin of each
+  ``u_tileN`` is traced the same way, because the tile's own gates are
+  traced to that pin.
+* The routed database holds the same gates, by instance name, as the
+  synthesized netlist of its level.
+
+The synthesized netlist must be flat. The kit Liberty gives the output pins
+of the standard cells but not the pin directions of the SRAMs and the tile,
+so such a pin counts as a load on any net that has a port or cell driver.
+
+The check was run with ``make clock-gates`` on the files below, each named by
+the first digits of its SHA-1. Every file passed.
+
+==========  ==============================  =====  ==============  ======
+Level       File read                       Gates  Buffers on SCE  Result
+==========  ==============================  =====  ==============  ======
+bp_tile     ``1_2_yosys.v`` (5ede02955b57)  77     none            pass
+bp_tile     ``6_final.odb`` (c88a300224f1)  77     4 to 8          pass
+hesdin_bp   ``1_2_yosys.v`` (66c2196a949f)  52     none            pass
+hesdin_bp   ``6_final.odb`` (807648fb4016)  52     4 to 11         pass
+==========  ==============================  =====  ==============  ======
+
+.. code-block:: text
+
+   check_clock_gates: PASS (bp_tile 77 in 1_2_yosys.v, 77 in 6_final.odb;
+   hesdin_bp 52 in 1_2_yosys.v, 52 in 6_final.odb; 0 misses)
+
+The tile's routed database is a later one than the database of section 2
+(4e43e03e1b16). The tile's ``1_2_yosys.v`` is newer than its placed and
+routed databases, so it may come from a later synthesis than the one that was
+routed. Both hold the same 77 gates by name. The four ``scan_en`` pins of the
+tiles are on the top's port in both of the top's files. The run took 12 s.
+On the tile's placed database ``3_place.odb`` (c19158aab0d3) with its
+synthesized netlist, the check passed in 3.5 s (SCE through 3 to 7 buffers).
+It is not part of CI.
+
+Each bad input below is an edited copy of a file above, kept in
+``/var/cache/hesdin-bp/cgcheck/`` outside the checkout. Every one ended with
+exit 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Output
+   * - ``bad_tile_sce_moved.odb``, the tile's ``6_final.odb`` with SCE of
+       ``u_fetch.g_slot[0].u_gate.u_cell`` moved to the gate's own GATE net
+     - ``SCE is driven by sg13g2_nor2_1 _41210_``
+   * - ``bad_top_sce_tied.v``, the top's ``1_2_yosys.v`` with SCE of
+       ``u_cg_feeder.u_cell`` tied to ``1'h0``
+     - ``u_cg_feeder.u_cell: SCE is tied to 1'h0``
+   * - ``bad_tile_lgcp.v``, the tile's ``1_2_yosys.v`` with
+       ``u_fetch.g_slot[0].u_gate.u_cell`` as ``sg13g2_lgcp_1`` without SCE,
+       read with the tile's ``6_final.odb``
+     - ``clock gate sg13g2_lgcp_1, only sg13g2_slgcp_1 is allowed`` and the
+       gate missing from the synthesized netlist, 2 misses
+   * - ``bad_top_inferred.v``, the top's ``1_2_yosys.v`` with
+       ``u_cg_drain.u_cell`` renamed ``$auto$clockgate.cc:298:execute$41234``
+       and its SCE tied to ``1'h0``, read with the top's ``6_final.odb``
+     - ``is not an instance of the clock-gate wrapper``, ``SCE is tied to
+       1'h0`` and both names missing from the other file, 4 misses
+   * - ``bad_tile_gate_open.v``, the tile's ``1_2_yosys.v`` with GATE of
+       ``u_fetch.g_slot[1].u_gate.u_cell`` left open
+     - ``GATE is unconnected``
+   * - ``bad_top_tile_scan_en.v``, the top's ``1_2_yosys.v`` with the
+       ``scan_en`` pin of ``u_tile2`` on ``test_mode``
+     - ``u_tile2: scan_en comes from port test_mode after 0 buffers``
+
+With a missing database among its inputs the script printed ``CANNOT RUN``
+and ended with exit 2.
+
+A clock gate built from logic cells (an AND or OR gate on a clock net) is not
+looked for, only the kit's clock-gate cells. The wrapper is recognized by its
+instance name, and the number of wrapper instances in the RTL is not compared
+with the netlists, so a wrapper that synthesis removed would not be seen.
