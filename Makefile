@@ -148,20 +148,20 @@ clock-gates:
 	    $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/6_final.odb \
 	    $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb
 
+# Sign-off's own export and extraction of each final database, in folders
+# of their own so that a whole run's folder stays as it is
+FLAT_SIGNOFF := $(LAYOUTCHECK)/signoff
+
 timing-netlists:
-	mkdir -p $(LAYOUTCHECK)
-	TIMING_ODB=$(TILE_RESULTS)/6_final.odb TIMING_NETLIST=$(LAYOUTCHECK)/bp_tile_6_final.v \
-	    $(OPENROAD_TCL) scripts/timing_netlist.tcl
-	TIMING_ODB=$(TOP_RESULTS)/6_final.odb TIMING_NETLIST=$(LAYOUTCHECK)/hesdin_bp_6_final.v \
-	    $(OPENROAD_TCL) scripts/timing_netlist.tcl
+	$(SIGNOFF) run signoff/bp_tile.toml --only parasitics --out $(FLAT_SIGNOFF)/bp_tile -j 2
+	$(SIGNOFF) run signoff/hesdin_bp.toml --only parasitics --out $(FLAT_SIGNOFF)/hesdin_bp -j 2
 
 # Flat timing and skew over both levels, one corner and mode a session
 flat-timing: timing-netlists
 	status=0; \
 	for corner in slow fast; do for mode in func shift capture; do \
 	    FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode \
-	    FLAT_TOP_NETLIST=$(LAYOUTCHECK)/hesdin_bp_6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	    FLAT_TILE_NETLIST=$(LAYOUTCHECK)/bp_tile_6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    FLAT_TOP_SIGNOFF=$(FLAT_SIGNOFF)/hesdin_bp FLAT_TILE_SIGNOFF=$(FLAT_SIGNOFF)/bp_tile \
 	    $(STA) scripts/flat_timing.tcl \
 	        > $(LAYOUTCHECK)/flat_timing_$${corner}_$${mode}.log 2>&1 || status=$$?; \
 	    grep -E '^(MISS|flat_timing)' $(LAYOUTCHECK)/flat_timing_$${corner}_$${mode}.log; \

@@ -22,8 +22,7 @@ Script                      Tool                 Target                         
 ``tile_pin_pairs.py``       openroad -python     equal offsets, no unmatched pin  top ``6_final.odb``, tile LEF
 ``hold_buffer_area.py``     openroad -python     under 8% per level               both ``6_final.odb``
 ``check_clock_gates.py``    openroad -python     slgcp only, SCE on ``scan_en``   synthesis and ``6_final.odb``
-``flat_timing.tcl``         sta                  no negative slack, skew 0.6 ns   both netlists and SPEF
-``timing_netlist.tcl``      openroad             (writes the netlists for sta)    each ``6_final.odb``
+``flat_timing.tcl``         sta                  no negative slack, skew 0.6 ns   sign-off's netlists and SPEF
 ==========================  ===================  ===============================  ==============================
 
 The rules behind the figures are these.
@@ -52,11 +51,13 @@ The rules behind the figures are these.
   used, because its count restarts during a repair. A later clock-tree run
   of the top (database dca6393575cd) logged ``Inserted 7 hold buffers``
   and holds 1,290 buffers named ``hold<N>`` (4.83%).
-* Flat timing reads the top's netlist and the tile's netlist (module
-  ``bp_tile``) for its four instances, the top's SPEF and the tile's SPEF
-  with ``-path u_tileN``, the kit Liberty of one corner with the SRAM
-  Liberty, and ``constraints/hesdin_bp.sdc`` with ``::clock_tree_built`` set.
-  One sta session runs one corner in one mode (``SIGNOFF_MODE``). The skew is
+* Flat timing reads each level's netlist and SPEF as sign-off exports and
+  extracts them (``layout/final.v`` and ``parasitics/CORNER.spef`` of a
+  sign-off output folder): the top's, and the tile's (module ``bp_tile``)
+  for its four instances with ``read_spef -path u_tileN``. It adds the kit
+  Liberty of one corner with the SRAM Liberty, and
+  ``constraints/hesdin_bp.sdc`` with ``::clock_tree_built`` set. One sta
+  session runs one corner in one mode (``SIGNOFF_MODE``). The skew is
   the spread of the late arrival of the rising edge of ``clk`` over the
   clock pins of every flip-flop and SRAM, top and tiles together. Latches
   and clock gates are left out.
@@ -65,87 +66,177 @@ The rules behind the figures are these.
 ==========
 
 The tile was read at its routed database. The top had not been routed when
-this record was written, so the top's checks read its clock-tree database
-(``4_cts.odb``, copied to ``build/layoutcheck/top_cts/``). Each database is
-named below by the first digits of its SHA-1.
+the first three checks of the top were run, so they read its clock-tree
+database (``4_cts.odb``, copied to ``build/layoutcheck/top_cts/``). Flat
+timing was run later on the final layouts of both levels (section 3). Each
+database is named below by the first digits of its SHA-1.
 
-===================  ====================================  =====================================  ======
-Check                Database read                         Figure                                 Result
-===================  ====================================  =====================================  ======
-Tile utilization     tile ``6_final.odb`` (4e43e03e1b16)   59.45% (607,212.5 of 1,021,405.6 um2)  pass
-Channel width        top ``4_cts.odb`` (c4b6293b4e8e)      11.84 um, all three channels           pass
-Pin pairs, tile LEF  ``views/bp_tile.lef`` (106465ebcdac)  81 pairs, all equal                    pass
-Pin pairs, top nets  top ``4_cts.odb`` (c4b6293b4e8e)      243 nets, all equal                    pass
-Hold buffers, tile   tile ``6_final.odb`` (4e43e03e1b16)   136 buffers, 2,220.8 um2, 0.37%        pass
-Hold buffers, top    top ``4_cts.odb`` (c4b6293b4e8e)      1,387 buffers, 22,649.2 um2, 5.17%     pass
-Flat timing          see below (estimate)                  negative hold, spread 2.07 ns          fail
-===================  ====================================  =====================================  ======
+===================  ====================================  ==========================================  ======
+Check                Database read                         Figure                                      Result
+===================  ====================================  ==========================================  ======
+Tile utilization     tile ``6_final.odb`` (4e43e03e1b16)   59.45% (607,212.5 of 1,021,405.6 um2)       pass
+Channel width        top ``4_cts.odb`` (c4b6293b4e8e)      11.84 um, all three channels                pass
+Pin pairs, tile LEF  ``views/bp_tile.lef`` (106465ebcdac)  81 pairs, all equal                         pass
+Pin pairs, top nets  top ``4_cts.odb`` (c4b6293b4e8e)      243 nets, all equal                         pass
+Hold buffers, tile   tile ``6_final.odb`` (4e43e03e1b16)   136 buffers, 2,220.8 um2, 0.37%             pass
+Hold buffers, top    top ``4_cts.odb`` (c4b6293b4e8e)      1,387 buffers, 22,649.2 um2, 5.17%          pass
+Flat timing          both ``6_final.odb`` (section 3)      setup -4.447, hold -0.788, spread 1.182 ns  fail
+===================  ====================================  ==========================================  ======
 
 The routed tile holds 30,571 counted cells, 54 of them antenna diodes, and
 118,467 fill and decap cells that are left out. The flow's own report of the
 same database reads ``Design area 607213 um^2 59% utilization``. Every hold
 buffer at both levels is ``sg13g2_dlygate4sd3_1``.
 
-The flat timing below is an estimate. The tile side is final (netlist
-written from ``6_final.odb`` and ``6_final.spef``), but the top is its
-clock-tree netlist without SPEF, so the top's wires carry no load. Slack
-and spread are in ns.
+3. Flat Timing on the Final Layouts
+===================================
 
-========  =========  ==========  ============  ==========  ===========  ======
-Corner    Mode       Setup WNS   Setup TNS     Hold WNS    Hold TNS     Spread
-========  =========  ==========  ============  ==========  ===========  ======
-slow      func       0.090       0.000         -1.955      -1,510.721   2.073
-slow      shift      -2.176      -9.497        -1.955      -1,509.583   2.073
-slow      capture    0.090       0.000         -1.955      -1,510.721   2.073
-fast      func       2.184       0.000         -0.863      -641.692     0.923
-fast      shift      -1.027      -4.851        -0.863      -641.097     0.923
-fast      capture    2.184       0.000         -0.863      -641.692     0.923
-========  =========  ==========  ============  ==========  ===========  ======
+Flat timing read the tile's ``6_final.odb`` (c88a300224f1) and the top's
+``6_final.odb`` (807648fb4016). Netlists and SPEF are sign-off's own export
+and extraction of these databases. The tile's came from its last whole
+sign-off run. No whole run of the top had
+extracted its parasitics yet, so the top's came from a run of the
+parasitics check alone (``signoff run signoff/hesdin_bp.toml --only
+parasitics``), which passed its three items. ``make flat-timing`` runs the
+same extraction for both levels into ``build/layoutcheck/signoff/`` and
+then the six sessions. Its tile SPEF and netlist equal the whole run's
+apart from the SPEF date line, and its figures equal those of the first
+sessions to the last digit. The logs are
+``build/layoutcheck/flat_timing_CORNER_MODE.log``.
 
-At the slow corner the tiles' flip-flops see the clock from 2.442 to
-3.827 ns and the top's from 2.157 to 4.230 ns, so the top's own tree sets
-the spread. The worst hold is at the footprint banks' bit-mask inputs, from
-a feeder register clocked 1.57 ns before the bank. In the flow's own
-clock-tree runs of the top, hold repair ended at -0.071 ns and -0.078 ns on
-its placement estimate of the wires, so this figure must be read again with
-the top's SPEF:
+Sign-off's export leaves out only the cells without a signal pin (fill and
+decap), so the antenna diodes stay in the netlist and every RC tree is read
+whole. ORFS's ``6_final.v`` leaves the diodes out and is not read. Each
+corner reads its own Liberty files and SPEF, as listed below.
+
+======  ========================================  ========================  ====================
+Corner  Liberty (kit, SRAM)                       SPEF of both levels       Capacitance unit
+======  ========================================  ========================  ====================
+slow    ``slow_1p08V_125C``, ``slow_1p08V_125C``  ``slow_1p08V_125C.spef``  1.12 pF (maximum RC)
+fast    ``fast_1p32V_m40C``, ``fast_1p32V_m55C``  ``fast_1p32V_m40C.spef``  0.88 pF (minimum RC)
+======  ========================================  ========================  ====================
+
+Sign-off scales only the capacitance for its RC corners. Resistance is
+nominal in both files.
+
+With both SPEF files read, the script lists every driver that
+``report_parasitic_annotation`` reports as unannotated or partly
+unannotated, and counts the loads on its net (cell input pins and the top's
+output ports). A driver without load is listed by name and counted, and the
+run goes on. A driver with any load stops the run with exit 2, and so does
+any warning or error while a Liberty file, netlist, SPEF or the SDC is
+read. A constant driver with a load is no longer let through. Before this
+change the script stopped on the four unread byte-address inputs of
+AXI4-Lite:
 
 .. code-block:: text
 
-   u_fbank2.u_macro/A_BM[0] (RM_IHPSG13_2P_256x32_c2_bm_bist)    4.796    2.841   -1.955 (VIOLATED)
+   flat_timing: CANNOT RUN, 4 drivers without parasitics, first {axil_araddr[0]} {axil_araddr[1]} {axil_awaddr[0]} {axil_awaddr[1]}
+
+Every session now reports the same 1,018 drivers without parasitics, none
+of them loaded. Besides the four inputs they are the dummy loads of the
+clock trees (``clkload*``), 110 in the top and 904 in the tiles:
+
+.. code-block:: text
+
+   unloaded drivers without parasitics: 1018 (4 input ports, 1014 cell outputs)
+   input ports without load: axil_araddr[0], axil_araddr[1], axil_awaddr[0], axil_awaddr[1]
+
+The figures of the six sessions are given below. Slack and spread are in
+ns. A failing count is the number of endpoints with negative slack, and the
+number in parentheses is those inside the tiles.
+
+======  =======  =========  ==========  =============  ========  ========  =======  ======
+Corner  Mode     Setup WNS  Setup TNS   Failing        Hold WNS  Hold TNS  Failing  Spread
+======  =======  =========  ==========  =============  ========  ========  =======  ======
+slow    func     -4.447     -998.001    1,464 (1)      -0.788    -20.115   130 (0)  1.182
+slow    shift    -2.829     -17.687     8 (0)          -0.788    -20.117   130 (0)  1.182
+slow    capture  -4.447     -1,666.164  2,853 (1,382)  -0.788    -20.115   130 (0)  1.182
+fast    func     1.347      0.000       0 (0)          -0.552    -48.948   402 (0)  0.717
+fast    shift    -1.273     -8.018      8 (0)          -0.552    -48.945   402 (0)  0.717
+fast    capture  1.347      0.000       0 (0)          -0.552    -48.948   402 (0)  0.717
+======  =======  =========  ==========  =============  ========  ========  =======  ======
+
+The worst endpoint of each check is listed below with the start of its
+path.
+
+=====  ===================  ====================================================  ============================================
+Check  Corner and mode      Endpoint                                              Start point
+=====  ===================  ====================================================  ============================================
+setup  slow func, capture   ``u_fbank1.u_macro/B_BIST_MEN``                       ``u_bist_access.bist_active$_DFF_P_/Q``
+setup  slow and fast shift  ``scan_out[4]``                                       ``scan_lockup_4_end/Q``
+setup  fast func, capture   ``u_fbank1.u_macro/B_BIST_MEN`` (met, 1.347)          ``bist_sel[0]``
+hold   all six              ``u_core_sequencer.first_pending_q$_DFFE_PN0P_/SCD``  ``u_footprint_feeder.origin_q[0]$_DFF_P_/Q``
+=====  ===================  ====================================================  ============================================
+
+At the slow corner the worst setup paths are the top's own. They are the
+BIST enable of the footprint bank ``u_fbank1``, with the slack that the
+top's own sign-off timing gives, and the read crossbar's request queues:
+
+.. code-block:: text
+
+   u_fbank1.u_macro/B_BIST_MEN (RM_IHPSG13_2P_256x32_c2_bm_bist)    9.527   13.974   -4.447 (VIOLATED)
+   u_fbank1.u_macro/A_BIST_MEN (RM_IHPSG13_2P_256x32_c2_bm_bist)   10.120   13.575   -3.455 (VIOLATED)
+   u_read_crossbar.g_queue[4].u_fifo.addr_q[2][0]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)   11.099   13.454   -2.355 (VIOLATED)
+
+The paths into the tiles are seen only in this flat run. An extra sta
+session on the same inputs (slow corner, func and capture) listed every
+failing setup path by its start point. In capture, 1,381 of the 1,382
+tile endpoints are reset pins reached from ``rst_n`` through the test-mode
+bypass of the reset synchronizers, held to the SDC's bound of one clock
+period. The other one, also failing in func, is the scan data input of
+``u_tile0/u_command_feed.west_q[2]`` from ``scan_in[3]`` (-0.270 ns):
+
+.. code-block:: text
+
+   u_tile1/u_broadcast_feed.east_out[44]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)    7.178    8.268   -1.090 (VIOLATED)
+
+Hold fails only in the top, in every mode at both corners, first at the
+scan data input of ``first_pending_q`` (-0.788 ns at the slow corner,
+-0.552 ns at the fast corner):
+
+.. code-block:: text
+
+   u_core_sequencer.first_pending_q$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)    4.861    4.073   -0.788 (VIOLATED)
+   u_core_sequencer.first_pending_q$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)    2.217    1.665   -0.552 (VIOLATED)
 
 The shift-mode setup miss does not depend on wire load. Every chain ends in
 a lockup latch (``scan_lockup_4_end`` for chain 4), which opens on the
 falling edge at 20 ns, and every ``scan_out`` port carries half the 40 ns
-period as output delay, so the path has no time left. The five worst are
-``scan_out[4]`` to ``scan_out[7]`` and ``scan_out[0]``:
+period as output delay, so the path has no time left:
 
 .. code-block:: text
 
-   scan_out[4] (output)                   23.101   25.277   -2.176 (VIOLATED)
-   scan_out[5] (output)                   23.101   24.463   -1.362 (VIOLATED)
-   scan_out[6] (output)                   23.101   24.360   -1.259 (VIOLATED)
-   scan_out[7] (output)                   23.101   24.360   -1.259 (VIOLATED)
-   scan_out[0] (output)                   23.101   24.080   -0.979 (VIOLATED)
+   scan_out[4] (output)                   24.584   27.413   -2.829 (VIOLATED)
+   scan_out[3] (output)                   24.584   27.376   -2.792 (VIOLATED)
+   scan_out[0] (output)                   24.584   27.016   -2.432 (VIOLATED)
 
-3. Netlists for Flat Timing
-===========================
+The clock reaches 23,576 register clock pins, 20,280 of them in the tiles.
+The spread is the same in every mode. At the slow corner the tiles'
+registers see the clock from 4.603 to 5.073 ns and the top's from 4.142 to
+5.324 ns, so the top's own tree sets the spread of 1.182 ns. The earliest
+pin is ``u_footprint_feeder.g_word[2].data_q[34]$_DFF_P_/CLK`` and the
+latest ``u_clock_control.drain_enable$_DFF_PN1_/CLK``. At the fast corner
+the tiles span 1.896 to 2.164 ns and the top 1.685 to 2.403 ns (0.717 ns).
 
-ORFS writes ``6_final.v`` without its physical-only cells, the antenna
-diodes among them, while ``6_final.spef`` keeps the diodes' pins as nodes.
-``read_spef`` then cuts each RC tree at its diode, and the loads beyond it
-are unannotated. ``timing_netlist.tcl`` therefore writes each level's
-netlist again from ``6_final.odb`` without only the fill and decap cells,
-and ``flat_timing.tcl`` reads these by default.
+The table below compares the earlier estimate, which read the top's
+clock-tree netlist without SPEF, with the final layouts.
 
-With both SPEF files read, the script lists every driver that
-``report_parasitic_annotation`` reports as unannotated or partly
-unannotated. A driver is accepted only where it times nothing: a constant
-in the mode (tie cells, scan enable) or an output with no load (the clock
-tree's dummy loads). Any other such driver stops the run. ORFS's SPEF is
-extracted with the platform's single set of RC rules, so both corners read
-the same SPEF. The SRAM's fast Liberty is characterized at -55 C and the
-kit's at -40 C.
+=================  ========  ======
+Figure (ns)        Estimate  Final
+=================  ========  ======
+Setup, slow func   0.090     -4.447
+Setup, slow shift  -2.176    -2.829
+Hold, slow         -1.955    -0.788
+Hold, fast         -0.863    -0.552
+Spread, slow       2.073     1.182
+Spread, fast       0.923     0.717
+=================  ========  ======
+
+The estimate's worst hold endpoint, ``u_fbank2.u_macro/A_BM[0]``, meets
+hold by 0.933 ns on the final layouts. Other bit-mask inputs still fail, by
+up to -0.271 ns at ``u_fbank5.u_macro/A_BM[19]`` (slow func, read in a
+further sta session on the same inputs).
 
 4. Failing Inputs
 =================
@@ -192,12 +283,29 @@ placement, and the edited LEF from those views. All are kept under
    * - ``flat_timing.tcl``
      - the tile's ``6_final.v`` as written by ORFS, with both SPEF files
        (the top's from the development build)
-     - ``CANNOT RUN, 24 drivers without parasitics``, exit 2. Sixteen of
-       them are tile drivers (``u_tile0/_41376_/Y``), which are annotated
-       when the netlist keeps its diodes
+     - ``CANNOT RUN, 24 drivers without parasitics``, exit 2 (the script
+       before section 3's change). Sixteen of them are tile drivers
+       (``u_tile0/_41376_/Y``), which are annotated when the netlist keeps
+       its diodes
    * - ``flat_timing.tcl``
-     - the estimate of section 2
-     - ``flat_timing slow func: FAIL setup 0.090 hold -1.955 spread 2.073``,
+     - the top's SPEF replaced by the tile's (a SPEF of another design)
+     - ``CANNOT RUN, 270924 messages from read_spef ...``, first
+       ``instance u_setup.back_weight_zero$_DFF_P_:D not found``, exit 2
+   * - ``flat_timing.tcl``
+     - ``bad_flat_tile_net_removed.spef``, the tile's slow SPEF without the
+       net ``_00003_`` (driven by ``_35348_/Y``, two loads)
+     - ``CANNOT RUN, 4 loaded drivers without parasitics``, one in each
+       tile (``u_tile0/_35348_/Y (2 loads)``), exit 2
+   * - ``flat_timing.tcl``
+     - ``bad_flat_top_tile3_renamed.v``, the top's netlist with ``u_tile3``
+       renamed ``u_tile9``
+     - ``CANNOT RUN, u_tile3 has no cells from ...``, exit 2
+   * - ``flat_timing.tcl``
+     - the top's whole sign-off folder, which held no SPEF yet
+     - ``CANNOT RUN, no file .../parasitics/slow_1p08V_125C.spef``, exit 2
+   * - ``flat_timing.tcl``
+     - the final layouts of section 3
+     - ``flat_timing slow func: FAIL setup -4.447 hold -0.788 spread 1.182``,
        exit 1
 
 Run on the default paths before the top was routed, ``tile_channels.py``,
@@ -207,15 +315,23 @@ stopped with ``CANNOT RUN`` and exit 2.
 5. Not Run and Open
 ===================
 
-* The top's routed database, netlist and SPEF did not exist, so channel
-  width, pin pairs and the top's hold share were read at its clock tree, and
-  flat timing ran without the top's parasitics. All four must be run again
-  on the top's ``6_final`` files. Hold buffers added by the top's routing
-  repair are not in the 5.17%.
-* Flat timing is not met in this estimate: hold fails at both corners in
-  every mode, the spread is 2.07 ns at the slow corner and 0.92 ns at the
-  fast corner against 0.6 ns, and shift setup fails on the ``scan_out``
-  ports behind the chains' lockup latches.
+* The top's routed database did not exist when channel width, pin pairs
+  and the top's hold share were checked, so they were read at its clock
+  tree. All three must be run again on the top's ``6_final.odb``. Hold
+  buffers added by the top's routing repair are not in the 5.17%.
+* Flat timing is not met on the final layouts. Setup fails at the slow
+  corner in func and capture (-4.447 ns at the BIST enable of ``u_fbank1``,
+  and -1.090 ns on the tiles' reset pins in capture). Shift setup fails at
+  both corners on the ``scan_out`` ports behind the lockup latches. Hold
+  fails in the top at both corners in every mode (-0.788 ns and
+  -0.552 ns), and the spread is 1.182 ns at the slow corner and 0.717 ns at
+  the fast corner against 0.6 ns.
+* The top's SPEF came from a run of the parasitics check alone, not from a
+  whole sign-off run of the top. The run recorded here was not repeated on
+  the SPEF of the top's whole run.
+* The 1,018 unloaded drivers without parasitics are let through by name.
+  A net that ends at a tile port unread inside the tile would be let
+  through the same way, and none was found.
 * Skew is measured on late arrivals only. The 21 latches and the clock
   gates are not in the spread.
 * In the development build, whose tile views came from the tile's

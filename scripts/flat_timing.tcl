@@ -4,10 +4,10 @@
 # ----------------------------------------------------------------------
 
 # sta takes no script arguments, so settings come from the environment:
-# FLAT_CORNER (slow, fast), SIGNOFF_MODE (func, shift, capture), the
-# netlists and SPEF of both levels (FLAT_*_SPEF=none reads no parasitics),
-# and FLAT_SKEW_MAX in ns. The default netlists are written from each
-# level's 6_final.odb by timing_netlist.tcl, with their antenna diodes.
+# FLAT_CORNER (slow, fast), SIGNOFF_MODE (func, shift, capture), each
+# level's sign-off output folder (FLAT_TOP_SIGNOFF, FLAT_TILE_SIGNOFF) and
+# FLAT_SKEW_MAX in ns. FLAT_*_NETLIST and FLAT_*_SPEF replace single files
+# (FLAT_*_SPEF=none reads no parasitics).
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -20,14 +20,10 @@ proc cannot_run {text} {
     exit 2
 }
 
-set top_results  build/flow/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base
-set tile_results build/flow/bp_tile/results/ihp-sg13g2/bp_tile/base
 set corner       [setting FLAT_CORNER slow]
 set mode         [setting SIGNOFF_MODE func]
-set top_netlist  [setting FLAT_TOP_NETLIST build/layoutcheck/hesdin_bp_6_final.v]
-set tile_netlist [setting FLAT_TILE_NETLIST build/layoutcheck/bp_tile_6_final.v]
-set top_spef     [setting FLAT_TOP_SPEF $top_results/6_final.spef]
-set tile_spef    [setting FLAT_TILE_SPEF $tile_results/6_final.spef]
+set top_signoff  [setting FLAT_TOP_SIGNOFF build/signoff/hesdin_bp]
+set tile_signoff [setting FLAT_TILE_SIGNOFF build/signoff/bp_tile]
 set skew_max     [setting FLAT_SKEW_MAX 0.6]
 set tiles        {u_tile0 u_tile1 u_tile2 u_tile3}
 set ::env(SIGNOFF_MODE) $mode
@@ -43,16 +39,25 @@ switch $corner {
     slow {
         set libraries [list $kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                            $sram_lib/${sram}_slow_1p08V_125C.lib]
+        set extraction slow_1p08V_125C
     }
     fast {
         # The SRAM's fast Liberty is characterized at -55 C, the kit's at -40 C
         set libraries [list $kit_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                            $sram_lib/${sram}_fast_1p32V_m55C.lib]
+        set extraction fast_1p32V_m40C
     }
     default {
         cannot_run "unknown corner $corner"
     }
 }
+
+# Sign-off extracts with maximum RC for the slow corner and minimum RC for
+# the fast one, so each corner reads its own SPEF
+set top_netlist  [setting FLAT_TOP_NETLIST $top_signoff/layout/final.v]
+set tile_netlist [setting FLAT_TILE_NETLIST $tile_signoff/layout/final.v]
+set top_spef     [setting FLAT_TOP_SPEF $top_signoff/parasitics/$extraction.spef]
+set tile_spef    [setting FLAT_TILE_SPEF $tile_signoff/parasitics/$extraction.spef]
 
 set inputs [concat $libraries [list $top_netlist $tile_netlist]]
 foreach spef [list $top_spef $tile_spef] {
@@ -66,16 +71,31 @@ foreach path $inputs {
     }
 }
 
+# Any error or warning while an input is read stops the run, because a
+# SPEF of another design or netlist is read with warnings alone.
+proc read_input {args} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $args} error]
+    set text [sta::redirect_string_end]
+    set messages [regexp -all -inline -line {^(?:Warning|Error).*$} $text]
+    if {$failed} {
+        cannot_run "$args failed: $error"
+    }
+    if {[llength $messages]} {
+        cannot_run "[llength $messages] messages from $args, first: [lindex $messages 0]"
+    }
+}
+
 # ----------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------
 
 foreach library $libraries {
-    read_liberty $library
+    read_input read_liberty $library
 }
-read_verilog $top_netlist
-read_verilog $tile_netlist
-link_design hesdin_bp
+read_input read_verilog $top_netlist
+read_input read_verilog $tile_netlist
+read_input link_design hesdin_bp
 
 # Each tile must come from its netlist, never from a Liberty black box
 foreach tile $tiles {
@@ -91,12 +111,12 @@ foreach tile $tiles {
 
 set spef_levels {}
 if {$top_spef ne "none"} {
-    read_spef $top_spef
+    read_input read_spef $top_spef
     lappend spef_levels top
 }
 if {$tile_spef ne "none"} {
     foreach tile $tiles {
-        read_spef -path $tile $tile_spef
+        read_input read_spef -path $tile $tile_spef
     }
     lappend spef_levels tiles
 }
@@ -106,29 +126,31 @@ if {$tile_spef ne "none"} {
 # ----------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc constraints/hesdin_bp.sdc
+read_input read_sdc constraints/hesdin_bp.sdc
 
 # ----------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------
 
-# A driver without parasitics is accepted only where it times nothing: a
-# constant in this mode (tie cells, scan enable) or a net without loads
-# (the tree's dummy loads).
-proc times_nothing {name} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-        return 0
+# A driver without parasitics is accepted only where its net has no load:
+# an unread input port (the AXI4-Lite byte-address bits), a tree's dummy
+# load, or a net that ends at a tile port unread inside the tile. Each one
+# is listed by name. Any other driver without parasitics stops the run.
+proc load_count {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        cannot_run "annotation report names $name, which is no pin"
     }
-    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-        return 1
+    set loads 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {$other ne $pin && [$other is_load]} {
+            incr loads
+        }
     }
-    # An output without a net comes back as NULL
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net in {"" NULL}} {
-        return 1
-    }
-    return [expr {[llength [get_pins -quiet -of_objects $net]] <= 1}]
+    $pins finish
+    return $loads
 }
 
 if {[llength $spef_levels] == 0} {
@@ -136,32 +158,57 @@ if {[llength $spef_levels] == 0} {
 } elseif {[llength $spef_levels] == 1} {
     set parasitics "SPEF of the $spef_levels only, other wires without load: an estimate"
 } else {
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    # with_output_to_variable would hide an error of the report
+    sta::redirect_string_begin
+    set failed [catch {report_parasitic_annotation -report_unannotated} error]
+    set annotation [sta::redirect_string_end]
+    if {$failed} {
+        cannot_run "report_parasitic_annotation failed: $error"
+    }
+    set totals   0
     set reported 0
     set drivers  0
-    set accepted 0
-    set open     {}
+    set ports    {}
+    set unloaded {}
+    set loaded   {}
     foreach line [split $annotation "\n"] {
         if {[regexp {^Found (\d+) (?:partially )?unannotated drivers\.$} $line -> count]} {
+            incr totals
             incr reported $count
         } elseif {[regexp {^ (\S+)$} $line -> name]} {
             incr drivers
-            if {[times_nothing $name]} {
-                incr accepted
+            set loads [load_count $name]
+            if {$loads > 0} {
+                lappend loaded "$name ($loads loads)"
+            } elseif {[[sta::find_pin $name] is_top_level_port]} {
+                lappend ports $name
             } else {
-                lappend open $name
+                lappend unloaded $name
             }
         } elseif {$line ne "" && ![regexp {^  \S+$} $line]} {
             cannot_run "unparsed line in the annotation report: $line"
         }
     }
+    if {$totals != 2} {
+        cannot_run "annotation report gives $totals of its 2 totals"
+    }
     if {$drivers != $reported} {
         cannot_run "annotation report lists $drivers drivers, counts $reported"
     }
-    if {[llength $open]} {
-        cannot_run "[llength $open] drivers without parasitics, first [lrange $open 0 9]"
+    foreach name [concat $ports $unloaded] {
+        puts "no load, no parasitics: $name"
     }
-    set parasitics "SPEF of both levels, $accepted constant or unloaded drivers without parasitics"
+    puts [format "unloaded drivers without parasitics: %d (%d input ports, %d cell outputs)" \
+              [expr {[llength $ports] + [llength $unloaded]}] [llength $ports] [llength $unloaded]]
+    puts "input ports without load: [join $ports {, }]"
+    if {[llength $loaded]} {
+        foreach text $loaded {
+            puts "loaded, no parasitics: $text"
+        }
+        cannot_run "[llength $loaded] loaded drivers without parasitics, first [lrange $loaded 0 4]"
+    }
+    set parasitics [format "SPEF of both levels, %d unloaded drivers without parasitics (%d input ports)" \
+                        [expr {[llength $ports] + [llength $unloaded]}] [llength $ports]]
 }
 
 # ----------------------------------------------------------------------
@@ -175,6 +222,26 @@ set hold_tns  [total_negative_slack -min]
 if {abs($setup_wns) > 1e20 || abs($hold_wns) > 1e20} {
     cannot_run "no constrained path"
 }
+
+# Worst endpoint of one check and the number of endpoints that fail it
+proc worst_end {side} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        cannot_run "no $side path"
+    }
+    # The next search frees these paths, so the names are taken first
+    set end   [get_full_name [get_property [lindex $ends 0] endpoint]]
+    set start [get_full_name [get_property [lindex $ends 0] startpoint]]
+    set failing {}
+    foreach one [find_timing_paths -path_delay $side -group_path_count 1000000 -slack_max 0] {
+        dict set failing [get_full_name [get_property $one endpoint]] 1
+    }
+    set in_tiles [llength [lsearch -all -glob [dict keys $failing] u_tile*]]
+    return [list $end $start [dict size $failing] $in_tiles]
+}
+
+lassign [worst_end max] setup_end setup_start setup_failing setup_in_tiles
+lassign [worst_end min] hold_end hold_start hold_failing hold_in_tiles
 
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
@@ -233,9 +300,12 @@ if {$skew > $skew_max} {
 }
 
 puts "netlists     $top_netlist, $tile_netlist"
+puts "spef         $top_spef, $tile_spef"
 puts "parasitics   $parasitics"
-puts [format "setup        WNS %8.3f ns  TNS %10.3f ns" $setup_wns $setup_tns]
-puts [format "hold         WNS %8.3f ns  TNS %10.3f ns" $hold_wns $hold_tns]
+puts [format "setup        WNS %8.3f ns  TNS %10.3f ns  %d failing endpoints (%d in tiles), worst %s from %s" \
+          $setup_wns $setup_tns $setup_failing $setup_in_tiles $setup_end $setup_start]
+puts [format "hold         WNS %8.3f ns  TNS %10.3f ns  %d failing endpoints (%d in tiles), worst %s from %s" \
+          $hold_wns $hold_tns $hold_failing $hold_in_tiles $hold_end $hold_start]
 puts [format "clock spread %.3f ns over %d register clock pins (%d in tiles), %.3f ns at %s to %.3f ns at %s" \
           $skew [llength $pins] $in_tiles $earliest $earliest_pin $latest $latest_pin]
 dict for {level bounds} $range {
