@@ -290,10 +290,14 @@ module core_sequencer (
     // View overlap check
     // The words of a view go out only while at most the view before it is
     // outstanding, because the tiles keep one set of next-view parameters.
+    // The top's rst_n port also disables it, because at power-up rst_n here
+    // can read as released before the port reset has reached it.
+`ifndef SYNTHESIS
     view_words_after_retire : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!hesdin_bp.rst_n || !rst_n)
         !load_word || outstanding_q < 2'd2
     );
+`endif
 
     assign st_tag      = oldest_tag_q;
     assign half_busy   = half_busy_q;

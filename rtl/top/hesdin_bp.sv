@@ -588,8 +588,9 @@ module hesdin_bp (
     // Quiet tiles behind closed gates
     // A request or contribution left on the pins of a stopped tile would be
     // taken again in every cycle while the crossbar or accumulator runs.
-    // The port reset also disables it, since at power-up the synchronized
-    // core reset can read as released before rst_n has reached it.
+    // Every assertion of the core logic is disabled by rst_n as well as by
+    // core_rst_n. From a random or all-ones start core_rst_n can read as
+    // released until rst_n has passed the synchronizers.
     for (genvar tile = 0; tile < 4; tile++) begin : g_tile_check
         tile_quiet_when_gated : assert property (
             @(posedge clk) disable iff (!rst_n || !core_rst_n)

@@ -164,7 +164,9 @@ module read_crossbar (
     // A request that lands at an empty FIFO head and is the only request
     // of its bank in the next cycle must reach the tile's rd pins three
     // cycles after its E0 register, so it is registered at E4. The three
-    // flops below only feed the assertion.
+    // flops below only feed the assertion. The top's rst_n port also
+    // disables it, because at power-up rst_n here can read as released
+    // before the port reset has reached it.
     for (genvar tile_port = 0; tile_port < 8; tile_port++) begin : g_bound
         localparam int PORT = tile_port & 1;
         localparam int TILE = tile_port >> 1;
@@ -195,10 +197,12 @@ module read_crossbar (
             end
         end
 
+`ifndef SYNTHESIS
         read_return_within_four_cycles : assert property (
-            @(posedge clk) disable iff (!rst_n)
+            @(posedge clk) disable iff (!hesdin_bp.rst_n || !rst_n)
             !uncontended_e3_q || rd_valid[tile_port]
         );
+`endif
     end
 
 endmodule

@@ -88,10 +88,14 @@ module read_request_fifo (
 
     // Overflow check
     // The tile holds at most five reads in flight per port, so a push
-    // never finds all five entries occupied after the pop.
+    // never finds all five entries occupied after the pop. The top's rst_n
+    // port also disables it, because at power-up rst_n here can read as
+    // released before the port reset has reached it.
+`ifndef SYNTHESIS
     read_request_fifo_no_overflow : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!hesdin_bp.rst_n || !rst_n)
         !push_valid || !valid_shifted[DEPTH - 1]
     );
+`endif
 
 endmodule
