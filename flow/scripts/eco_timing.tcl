@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+# Sign-off reads capacitance at its maximum RC, about 1.12 times the
+# nominal that repair sees, so limits are met here with a 20% margin
+repair_design -cap_margin 20 -slew_margin 10
 repair_timing -setup -setup_margin 0.03 -hold_margin 0.03 -verbose
 repair_timing -hold -setup_margin 0.03 -hold_margin 0.03 -verbose
 
