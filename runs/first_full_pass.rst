@@ -161,12 +161,69 @@ Gate-level simulation        tile assertion at 4 ns      sequencer assertion fro
                                                          the all-ones start
 ===========================  ==========================  ==========================
 
-The ECO repairs capacitance at nominal RC, and sign-off takes 1.12 times
-that as its maximum, so the one pin is still over. The gate-level failure
+The ECO repaired capacitance at nominal RC, and sign-off takes 1.12 times
+that as its maximum, so the one pin was still over. The gate-level failure
 moved to the next assertion of the top's RTL that is disabled by the
-synchronized core reset alone. Both are open.
+synchronized core reset alone. Section 6 gives the fixes.
 
-6. Top Sign-Off, First Checks
+6. Tile Sign-Off Pass
+=====================
+
+The three misses left by the third run were fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Miss
+     - Fix
+   * - Scan output setup in shift, -1.12 ns at ``scan_out[2]``
+     - The tile keeps a lockup latch at each chain end, as the plan has
+       it, so its last bit leaves at the falling edge. The tile's own port
+       budget (``signoff/bp_tile.toml``, ``constraints/bp_tile.sdc``) now
+       gives ``scan_out`` 40% of the period outside and ``scan_in`` the
+       other 60%, which matches the next tile's capture at the rising edge
+       (Hesdin-BP Specification, section 12). The top's scan outputs keep
+       their locked half-period budget, so the top's chains end without a
+       latch and the tile chains get a tail flop behind ``u_tile3``
+       (section 9.2 of the specification, ``scan_stitch.tcl``).
+   * - ``u_broadcast_feed.west_q[48]`` at 304.3 fF against 300 fF
+     - ``eco_timing.tcl`` runs ``repair_design`` with a 20% capacitance and
+       a 10% slew margin. The ECO was run again from the routed database
+       before the first ECO, with sign-off's parasitics of that database:
+       four capacitance violations, two buffers and one resized cell for
+       setup, no violation after detailed routing and two antenna rounds.
+   * - Gate-level simulation, top assertions from the all-ones start
+     - ``core_rst_q`` starts at 1 and falls only at the third ``clk`` edge.
+       The assertions in ``core_sequencer``, ``read_crossbar`` and
+       ``read_request_fifo`` are now disabled by the top's ``rst_n`` port as
+       well as by their own reset. Their properties are unchanged.
+       ``signoff --only gatesim`` passed 22 of 22 at both levels.
+
+The fourth whole run, ``signoff run signoff/bp_tile.toml -j 4 --record`` at
+commit 317d74c on the tile after the new ECO, ended with SIGNOFF PASS (27
+checks passed, 54 minutes). Its verdict lines are kept in
+``runs/bp_tile_signoff.txt`` and its figures in ``runs/signoff.csv``.
+
+===========================  ==========================  ==========================
+Check                        Third run                   Fourth run
+===========================  ==========================  ==========================
+Setup, slow (worst item)     -1.119 ns (shift output)    +0.124 ns
+Hold                         +0.029 ns                   +0.030 ns
+Capacitance, worst pin       304.3 fF (at most 300)      pass
+Gate-level simulation        fail (all-ones start)       22 of 22
+Cell area                    607,223 um2                 607,260 um2
+Verdict                      FAIL                        PASS
+===========================  ==========================  ==========================
+
+The run notes what it left out: DRC density was not checked, 52 of 15,402
+compare points of the RTL check rest on 20,000 random cycles and not on a
+proof, and power comes from a simulation without cell delays, so glitch
+power is not counted. The pass holds for the tile alone. The top's flat
+timing still misses on paths that end inside the tiles (Own Layout and
+Timing Checks, section 3).
+
+7. Top Sign-Off, First Checks
 =============================
 
 ``signoff run signoff/hesdin_bp.toml`` was started on the top's GDS
@@ -194,7 +251,7 @@ are long and unbuffered. The hold miss lies on a scan input in functional
 mode, between the feeder and the sequencer. Each stands in
 ``signoff/pending`` with its figure.
 
-7. Not Run or Open
+8. Not Run or Open
 ==================
 
 * The top was routed with global overflow left in. Its detailed routing
