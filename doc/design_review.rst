@@ -35,12 +35,18 @@ and the other names are found through section 2.
      - serious
      - Five credits per port and five-entry request FIFOs, with the
        four-stage read path unchanged (Hesdin-BP Specification, section 5).
-     - Partial. The assertion ``read_return_within_four_cycles`` checks in
+     - Full. The assertion ``read_return_within_four_cycles`` checks in
        every bench run that an uncontended read is registered at E4 four
        cycles after E0, and ``read_request_fifo_no_overflow`` that no FIFO
-       takes a sixth request. No check shows one read per cycle on a port.
-     - No assertion failed in the 11 bench runs, pass (Bench, Mutants and
-       Coverage, section 4).
+       takes a sixth request. The tile bench runs the views of rate.hex at
+       contention 0 with ``+full_rate=1``, where every voxel needs a new
+       word on each port, and requires a read on each port in every cycle
+       with five in flight from the fifth read on.
+     - No assertion failed in the 11 bench runs, and the read-bound
+       assertion fails on a crossbar with an added cycle
+       (tests/unit/top/Makefile, target ``mutant``). Both ``+full_rate``
+       runs pass, 1,024 reads per port back to back, and fail with four
+       credits (Bench, Mutants and Coverage, section 6).
    * - R2
      - With the feeder's gate closed and ``fp_tready`` high, beat 0
        completes before the feeder's first clock edge, so the first view
@@ -63,12 +69,14 @@ and the other names are found through section 2.
      - The half is part of every reuse tag and in-flight match, and the
        reuse buffer is flushed at every view change (Hesdin-BP
        Specification, section 4).
-     - Partial. ``+test=boundary`` runs three views, each the previous one
-       moved by (3, 3) with other samples, so column (0, 0) of every tile
-       reads the words that column (3, 3) read in the view before. The
-       results are checked, but those words have left the reuse buffer
-       before they are read again (section 3).
-     - pass (Bench, Mutants and Coverage, section 4).
+     - Full. ``+test=boundary`` runs the case boundary_flat, whose row
+       step is 0.004 rows per voxel. Each of its three views is the
+       previous one moved by (3, 3) with other samples, so every voxel of
+       column (0, 0) of each tile reads the two words that every voxel of
+       column (3, 3) read in the view before, while they are still in the
+       reuse buffer.
+     - pass, and fails with the half removed from the tags and the flush
+       removed (Bench, Mutants and Coverage, section 6).
    * - R4
      - The throughput budget allowed 409 cycles per view and left the first
        view's load and the drain outside the measured window.
@@ -88,11 +96,12 @@ and the other names are found through section 2.
      - minor
      - The drain reads through both ports, one beat per cycle and 512
        cycles per block (Hesdin-BP Specification, section 6).
-     - Partial. ``+test=workload`` prints ``FIGURE drain_cycles`` with
-       ``dr_tready`` held at 1, but a longer drain only prints a note.
-       ``+test=backpressure`` checks the drain's data under back-pressure.
-     - 512 cycles (Bench, Mutants and Coverage, section 4, and
-       runs/signoff.csv).
+     - Full. ``+test=workload`` prints ``FIGURE drain_cycles`` with
+       ``dr_tready`` held at 1 and fails when the drain takes more than 512
+       cycles. ``+test=backpressure`` checks the drain's data under
+       back-pressure.
+     - 512 cycles, pass, and fails at 1,023 cycles with one drain read
+       every second cycle (Bench, Mutants and Coverage, section 6).
    * - R6
      - After power-on the SRAM root gate is closed, so BIST writes never
        reach the macros. A BIST access during a view corrupts a feeder write
@@ -103,14 +112,22 @@ and the other names are found through section 2.
        functional access. BIST_MEN is forced to 0 around each change, and
        ``bist_en`` may change only while idle (Hesdin-BP Interface,
        section 11).
-     - Partial. ``+test=bist`` writes and reads all twelve SRAMs through
-       both ports right after reset, then raises ``bist_en`` during a view
-       and during the drain and checks that no beat is taken.
-       tb/bist_hold_checker.sv holds ``fp_tready`` and ``dr_tvalid`` at 0
-       while ``bist_en`` is set in every run. BIST traffic during a view and
-       the BIST_MEN guard are not covered (section 3).
-     - pass (Bench in the CI Trial, section 5, and Bench, Mutants and
-       Coverage, section 4).
+     - Full, with the pin checks outside sign-off. ``+test=bist`` writes
+       and reads all twelve SRAMs through both ports right after reset and
+       again with ``rst_n`` held low. It holds a read with ``bist_men`` at
+       1 across two rises and two falls of ``bist_en``, and writes and
+       reads every SRAM while a view is processed and the accumulators
+       while the drain runs. tb/bist_hold_checker.sv holds ``fp_tready``
+       and ``dr_tvalid`` at 0 while ``bist_en`` is set. The ports cannot
+       show the other two rules, and the sign-off bench may not reach
+       inside the design, so tests/unit/top/sram_pin_checker.sv is bound
+       into every SRAM macro of the same BIST run (``make -C
+       tests/unit/top bist_pins``). It requires A_MEN and B_MEN at 0 while
+       BIST_EN is 1 and BIST_MEN at 0 in the cycle before and after each
+       change of BIST_EN, and each macro must see all twelve changes.
+     - pass, and fails on each of six broken copies of the guard, the
+       functional request gating and the SRAM gate (Bench, Mutants and
+       Coverage, section 6).
    * - R7
      - An inferred clock gate has its test input tied low or has none, so in
        shift its enable toggles with the shifted data and the chains lose
@@ -243,6 +260,14 @@ The covers named in section 1 are found as listed below.
    * - BIST stream hold
      - tb/bist_hold_checker.sv
      - every bench run
+   * - SRAM pin checker
+     - tests/unit/top/sram_pin_checker.sv, bound into every SRAM macro of
+       ``+test=bist``
+     - ``make -C tests/unit/top bist_pins``, with ``mutant_bist_guard``
+       and ``mutant_bist_request`` showing it fail
+   * - Tile bench, ``+full_rate``
+     - tests/unit/tile/tb_bp_tile.sv, views from tests/unit/tile/tile_cases.py
+     - ``make -f tests/unit/tile/tile.mk tile_test``
    * - ``bench_update_rate``
      - goal in signoff/hesdin_bp.limits.toml
      - sign-off check ``goals``
@@ -285,8 +310,8 @@ Figures of the last recorded sign-off run  runs/signoff.csv
 3. Open Covers
 ==============
 
-The rows below have no full cover yet. Each entry gives what is missing and
-what would cover it.
+The row below has no full cover yet. It gives what is missing and what
+would cover it.
 
 .. list-table::
    :header-rows: 1
@@ -295,50 +320,6 @@ what would cover it.
    * - ID
      - Not covered
      - Would be covered by
-   * - R1
-     - No check shows that a port sustains one read per cycle without
-       contention. The tile bench tests/unit/tile/tb_bp_tile.sv fails above
-       five reads in flight and prints the tile's rate, but it checks no
-       rate and has no run record. The run that shows the read-bound
-       assertion failing on a crossbar with an added cycle
-       (tests/unit/top/Makefile, target ``mutant``) has no run record
-       either.
-     - A check in the tile bench that, at contention 0 and with a new word
-       on every voxel (as in the first views of the case contention), each
-       port issues a read in every cycle with five in flight, seen to fail
-       once with four credits.
-   * - R3
-     - By the reference model's read addresses, the last three voxels of
-       column (3, 3) read rows 21 to 24 and the first three voxels of column
-       (0, 0) of the next view read rows 7 to 10, in all four tiles. With
-       four reuse entries (two per port) the earlier view's words are
-       replaced long before the next view reaches their rows, so a tag
-       without the half finds no stale entry and the case would pass
-       without the fix. This follows from reasoning, and no such mutant was
-       run.
-     - A case in which the first voxels of a view read the words that the
-       last voxels of the view before read, with other samples (for
-       example a row step near zero), seen to fail once with the half
-       removed from the tags and the flush removed.
-   * - R5
-     - A drain of 1,024 cycles would still pass, because the workload run
-       only prints a note when the drain takes longer than 512 cycles, and
-       the rate would still exceed 2.5.
-     - The workload run failing when the drain takes more than 512 cycles
-       with ``dr_tready`` held at 1, or a goal on ``bench_drain_cycles`` of
-       at most 512 in signoff/hesdin_bp.toml.
-   * - R6
-     - No BIST access is issued while functional traffic runs, so the block
-       of functional SRAM access is not seen. After ``bist_en`` is raised
-       during a view, only the stream ports are checked and the block is
-       then reset. The BIST_MEN guard around each change of ``bist_en`` is
-       not exercised, because the bench keeps ``bist_men`` at 0 itself, as
-       the controller must. BIST while ``rst_n`` is held low is not run.
-     - Assertions in the top's RTL that no functional SRAM access is issued
-       while the registered ``bist_en`` is 1 and that BIST_MEN is 0 in the
-       cycle before and after each change, a ``+test=bist`` step that
-       drives ``bist_men`` across a change of ``bist_en``, and a BIST pass
-       with ``rst_n`` held low.
    * - S1
      - The top's ``crossings`` check failed on the reset crossings before
        their scheme was listed in signoff/hesdin_bp.toml, and no later run

@@ -424,6 +424,69 @@ def make_boundary():
     assert status == model.IRQ_DONE
 
 # ----------------------------------------------------------------------
+# View boundary at a row step near zero
+# ----------------------------------------------------------------------
+
+BOUNDARY_FLAT_SEED = 5531
+
+
+def level_matrix():
+    # W = 256 everywhere and 0.004 rows per voxel, so every voxel of a
+    # column reads the same two words
+    depth = q16(256)
+    return [
+        [q16(1.3 * 256), q16(0.4 * 256), 0, q16(0.37 * 256)],
+        [q16(0.3 * 256), q16(1.1 * 256), q16(0.004 * 256), q16(0.45 * 256)],
+        [0, 0, 0, depth],
+    ]
+
+
+def shared_window(matrices, block):
+    bounds = [footprint(matrix, block) for matrix in matrices]
+    iu_low = min(bound[0] for bound in bounds)
+    iu_high = max(bound[1] for bound in bounds)
+    iv_low = min(bound[2] for bound in bounds)
+    iv_high = max(bound[3] for bound in bounds)
+    width = iu_high + 2 - iu_low
+    height = iv_high + 2 - iv_low
+    assert width <= model.WINDOW and height <= model.WINDOW, "footprints wider than the window"
+    return iu_low - (model.WINDOW - width) // 2, iv_low - (model.WINDOW - height) // 2
+
+
+def make_boundary_flat():
+    generator = random.Random(BOUNDARY_FLAT_SEED)
+    block = block_of(CENTRED_ORIGIN, WORKLOAD_SHIFT)
+
+    # Each view is the previous one moved by (3, 3) with new samples, so
+    # every voxel of column (0, 0) reads the two words that every voxel of
+    # column (3, 3) read in the view before, in all four tiles. Those words
+    # are still in the reuse buffer when the next view starts.
+    matrices = [translated(level_matrix(), 3 * step, 3 * step) for step in range(3)]
+    c0, r0 = shared_window(matrices, block)
+    views = [model.new_view(matrix, c0, r0, random_window(generator)) for matrix in matrices]
+
+    for earlier, later in zip(views, views[1:]):
+        for tile in range(model.TILES):
+            last = model.column_setup(earlier, block, tile, 3, 3)
+            first = model.column_setup(later, block, tile, 0, 0)
+            reads = set()
+            for column in (last, first):
+                for z in range(model.BLOCK_Z):
+                    iu, _, iv, _ = model.voxel_coordinates(column, z)
+                    reads.add(tuple(model.neighbourhood_reads(iu, iv)))
+            assert len(reads) == 1 and len(reads.pop()) == 2, "flat boundary words differ"
+
+            # Words of the earlier view must change every contribution
+            changed = sum(model.voxel_contribution(later["samples"], first, z)
+                          != model.voxel_contribution(earlier["samples"], first, z)
+                          for z in range(model.BLOCK_Z))
+            assert changed == model.BLOCK_Z, "flat boundary words carry equal data"
+
+    stream = [model.encode_view(view) for view in views]
+    _, status, _ = write_case("boundary_flat", stream, CENTRED_ORIGIN, WORKLOAD_SHIFT, len(views))
+    assert status == model.IRQ_DONE
+
+# ----------------------------------------------------------------------
 # Framing errors
 # ----------------------------------------------------------------------
 
@@ -828,6 +891,7 @@ def main():
     make_workload(views)
     make_edges()
     make_boundary()
+    make_boundary_flat()
     make_discard_first(views)
     make_all_discarded(views)
     make_depth()

@@ -183,3 +183,150 @@ negative contribution, about 4 s more of simulation, and was not added.
 Gate-level simulation was not run. The case table of Generated Test Cases
 does not list contention and far_origin yet, and the run table of Hesdin-BP
 Run does not list these runs.
+
+6. Review Covers
+================
+
+Checks were added for the covers of review findings R1, R3, R5 and R6 that
+Hesdin-BP Design Review, section 3, listed as open. Each was run on the RTL
+and then once on a copy of one RTL file broken on purpose. The copies were
+made outside the repository and given to Verilator in place of the
+original, and rtl/ was not changed. The additions are listed below.
+
+* boundary (R3). The new case boundary_flat has W = 256 and 0.004 rows per
+  voxel, so every voxel of a column reads the same two words. Each of its
+  three views is the previous one moved by (3, 3) with random samples, so
+  every voxel of column (0, 0) of each tile reads the two words that column
+  (3, 3) read in the view before, while they are still in the tile's four
+  reuse entries. The generator asserts both the shared words and that the
+  earlier view's words change all 16 contributions of the column.
+* workload (R5). The run fails when the drain takes more than 512 cycles
+  with ``dr_tready`` held at 1, where it only printed a note before.
+* bist (R6). A read is held on the bus with ``bist_men`` at 1 across two
+  rises and two falls of ``bist_en``, one SRAM through port A and one
+  through port B. All twelve SRAMs are written and read back with
+  ``rst_n`` held low. Every SRAM is written and read back 150 beats into
+  the block, with the tiles on view 0 and the feeder on view 1, and the
+  accumulators again during the drain.
+* SRAM pins (R6). tests/unit/top/sram_pin_checker.sv is bound into every
+  SRAM macro of the same bist run (``make -C tests/unit/top bist_pins``).
+  It requires A_MEN and B_MEN at 0 while BIST_EN is 1 and BIST_MEN at 0 in
+  the cycle before and the cycle after each change of BIST_EN, and every
+  macro must see all twelve changes. It was first written into tb/, but
+  the sign-off check ``design`` failed with ``fail bench/inside: ...
+  tb/hesdin_bp_tb.sv:352 bind RM_IHPSG13_2P_256x32_c2_bm_bist``, because
+  the sign-off bench may not reach inside the design.
+* Tile bench (R1). The views of rate.hex (from tile_cases.py) have W = 256
+  and exactly 2 rows per voxel from row 0.25, so every voxel needs a new
+  word on each port. With ``+full_rate=1`` at contention 0, every read of a
+  port must follow the one before in the next cycle, with five in flight
+  from the fifth read on. Two runs, tiles 0 and 3 with four reuse entries,
+  were added to ``tile_test`` in tests/unit/tile/tile.mk.
+
+The commands on the RTL are listed below. The sign-off runs used their own
+folders, and the mutants check was not run.
+
+.. code-block:: text
+
+   make cases
+   signoff run signoff/hesdin_bp.toml --only bench,coverage --out /var/cache/hesdin-bp/so/bench_covers -j 3
+   signoff run signoff/hesdin_bp.toml --only lock,design --out /var/cache/hesdin-bp/so/bench_covers_function -j 1
+   signoff run signoff/bp_tile.toml --only lock,design --out /var/cache/hesdin-bp/so/bench_covers_tile_function -j 1
+   make -f tests/unit/tile/tile.mk tile_test TILE_BUILD=...
+   make -C tests/unit/top sim mutant bist_pins mutant_bist_guard mutant_bist_request BUILD=...
+
+``make cases`` left every earlier case file unchanged. The results on the
+RTL are given below.
+
+======================================  ==========================================
+Run                                     Result
+======================================  ==========================================
+Sign-off ``bench``                      15 of 15 items passed, 11 runs, 12.5 s of
+                                        simulation (10.0 s in section 4, and
+                                        9.96 s in a run of an earlier version
+                                        under another load)
+Sign-off ``coverage``                   lines 99.829%, branches 99.738%, as before
+Sign-off ``lock`` and ``design``        pass at both levels
+boundary_flat in ``+test=boundary``     512 drain beats exact
+``+test=workload``                      drain 512 cycles, 3.132 updates per cycle
+``+test=bist``                          12 changes of ``bist_en``, each seen at
+                                        all 12 macros, no pin error
+``tile_test``                           15 of 15 runs pass. The two rate runs
+                                        give 1,024 reads per port back to back,
+                                        1,020 with five in flight, 1.000 voxels
+                                        per cycle
+tests/unit/top ``sim``                  24 passed, 0 failed
+======================================  ==========================================
+
+Each check was then seen to fail on the broken copies listed below, all
+made from the working tree's RTL. The half-only and flush-only copies of
+R3 show that the case needs both parts of the fix removed, since either
+one alone keeps the earlier view's words out. The existing case boundary
+passes on the copy with both removed, as section 3 of the review predicted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 18 36
+
+   * - ID
+     - Broken copy
+     - Run
+     - Result
+   * - R3
+     - tile_read_port.sv with the half removed from the tag and the flush
+       removed from the match and from the entry clear
+     - ``+test=boundary``
+     - BENCH FAIL, 32 of 512 beats of boundary_flat differ (column (0, 0)
+       of all four tiles). boundary and contention exact
+   * - R3
+     - half removed only, then flush removed only
+     - ``+test=boundary``
+     - BENCH PASS, both
+   * - R5
+     - drain_engine.sv issuing a read only every second cycle
+     - ``+test=workload``
+     - BENCH FAIL, ``drain took 1023 cycles for 512 beats``. The rate is
+       still 2.986, above 2.5
+   * - R6
+     - clock_control.sv with the SRAM gate enable cleared by ``rst_n``
+     - ``+test=bist``
+     - BENCH FAIL, all 12 reads of the pass in core reset return the
+       previous read-back word
+   * - R6
+     - bist_access.sv without the guard
+     - ``bist_pins`` (target ``mutant_bist_guard``)
+     - 8 pin errors, before and after each of the 4 held-read changes
+   * - R6
+     - bist_access.sv guarding only the cycle before the change, then only
+       the cycle after it
+     - ``bist_pins``
+     - 4 pin errors each, in the unguarded cycle
+   * - R6
+     - read_crossbar.sv with bank requests not held off by the registered
+       ``bist_en`` (target ``mutant_bist_request``)
+     - ``bist_pins``
+     - 399 pin errors, B_MEN of footprint banks while BIST_EN is 1
+   * - R6
+     - accumulate_pipeline.sv with A_MEN and B_MEN not held off
+     - ``bist_pins``
+     - 75 pin errors, accumulator banks while BIST_EN is 1
+   * - R1
+     - tile_read_port.sv with four credits
+     - tile bench, rate.hex, tiles 0 and 3
+     - FAIL, longest run 4 reads, none with five in flight, 0.801 voxels
+       per cycle
+   * - R1
+     - read_crossbar.sv with an added return cycle (target ``mutant``)
+     - tests/unit/top smoke bench
+     - ``read_return_within_four_cycles`` fails
+
+The following was not run or stays open. The mutants check was not run, so
+its figures in section 4 predate these tests. Gate-level simulation was not
+run. The pin checker and the tile bench run outside CI and sign-off, and an
+assertion of the pin rules in the top's RTL would put them into every bench
+and gate-level run. In the tile, a tag compare serves both stored and
+in-flight entries. boundary_flat fetches its shared words 15 voxels before
+the view ends, so a stale match on a word still in flight was not built
+separately. A BIST word returned to a tile is not observed at the tile
+pins. It is ruled out only through the check that no functional read
+reaches a footprint bank while BIST_EN is 1.

@@ -67,6 +67,7 @@ module hesdin_bp_tb;
     localparam string CASE_DEPTH         = "depth";
     localparam string CASE_SATURATE      = "saturate";
     localparam string CASE_BOUNDARY      = "boundary";
+    localparam string CASE_BOUNDARY_FLAT = "boundary_flat";
     localparam string CASE_CONTENTION    = "contention";
     localparam string CASE_FAR_ORIGIN    = "far_origin";
 
@@ -1349,6 +1350,20 @@ module hesdin_bp_tb;
                            what, sram, port ? "B" : "A", address, got, bist_dout));
     endtask
 
+    // SRAMs first to last, each written through one port and read back
+    // through the other at an address of its own
+    task automatic bist_cross_check(input int first, input int last, input int round, input string what);
+        logic [7:0] address;
+        logic       port;
+
+        for (int sram = first; sram <= last; sram++) begin
+            address = 8'(17 * round + 29 * sram);
+            port    = 1'((sram + round) % 2);
+            bist_write(sram, port, address, bist_pattern(sram, round, address), 32'hFFFF_FFFF);
+            bist_read_expect(sram, !port, address, bist_pattern(sram, round, address), what);
+        end
+    endtask
+
     // Read-back holds while the same SRAM is written or its port changes
     task automatic bist_hold_expect(input int sram, input logic [31:0] expected, input string what);
         for (int i = 0; i < 6; i++) begin
@@ -1385,8 +1400,9 @@ module hesdin_bp_tb;
         drain_cycles  = drain_last_cycle - drain_first_cycle + 1;
         load_start_ns = fp_first_ns;
         load_end_ns   = drain_last_ns;
-        if (drain_cycles != longint'(DRAIN_BEATS))
-            note($sformatf("drain took %0d cycles for %0d beats with dr_tready high", drain_cycles, DRAIN_BEATS));
+        if (drain_cycles > longint'(DRAIN_BEATS))
+            fail($sformatf("workload: drain took %0d cycles for %0d beats with dr_tready high, one beat per cycle expected",
+                           drain_cycles, DRAIN_BEATS));
 
         rate = real'(c.accepted) * 1024.0 / real'(window);
         $display("FIGURE update_rate %0.3f", rate);
@@ -1501,12 +1517,18 @@ module hesdin_bp_tb;
 
     task automatic test_boundary();
         case_t c;
+        case_t flat;
         case_t contention;
 
         get_case(CASE_BOUNDARY, c);
+        get_case(CASE_BOUNDARY_FLAT, flat);
         get_case(CASE_CONTENTION, contention);
-        watchdog_cycles = block_limit(c) + block_limit(contention);
+        watchdog_cycles = block_limit(c) + block_limit(flat) + block_limit(contention);
         run_case(c, "boundary");
+
+        // Every voxel of each tile's first column reads the reuse buffer's
+        // words of the view before, which hold other samples
+        run_case(flat, "boundary flat row step");
 
         // Tile 3 behind the others while the next views wait for its
         // footprint half, then all four tiles on the same banks
@@ -2042,42 +2064,74 @@ module hesdin_bp_tb;
         if (fp_tready !== 1'b0 || dr_tvalid !== 1'b0)
             fail($sformatf("fp_tready %b dr_tvalid %b after BIST", fp_tready, dr_tvalid));
 
+        // A read held on the bus across each change of bist_en, through
+        // port A and then port B. The ports cannot show the BIST_MEN guard,
+        // so the SRAM pin checker of the top's unit tests watches it.
+        for (int port = 0; port < 2; port++) begin
+            bist_sel  = port ? 4'd9 : 4'd2;
+            bist_port = 1'(port);
+            bist_addr = 8'h5A;
+            bist_wen  = 1'b0;
+            bist_ren  = 1'b1;
+            bist_men  = 1'b1;
+            wait_cycles(3);
+            bist_en = 1'b1;
+            wait_cycles(5);
+            bist_en = 1'b0;
+            wait_cycles(5);
+            bist_men = 1'b0;
+            bist_ren = 1'b0;
+            wait_cycles(2);
+        end
+
+        // BIST with the core logic held in reset
+        rst_n = 1'b0;
+        wait_cycles(MIN_RESET_CLK);
+        bist_enable(1'b1);
+        bist_cross_check(0, 11, 3, "BIST in core reset");
+        bist_enable(1'b0);
+        rst_n = 1'b1;
+        check_after_reset(RESET_CORE, "bist in core reset");
+
         // A block after BIST
         run_case(c, "bist block after BIST");
 
-        // BIST request during a view: the streams stop
+        // BIST accesses during a view, with the tiles, the accumulators and
+        // the feeder still at work. The streams stop and every BIST word
+        // reads back. The SRAM pin checker of the top's unit tests also
+        // requires every functional MEN at 0 while BIST_EN is 1.
         prepare_block(c);
         start_block("bist during a view");
         fp_start(c);
-        wait_fp_beats(VIEW_BEATS + 40, block_limit(c), "bist during a view");
+        wait_fp_beats(VIEW_BEATS + 150, block_limit(c), "bist during a view");
         drain_check_data = 1'b0;
-        bist_en          = 1'b1;
-        wait_cycles(2);
+        bist_enable(1'b1);
         beats_before   = fp_accepted;
         drained_before = drain_beats;
-        wait_cycles(80);
+        bist_cross_check(0, 11, 4, "BIST during a view");
+        wait_cycles(20);
         if (fp_accepted != beats_before || drain_beats != drained_before)
             fail($sformatf("bist during a view: %0d footprint and %0d drain beats taken while bist_en was set",
                            fp_accepted - beats_before, drain_beats - drained_before));
-        bist_en = 1'b0;
+        bist_enable(1'b0);
         wait_cycles(2000);
         reset_pulse(RESET_CORE, MIN_RESET_CLK, 1'b0);
         check_after_reset(RESET_CORE, "bist during a view");
 
-        // BIST request during the drain
+        // BIST accesses to the accumulators during the drain
         prepare_block(c);
         start_block("bist during the drain");
         fp_start(c);
         wait_drain_beats(100, block_limit(c), "bist during the drain");
         drain_check_data = 1'b0;
-        bist_en = 1'b1;
-        wait_cycles(2);
+        bist_enable(1'b1);
         drained_before = drain_beats;
-        wait_cycles(80);
+        bist_cross_check(8, 11, 5, "BIST during the drain");
+        wait_cycles(40);
         if (drain_beats != drained_before)
             fail($sformatf("bist during the drain: %0d drain beats taken while bist_en was set",
                            drain_beats - drained_before));
-        bist_en = 1'b0;
+        bist_enable(1'b0);
         wait_cycles(1000);
         reset_pulse(RESET_CORE, MIN_RESET_CLK, 1'b0);
         check_after_reset(RESET_CORE, "bist during the drain");

@@ -32,6 +32,7 @@ module tb_bp_tile #(
     int    reset_at;
     int    reset_release;
     int    view_count;
+    int    full_rate;
 
     // ----------------------------------------------------------------------
     // Device under test
@@ -142,6 +143,10 @@ module tb_bp_tile #(
     int driven_history [2][8];
     int longest_wait [2];
     int reads [2];
+    int last_request [2];
+    int run_length [2];
+    int longest_run [2];
+    int full_flight [2];
 
     // view sequencing
     int  next_view;
@@ -252,6 +257,14 @@ module tb_bp_tile #(
             outstanding = issued[port] - driven_history[port][(cycle + 6) % 8];
             if (outstanding > CREDITS) begin
                 fail($sformatf("port %0d holds %0d reads in flight", port, outstanding));
+            end
+            if (outstanding == CREDITS) begin
+                full_flight[port]++;
+            end
+            run_length[port]   = (last_request[port] == cycle - 1) ? run_length[port] + 1 : 1;
+            last_request[port] = cycle;
+            if (run_length[port] > longest_run[port]) begin
+                longest_run[port] = run_length[port];
             end
             if (request_bank[port].size() > CREDITS) begin
                 fail($sformatf("port %0d request queue overflows", port));
@@ -483,9 +496,13 @@ module tb_bp_tile #(
             request_ready[port].delete();
             return_cycle[port].delete();
             return_word[port].delete();
-            issued[port] = 0;
-            reads[port]  = 0;
-            driven[port] = 0;
+            issued[port]       = 0;
+            reads[port]        = 0;
+            driven[port]       = 0;
+            last_request[port] = -2;
+            run_length[port]   = 0;
+            longest_run[port]  = 0;
+            full_flight[port]  = 0;
             driven_history[port] = '{default: 0};
         end
         next_view      = 0;
@@ -565,6 +582,10 @@ module tb_bp_tile #(
         if (!$value$plusargs("shuffle=%d", shuffle)) shuffle = 0;
         if (!$value$plusargs("sequence_delay=%d", sequence_delay)) sequence_delay = 12;
         if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
+        if (!$value$plusargs("full_rate=%d", full_rate)) full_rate = 0;
+        if (full_rate != 0 && (contention != 0 || reset_at >= 0)) begin
+            $fatal(1, "+full_rate needs +contention=0 and no +reset_at");
+        end
         reset_release = RESET_CYCLES;
         void'($urandom(seed));
 
@@ -590,6 +611,10 @@ module tb_bp_tile #(
         flag_state     = '{default: ZERO};
         first_ac_cycle = -1;
         last_ac_cycle  = -1;
+        last_request   = '{default: -2};
+        run_length     = '{default: 0};
+        longest_run    = '{default: 0};
+        full_flight    = '{default: 0};
         broadcast_history = '{default: '0};
         command_history   = '{default: '0};
         status_history    = '{default: '0};
@@ -619,6 +644,24 @@ module tb_bp_tile #(
         $display("reads per voxel %.3f, longest bank wait %0d/%0d cycles, longest contribution gap %0d cycles",
                  real'(reads[0] + reads[1]) / real'(view_count * 256), longest_wait[0], longest_wait[1],
                  longest_gap);
+
+        // With a new word on every voxel and no contention, each port must
+        // issue a read in every cycle, which keeps five reads in flight
+        // from its fifth read on
+        if (full_rate != 0) begin
+            for (int port = 0; port < 2; port++) begin
+                $display("port %0d: %0d reads, longest back-to-back run %0d, %0d reads issued with %0d in flight",
+                         port, reads[port], longest_run[port], full_flight[port], CREDITS);
+                if (longest_run[port] != reads[port]) begin
+                    fail($sformatf("port %0d: %0d reads, but the longest run of reads in consecutive cycles is %0d",
+                                   port, reads[port], longest_run[port]));
+                end
+                if (full_flight[port] != reads[port] - (CREDITS - 1)) begin
+                    fail($sformatf("port %0d: %0d of %0d reads issued with %0d in flight, expected all from the %0dth on",
+                                   port, full_flight[port], reads[port], CREDITS, CREDITS));
+                end
+            end
+        end
         if (errors != 0) begin
             $fatal(1, "FAIL %0d errors", errors);
         end

@@ -23,7 +23,8 @@ TILE_CASES     := $(TILE_CASES_DIR)/workload.hex
 # ----------------------------------------------------------------------
 
 # Contention is the chance, in percent, that each of the other three tiles
-# asks for the same bank in a cycle.
+# asks for the same bank in a cycle. The rate views need a new word on
+# every voxel, and full_rate requires a read on each port in every cycle.
 .PHONY: tile_test tile_lint
 
 tile_test: tile_lint $(TILE_CASES) $(TILE_BUILD)/obj_8/Vtb_bp_tile $(TILE_BUILD)/obj_4/Vtb_bp_tile \
@@ -41,6 +42,8 @@ tile_test: tile_lint $(TILE_CASES) $(TILE_BUILD)/obj_8/Vtb_bp_tile $(TILE_BUILD)
 	$(TILE_BUILD)/obj_4/Vtb_bp_tile  +cases=$(TILE_CASES_DIR)/workload.hex +tile=0 +contention=25 +seed=15
 	$(TILE_BUILD)/obj_5/Vtb_bp_tile  +cases=$(TILE_CASES_DIR)/boundary.hex +tile=2 +contention=25 +seed=9
 	$(TILE_BUILD)/obj_16/Vtb_bp_tile +cases=$(TILE_CASES_DIR)/workload.hex +tile=2 +contention=25 +seed=10
+	$(TILE_BUILD)/obj_4/Vtb_bp_tile  +cases=$(TILE_CASES_DIR)/rate.hex +tile=0 +contention=0 +full_rate=1
+	$(TILE_BUILD)/obj_4/Vtb_bp_tile  +cases=$(TILE_CASES_DIR)/rate.hex +tile=3 +contention=0 +full_rate=1
 
 tile_lint: $(TILE_RTL)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \

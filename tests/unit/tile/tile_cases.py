@@ -226,6 +226,38 @@ def boundary_set():
     return [(view, block, halves[index], index == 0) for index, view in enumerate(views)]
 
 # ----------------------------------------------------------------------
+# Full read rate
+# ----------------------------------------------------------------------
+
+def rate_set(generator):
+    # W = 256, one window column per voxel column in x and exactly 2 rows
+    # per voxel in z, starting at row 0.25. Every voxel then reads one new
+    # even row on port 0 and one new odd row on port 1, and rows 0 to 31
+    # are all inside the window.
+    block = cases.block_of((0, 0, 0), cases.WORKLOAD_SHIFT)
+    depth = cases.q16(256)
+    matrix = [
+        [depth, 0, 0, cases.q16(0.5 * 256)],
+        [0, 0, cases.q16(2 * 256), cases.q16(0.25 * 256)],
+        [0, 0, 0, depth],
+    ]
+    views = [model.new_view(matrix, -4, 0, random_samples(generator)) for _ in range(4)]
+
+    for view in views:
+        for tile in range(model.TILES):
+            last_reads = None
+            for yl in range(model.TILE_SIDE):
+                for xl in range(model.TILE_SIDE):
+                    column = model.column_setup(view, block, tile, xl, yl)
+                    for z in range(model.BLOCK_Z):
+                        iu, _, iv, _ = model.voxel_coordinates(column, z)
+                        reads = model.neighbourhood_reads(iu, iv)
+                        assert len(reads) == 2 and reads[0][0] % 2 == 0, "rate view misses a read"
+                        assert last_reads is None or not set(reads) & set(last_reads), "rate view reuses a word"
+                        last_reads = reads
+    return [(view, block, index % 2, index == 0) for index, view in enumerate(views)]
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -242,6 +274,7 @@ def main():
     write_views(folder / "workload.hex", workload_set())
     write_views(folder / "edges.hex", edge_set(generator))
     write_views(folder / "boundary.hex", boundary_set())
+    write_views(folder / "rate.hex", rate_set(generator))
 
 
 if __name__ == "__main__":

@@ -18,9 +18,11 @@ BENCH     := sg13g2_slgcp_1_model.sv bp_tile_stand_in.sv hesdin_bp_smoke_tb.sv
 VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
                    --timescale 1ns/1ps +define+FUNCTIONAL --top-module hesdin_bp_smoke_tb
 
-.PHONY: all sim four_state accumulate synth timing mutant mutant_gated_tile mutant_view_words clean
+.PHONY: all sim four_state accumulate synth timing mutant mutant_gated_tile mutant_view_words \
+        bist_pins mutant_bist_guard mutant_bist_request clean
 
-all: sim four_state accumulate mutant mutant_gated_tile mutant_view_words synth timing
+all: sim four_state accumulate mutant mutant_gated_tile mutant_view_words bist_pins mutant_bist_guard \
+     mutant_bist_request synth timing
 
 # ----------------------------------------------------------------------
 # Simulation
@@ -97,6 +99,51 @@ mutant_view_words:
 	    > $(BUILD)/mutant_view_words/run.log 2>&1 || true
 	grep -q 'view_words_after_retire' $(BUILD)/mutant_view_words/run.log
 	@echo "mutant caught by view_words_after_retire"
+
+# ----------------------------------------------------------------------
+# SRAM pins in the top-level bench's BIST run
+# ----------------------------------------------------------------------
+
+# The pin checker is bound into every SRAM macro, which the sign-off bench
+# may not do. The BIST run changes bist_en twelve times, and every macro
+# must see each change with BIST_MEN at 0 around it and no functional MEN
+# while BIST_EN is 1.
+PIN_BENCH := $(TOP_BENCH) sram_pin_checker.sv
+
+define pin_run
+	verilator $(FULL_FLAGS) -Mdir $(BUILD)/$(1)/sim $(RTL_LIB) $(RTL_TILE) $(2) \
+	    $(SRAM_SIM) sg13g2_slgcp_1_model.sv $(PIN_BENCH) > $(BUILD)/$(1)/build.log 2>&1
+	cd $(REPO) && $(BUILD)/$(1)/sim/Vhesdin_bp_tb +test=bist +period_ns=7.5 > $(BUILD)/$(1)/run.log 2>&1 || true
+endef
+
+bist_pins:
+	mkdir -p $(BUILD)/bist_pins
+	$(call pin_run,bist_pins,$(RTL_TOP))
+	grep -q '^BENCH PASS' $(BUILD)/bist_pins/run.log
+	! grep -q 'SRAM PIN ERROR' $(BUILD)/bist_pins/run.log
+	test $$(grep -c 'SRAM PIN SUMMARY .*: 0 errors, 12 changes of BIST_EN' $(BUILD)/bist_pins/run.log) -eq 12
+	@echo "SRAM pins clean in the BIST run"
+
+# The pin checker must fire when the BIST_MEN guard is lost
+mutant_bist_guard:
+	mkdir -p $(BUILD)/mutant_bist_guard
+	sed 's/assign guard       = sample_q != active_q || active_q != late_q;/assign guard       = 1'"'"'b0;/' \
+	    $(REPO)/rtl/top/bist_access.sv > $(BUILD)/mutant_bist_guard/bist_access.sv
+	! cmp -s $(REPO)/rtl/top/bist_access.sv $(BUILD)/mutant_bist_guard/bist_access.sv
+	$(call pin_run,mutant_bist_guard,$(filter-out %/bist_access.sv,$(RTL_TOP)) $(BUILD)/mutant_bist_guard/bist_access.sv)
+	grep -q 'BIST_MEN set in the cycle before' $(BUILD)/mutant_bist_guard/run.log
+	grep -q 'in the cycle after BIST_EN changed' $(BUILD)/mutant_bist_guard/run.log
+	@echo "mutant caught by the SRAM pin checker"
+
+# The pin checker must fire when bank reads go on in BIST mode
+mutant_bist_request:
+	mkdir -p $(BUILD)/mutant_bist_request
+	sed 's/^\( *&& head_bank\[2 \* tile + PORT\] == 2.(LOCAL)\)$$/\1;/; /^ *&& !bist_active;$$/d' \
+	    $(REPO)/rtl/top/read_crossbar.sv > $(BUILD)/mutant_bist_request/read_crossbar.sv
+	! cmp -s $(REPO)/rtl/top/read_crossbar.sv $(BUILD)/mutant_bist_request/read_crossbar.sv
+	$(call pin_run,mutant_bist_request,$(filter-out %/read_crossbar.sv,$(RTL_TOP)) $(BUILD)/mutant_bist_request/read_crossbar.sv)
+	grep -q 'B_MEN 1 while BIST_EN is 1' $(BUILD)/mutant_bist_request/run.log
+	@echo "mutant caught by the SRAM pin checker"
 
 # ----------------------------------------------------------------------
 # Synthesis cell count, tiles and SRAMs as black boxes
