@@ -53,6 +53,43 @@ if {[llength [get_clocks -quiet axil_clk]] && [llength [get_clocks -quiet clk]]}
 }
 
 # ----------------------------------------------------------------------
+# Clock buffer fanout
+# ----------------------------------------------------------------------
+
+# The tree builder can leave a buffer of a gated branch driving more than
+# the kit's fanout limit of 8. Its loads are split into groups of at most
+# 8 in order of x, each behind a copy of the driver, so every sink of the
+# branch gains the same stage.
+set fanout_limit 8
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net   [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        lappend loads [list $iterm [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]]
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+    set loads  [lsort -real -index 1 $loads]
+    set groups [expr {int(ceil(double([llength $loads]) / $fanout_limit))}]
+    set size   [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set master [[$inst getMaster] getName]
+    for {set group 0} {$group < $groups} {incr group} {
+        set pins {}
+        foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+            set iterm [lindex $load 0]
+            set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+            lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+        }
+        insert_buffer -buffer_cell $master -load_pins $pins \
+            -buffer_name [$inst getName]_split_$group -net_name [$net getName]_split
+    }
+    utl::info FLW 971 "[$inst getName]: [llength $loads] loads split over $groups copies of $master"
+}
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
