@@ -593,8 +593,10 @@ entries, of which 5,242 are flip-flops, and 541,400 um2 of placed cells
 with scan. That filled 85.2% of the first tile core, and the clock tree
 found no room, so the outline was recomputed (outline 2). Its top then
 overflowed at global routing, because a 60 um pin channel 1 could not carry
-the read returns, requests and feeder writes along the die. The outline
-fixed at RTL freeze (outline 3) is listed below with the estimate.
+the read returns, requests and feeder writes along the die. RTL freeze is
+declared at commit ee1e2b4, and the outline fixed with it (outline 3) is
+listed below with the estimate. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

@@ -121,6 +121,24 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - about 7,300
      - 434 after the first detailed routing, 1,606 after the antenna rounds (router's count)
      - channels 180, 120, 120 um
+   * - tile ECO with margins, fourth sign-off run
+     - bp_tile
+     - ECO from the routed database, GDS, ``signoff run`` whole (commit 317d74c)
+     - +0.124
+     - 0
+     - +0.030
+     - 0
+     - 0 in routing, antenna 0, DRC and LVS pass
+     - 607,260 um2; SIGNOFF PASS
+   * - flat timing, final layouts
+     - both
+     - sta on sign-off netlists and SPEF, every mode, slow and fast
+     - -4.447 (top, BIST enable); -1.090 in capture (test-bypass reset into the tiles)
+     - -998.0 func slow
+     - -0.788 slow, -0.552 fast
+     - n/a
+     - n/a
+     - clock spread 1.182 ns slow against 0.6
    * - bench, mutants and coverage
      - hesdin_bp
      - RTL simulation, mutants, coverage (CI trial of 2dac406)
@@ -145,4 +163,4 @@ tile's sign-off) and ``own_layout_checks.rst`` (the project's own layout
 and flat timing checks), ``own_simulation_checks.rst`` (reset X, scan shift
 and idle power). ``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the last such run of each level (the
-tile's third sign-off run of the first full pass).
+tile's fourth sign-off run, First Full Pass, section 6).
