@@ -187,12 +187,14 @@ and the other names are found through section 2.
      - Both synchronizer stages sample the port without an asynchronous
        clear, so assertion and release take effect on the domain's own edges
        (Hesdin-BP Specification, section 8.2).
-     - Partial. ``+test=resets`` applies each reset in each of the four
+     - Full. ``+test=resets`` applies each reset in each of the four
        ``clk`` cycles of a START crossing between the clocks and runs a
-       block after it. The timing rests on the sign-off check
-       ``crossings``, which has no recorded pass at the top (section 3).
+       block after it. The sign-off check ``crossings`` holds each reset
+       to the synchronizer scheme in func, with the test bypass listed
+       for shift and capture.
      - Bench pass (Bench, Mutants and Coverage, section 4). ``crossings``
-       failed on the unlisted reset crossings (First Full Pass, section 6).
+       pass, 6 of 6, in the top's whole sign-off run (First Full Pass,
+       section 7).
    * - S2
      - The weight (1/W)^2 rounds to zero in Q8.16 at the workload's depth of
        about 2,400 voxels, so every contribution is zero.
@@ -310,19 +312,6 @@ Figures of the last recorded sign-off run  runs/signoff.csv
 3. Open Covers
 ==============
 
-The row below has no full cover yet. It gives what is missing and what
-would cover it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 50 44
-
-   * - ID
-     - Not covered
-     - Would be covered by
-   * - S1
-     - The top's ``crossings`` check failed on the reset crossings before
-       their scheme was listed in signoff/hesdin_bp.toml, and no later run
-       of it is recorded.
-     - A recorded run of ``signoff run signoff/hesdin_bp.toml --only
-       crossings`` that passes.
+Every row of section 1 has a full cover. Two covers lie outside sign-off
+and CI: the SRAM pin checks of R6 run in tests/unit/top, and the rate
+check of R1 runs in the tile unit bench.

@@ -223,43 +223,68 @@ power is not counted. The pass holds for the tile alone. The top's flat
 timing still misses on paths that end inside the tiles (Own Layout and
 Timing Checks, section 3).
 
-7. Top Sign-Off, First Checks
-=============================
+7. Top Sign-Off
+===============
 
-``signoff run signoff/hesdin_bp.toml`` was started on the top's GDS
-(build/signoff/hesdin_bp). When this record was written, its DRC, LVS, IR
-drop, mutants and later checks had not finished. Lock, size, design,
-equivalence, antenna, bench, coverage, placement, grid, gate-level
-simulation, parasitics, power and corners had passed. The failures so far
-are listed below.
+A first top run was stopped by the end of a working session before its
+DRC, LVS, IR drop and mutants had finished. The structure items it found
+(the byte-address bits and bit 0 of the responses) are listed under
+``[[allow]]``, and the reset crossings got their entries: the synchronizer
+scheme in func, and scheme other for the test bypass in shift and capture.
+
+``signoff run signoff/hesdin_bp.toml -j 8 --record`` was then run whole at
+commit 6fe6a6c, from a separate checkout with copies of the first-pass top
+(``1_2_yosys.v``, ``6_final.odb``, ``6_final.gds``) and of the tile's views
+and GDS that the top was built with. Its results are listed below.
 
 .. code-block:: text
 
-   FAIL  structure    constant_output axil_bresp[0], axil_rresp[0]; unread_input axil_araddr[1:0], axil_awaddr[1:0]
-   FAIL  crossings    unlisted/func: rst_n and axil_rst_n into their synchronizers
-                      unlisted/capture: 774 crossings through the test bypass of both resets
-   FAIL  electrical   slew/func/slow: 1,849 pins, worst u_fbank0 B_DIN[0] 10.66 ns (at most 0.5952)
+   PASS  lock, design, size, structure, equiv, crossings (6 of 6), bench (15 of 15),
+         coverage, antenna, parasitics, placement, gatesim (22 of 22), exceptions,
+         constrained, corners, sdc, grid, power, macros, rtl, ir
+   OPEN  electrical   slew/func/slow: 1,849 pins, worst u_fbank0 B_DIN[0] 10.66 ns (at most 0.5952)
                       capacitance/func/slow: 132 pins, worst u_fbank6 B_DOUT[17] 263.5 fF (at most 64)
-   FAIL  slack        setup/func/slow: -4.4468 ns, bist_active to u_fbank1 B_BIST_MEN, 1,262 endpoints
+                      fanout: clkbuf_0_u_core_sequencer.u_cg_vb_data.gclk/X 16 (at most 8)
+   OPEN  slack        setup/func/slow: -4.4468 ns, bist_active to u_fbank1 B_BIST_MEN, 1,262 endpoints
                       hold/func/slow: -0.78765 ns, origin_q[0] to first_pending_q SCD, 158 endpoints
                       output_setup/shift/slow: -3.0555 ns, scan_lockup_4_end to scan_out[4]
+   FAIL  clocks       slew/typ: 313.86 ps (at most 150) at u_clock_control.drain_enable CLK, 40 pins
+   FAIL  routing      83 shorts; Metal4 shorts 370, Metal5 shorts 26, Metal5 spacing 8, Via4 cut 1
+   FAIL  lvs          macro/bp_tile: a wire touches its inner Metal4 at (252.96, 924.84)
+                      shorts: 2 shorts, from the unfinished routing
+                      inside/bp_tile: no passing tile run found for this tile GDS
+   OPEN  mutants      24 of 30 (80%, at least 85)
+   RUNNING drc        decks extra0 and extra4 (flat) still running after 4 h 15 min
 
-The structure items are now listed under ``[[allow]]`` with their reasons.
-The electrical and setup misses follow from routing with the overflow left
-in and no repair after global routing: the detoured nets into the banks
-are long and unbuffered. The hold miss lies on a scan input in functional
-mode, between the feeder and the sequencer. Each stands in
-``signoff/pending`` with its figure.
+The electrical, setup and routing misses follow from routing with the
+overflow left in and no repair after global routing: the detoured nets
+into the banks are long and unbuffered, and the router was stopped after
+eight iterations. The hold miss lies on a scan input in functional mode,
+between the feeder and the sequencer. The clock slew miss lies on a leaf
+net of the ungated register tree that runs 1.4 mm from its buffer to
+``u_clock_control.drain_enable``, and the fanout miss on a root buffer of
+a gated branch, which ``post_cts.tcl`` now splits. The shift output miss
+comes from the end latch, which the top's stitching no longer adds
+(specification, section 9.2). The tile's passing run (section 6) is on
+the tile after its second ECO, which this top does not contain, so
+``inside/bp_tile`` and the levels check can only pass on a new top. Each
+miss stands in ``signoff/pending`` with its figure.
 
 8. Not Run or Open
 ==================
 
 * The top was routed with global overflow left in. Its detailed routing
   went from 13,041 violations to 434 over its nine passes, and to 1,606
-  after four antenna rounds (255, 11, 1 and then no antenna violation). Fill
-  and GDS were written, but its whole sign-off run had not finished when
-  this record was written.
-* The scan chains end on lockup latches (section 5).
-* Flat timing and the project's other checks ran on the tile's final
-  database and the top's tree database (Hesdin-BP Run Record: Own Layout
-  Checks).
+  after four antenna rounds (255, 11, 1 and then no antenna violation).
+  A new top layout is needed for its routing, timing, clock and LVS
+  misses.
+* The top's new scan stitching (no end latch, tail flops behind the tile
+  chains) and the clock fanout split were tried on the first-pass
+  databases only, not in a flow run.
+* The tile views and GDS of the second ECO are in build/flow/bp_tile, and
+  the top has not been built on them yet.
+* Flat timing ran on the final layouts of both levels (Hesdin-BP Run
+  Record: Own Layout and Timing Checks, section 3) and misses.
+* The scan shift, reset and power simulations ran on the first-pass
+  netlists (Hesdin-BP Run Record: Own Simulation Checks); they were not
+  repeated on the tile after its second ECO.

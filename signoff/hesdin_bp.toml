@@ -90,7 +90,7 @@ reason = "test_mode bypasses both reset synchronizers, and the tester holds each
 scheme = "reset"
 from   = ["rst_n", "axil_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+reason = "each reset passes a two-stage synchronizer on its own domain's clock, which takes both its assertion and its release"
 
 # ----------------------------------------------------------------------
 # Power
