@@ -254,7 +254,7 @@ and GDS that the top was built with. Its results are listed below.
                       shorts: 2 shorts, from the unfinished routing
                       inside/bp_tile: no passing tile run found for this tile GDS
    OPEN  mutants      24 of 30 (80%, at least 85)
-   RUNNING drc        decks extra0 and extra4 (flat) still running after 4 h 15 min
+   RUNNING drc        decks extra0 and extra4 (flat) had not finished after 5 h
 
 The electrical, setup and routing misses follow from routing with the
 overflow left in and no repair after global routing: the detoured nets
@@ -268,7 +268,11 @@ comes from the end latch, which the top's stitching no longer adds
 (specification, section 9.2). The tile's passing run (section 6) is on
 the tile after its second ECO, which this top does not contain, so
 ``inside/bp_tile`` and the levels check can only pass on a new top. Each
-miss stands in ``signoff/pending`` with its figure.
+miss stands in ``signoff/pending`` with its figure. When this record was
+written, the DRC check was still running: the kit deck's flat main rules
+(extra0) and its latch-up rules (extra4) had run for 5 hours on the top,
+against 25 and 45 minutes on the tile, and the levels, goals and record
+checks wait for it. DRC of the top is therefore not yet judged.
 
 8. Not Run or Open
 ==================

@@ -46,7 +46,7 @@ lists every run.
 | Hold buffers | under 8% of cell area | tile 0.37%, top 4.73% | own layout checks on both routed levels |
 | Clock gates with test enable on `scan_en` | every gate | 77 in the tile, 52 in the top, none inferred | own layout checks, section 6 |
 | Global routing overflow | 0 | tile 0; top about 7,300, mostly over the banks | first full pass |
-| DRC, LVS, antenna | clean | tile clean; top antenna pass, LVS fails on two routing shorts and a wire over the tile's Metal4 edge, DRC see signoff/pending | tile sign-off, top sign-off |
+| DRC, LVS, antenna | clean | tile clean; top antenna pass, LVS fails on two routing shorts and a wire over the tile's Metal4 edge, top DRC not finished after 5 h | tile sign-off, top sign-off |
 | Tile cells | 17,000 planned | 26,543 synthesized with REUSE_ENTRIES = 4 | tile sign-off |
 | Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views, drain 512 cycles) | tile and top sign-off bench |
 | Bench against the model | every run passes | 15 of 15 items | top sign-off |
@@ -76,11 +76,14 @@ Closed:
 
 Open, with the misses in `signoff/pending`:
 
+- The top's whole sign-off run had not finished its DRC after 5 hours, so
+  the top's DRC, levels and record checks are not judged yet.
 - The top overflows in global routing over its bank rows (about 7,300 on
   outline 3), its detailed routing leaves 1,606 violations, and the
   detoured nets miss slew, capacitance and setup. The routing shorts also
-  fail LVS. A floorplan with fences and wider macro gaps is being judged at
-  global routing.
+  fail LVS. Floorplan trials with placement fences
+  reached an overflow of 24 to 34 at global routing; they are not yet in
+  the committed flow, and no record of them is committed.
 - The top's tree gives a 1.18 ns clock spread against 0.6 ns, a clock
   buffer with fanout 16 and 40 clock pins over the 150 ps slew at the
   typical corner. `post_cts.tcl` now splits clock buffer fanout over 8; it
