@@ -170,8 +170,9 @@ and the other names are found through section 2.
      - serious
      - The outline was recomputed from the first synthesis, which gave
        541,400 um2 of placed tile cells. The outline fixed at RTL freeze has
-       a 1,060 x 975 um tile (core 1,055.5 x 970.2 um) in a 4,330 x
-       1,845 um die (Hesdin-BP Specification, section 11).
+       a 1,060 x 975 um tile (core 1,055.5 x 970.2 um), and the die is
+       4,356 x 1,860 um since the first full pass (Hesdin-BP
+       Specification, section 11).
      - Full. scripts/tile_utilization.py (``make tile-utilization``)
        measures the routed tile against 58% within 2 points.
        scripts/check_floorplan.py (``make check-floorplan``, in CI) checks

@@ -594,32 +594,44 @@ with scan. That filled 85.2% of the first tile core, and the clock tree
 found no room, so the outline was recomputed (outline 2). Its top then
 overflowed at global routing, because a 60 um pin channel 1 could not carry
 the read returns, requests and feeder writes along the die. RTL freeze is
-declared at commit ee1e2b4, and the outline fixed with it (outline 3) is
-listed below with the estimate. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+declared at commit ee1e2b4 with outline 3. The first full pass on outline
+3 overflowed at global routing down the west margin beside u_tile0 and in
+pin channel 2, so the margins and channel 2 were widened without an RTL
+change (outline 4, Hesdin-BP Run Record: Top Routing Congestion). The
+table below lists both with the estimate. After the freeze an RTL change
+needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - Item
      - First estimate
-     - Fixed at RTL freeze
+     - Outline 3, at RTL freeze
+     - Outline 4, in use
    * - Tile cell area
      - 0.37 mm2 after repair
      - 446,700 um2 synthesized with four reuse entries, 0.60 mm2 after
        scan, the tree and repair
+     - as outline 3
    * - Tile
      - 845 x 765 um
      - 1,060 x 975 um, core 1,055.5 x 970.2 um
+     - as outline 3
+   * - Margins beside the tile row
+     - none
+     - 27 um
+     - 40 um
    * - Pin channels 1, 2 and 3
      - 60 um each
      - 180, 120 and 120 um
+     - 180, 136 and 120 um
    * - Die
      - 3,470 x 1,390 um, 4.82 mm2
      - 4,330 x 1,845 um, 7.99 mm2, 2.35 to 1
+     - 4,356 x 1,860 um, 8.10 mm2, 2.34 to 1
 
-The fixed sizes follow from these steps.
+The sizes follow from these steps.
 
 * Tile. Synthesis with four reuse entries gives 446,700 um2 of cells with
   5,070 flip-flops. Scan flip-flops add about 15 um2 each (76,000 um2), and
@@ -629,13 +641,18 @@ The fixed sizes follow from these steps.
   outline with taller pin channels.
 * Width. The tile pitch is the widest multiple of the 0.48 um track pitch
   within 1,060 + 12 um, 1,071.84 um, so each channel is 11.84 um. The row
-  takes 3 x 1,071.84 + 1,060 = 4,275.5 um, and a 4,330 um die leaves
-  27.2 um on each side.
-* Height. The tile row, the channels of 180, 120 and 120 um and three
-  136.97 um macro rows, each row snapped to the 3.78 um row grid, end at
-  1,807.7 um, and a 37 um north margin gives 1,845 um.
+  takes 3 x 1,071.84 + 1,060 = 4,275.5 um. The 81 west pins of u_tile0
+  are driven from above the tile row, and their nets run down the west
+  margin on Metal2 and Metal4. A 27 um margin held about 60 of them in
+  global routing, and 40 um holds about 100, so the die is 4,275.5 + 2 x
+  40 = 4,356 um wide.
+* Height. The tile row, the channels of 180, 136 and 120 um and three
+  136.97 um macro rows, each row snapped to the 3.78 um row grid, and a
+  37 um north margin give 1,860 um. Channel 2 carries most of the BIST
+  read-back, which gathers in the middle of the die, and at 120 um it
+  overflowed at the edges of the third column.
 * Strip. Each column of three banks is centred over a tile, which leaves
-  gaps of 369 um between columns and 206 um logic columns at the west and
+  gaps of 369 um between columns and 219 um logic columns at the west and
   east edges.
 
 Channel 1 lies between the tiles and row 1. It holds the request FIFOs, the

@@ -6,12 +6,16 @@
 FLOW_HOME   ?= /opt/orfs/flow
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR   := $(PROJECT_DIR)/build/flow
+# Thread counts are pinned, since the router's results follow them: four
+# for the tile, eight for the top, whose detailed routing is the longest
+# stage of the build.
 NUM_CORES   := 4
+TOP_CORES   := 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 TILE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/bp_tile/config.mk \
                WORK_HOME=$(BUILD_DIR)/bp_tile
-TOP  = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hesdin_bp/config.mk \
+TOP  = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hesdin_bp/config.mk \
                WORK_HOME=$(BUILD_DIR)/hesdin_bp
 
 TILE_VIEWS = $(BUILD_DIR)/bp_tile/views

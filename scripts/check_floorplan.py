@@ -22,7 +22,7 @@ TILE_UTILIZATION_TOL = 3.0
 TILE_CHANNEL_MAX     = 12.0
 DIE_ASPECT           = 2.5
 DIE_ASPECT_TOL       = 0.2
-PIN_CHANNELS         = (180.0, 120.0, 120.0)
+PIN_CHANNELS         = (180.0, 136.0, 120.0)
 ROW_HEIGHT           = 3.78
 TOLERANCE            = 0.01
 

@@ -14,7 +14,7 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM         := RM_IHPSG13_2P_256x32_c2_bm_bist
 TILE_VIEWS   := $(PROJECT_DIR)/build/flow/bp_tile/views
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # ----------------------------------------------------------------------
 # Sources and constraints
@@ -75,11 +75,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The width holds four tiles, three 12 um channels and two 27 um margins.
+# The width holds four tiles, three 12 um channels and two 40 um margins.
 # The height holds the tile row, three 137 um bank rows with pin channels
-# of 180, 120 and 120 um under them, and a 37 um north margin: 2.35 to 1.
-export DIE_AREA  = 0 0 4330 1845
-export CORE_AREA = 0 0 4330 1845
+# of 180, 136 and 120 um under them, and a 37 um north margin: 2.34 to 1.
+export DIE_AREA  = 0 0 4356 1860
+export CORE_AREA = 0 0 4356 1860
 
 export MAKE_TRACKS            = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -106,6 +106,13 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+
+# The fences of top_regions.tcl steer global placement only. The scan
+# enable net is held from the timing-driven placer's buffering, which
+# stopped on it with the fences in, and the fences are released before
+# legalization, whose placement check stops on regions.
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_pre_global_place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_pre_detail_place.tcl
 
 # Four chains of the top's own flops, scan_in[7:4] to scan_out[7:4] on
 # the north edge, shared out from west to east. Chains 0 to 3 run
@@ -143,11 +150,12 @@ export ROUTE_ADJUST_ABOVE            = 0.15
 export MAX_REPAIR_ANTENNAS_ITER_GRT  =
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 5
 
-# Global routing still overflows over the bank rows (runs/first_full_pass),
-# so the first pass goes on to detailed routing with the overflow left in
-# and eight detailed routing iterations at most.
-export GLOBAL_ROUTE_ARGS             = -congestion_iterations 10 -congestion_report_iter_step 5 \
-                                       -allow_congestion -verbose
+# Global routing ends without overflow (Run Record: Top Routing
+# Congestion, section 4), so the stage stops on any overflow, and the
+# repair on global routes runs. Detailed routing stops after eight
+# iterations so that a run shows every class of violation.
+export GLOBAL_ROUTE_ARGS             = -congestion_iterations 20 -congestion_report_iter_step 10 \
+                                       -verbose
 export DETAILED_ROUTE_END_ITERATION  = 8
 export PRE_DETAIL_ROUTE_TCL          = $(FLOW_SCRIPTS)/pre_detail_route.tcl
 

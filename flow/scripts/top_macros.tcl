@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # top_macros.tcl
-# Tile row, SRAM strip and keep-outs of the top level
+# Tile row and SRAM strip of the top level
 # ----------------------------------------------------------------------
 
 set block  [ord::get_db_block]
@@ -34,12 +34,6 @@ proc on_grid {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
 }
 
-proc keep_out {x_low y_low x_high y_high} {
-    odb::dbBlockage_create [ord::get_db_block] \
-        [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
-        [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
-}
-
 # ----------------------------------------------------------------------
 # Tile row
 # ----------------------------------------------------------------------
@@ -47,7 +41,11 @@ proc keep_out {x_low y_low x_high y_high} {
 # Four tiles along the south edge, u_tile0 in the west, at the widest
 # pitch on the track grid that keeps the channels within the 12 um limit.
 # What is left of the die width goes to the two margins beside the row,
-# about 27 um each, for the feedthroughs.
+# 40 um each. The 81 west pins of u_tile0 (Metal3, y 101 to 930 um) are
+# reached from the west column above the row, so every one of those nets
+# runs down the west margin on Metal2 and Metal4. At 27 um the margin
+# held about 60 of them in global routing, and the rest were sent down
+# over u_tile0, where no vertical layer is open.
 set tiles [macros_of bp_tile u_tile]
 if {[dict size $tiles] != 4} {
     utl::error FLW 940 "expected four bp_tile instances, found [dict size $tiles]"
@@ -64,17 +62,6 @@ dict for {number tile} $tiles {
     place_macro_at $tile [expr {$tile_x0 + $number * $tile_pitch}] 0.0
 }
 
-# The channels and side margins carry the feedthroughs on Metal3 and
-# the margins' descents on Metal2 and Metal4, so no cell goes there.
-set tile_x_end [expr {$tile_x0 + $row_width}]
-keep_out 0.0 0.0 $tile_x0 $tile_height
-keep_out $tile_x_end 0.0 $width $tile_height
-for {set number 0} {$number < 3} {incr number} {
-    set channel_low  [expr {$tile_x0 + $number * $tile_pitch + $tile_width}]
-    set channel_high [expr {$tile_x0 + ($number + 1) * $tile_pitch}]
-    keep_out $channel_low 0.0 $channel_high $tile_height
-}
-
 # ----------------------------------------------------------------------
 # SRAM strip
 # ----------------------------------------------------------------------
@@ -87,12 +74,18 @@ for {set number 0} {$number < 3} {incr number} {
 # BIST bus along the die and its read data to the gaps between columns.
 # At 60 um they overflowed horizontally, and the global router then sent
 # the detoured nets straight over the banks, so they are 120 um high.
-# Each column of banks is centred over a tile. Every tile reads every footprint bank alike, since the banks are
-# interleaved on the low row and column bits, so the footprint banks go by
-# read port: F0, F1, F4 and F5 serve port 0 and stand over u_tile0 and
-# u_tile1, F2, F3, F6 and F7 serve port 1 and stand over u_tile2 and
-# u_tile3. Each port's request FIFOs and arbiters then gather between its
-# four banks. Row 3 holds the accumulator banks, A(t) over tile t.
+# Channel 2 also carries most of the BIST read-back, whose OR tree of all
+# twelve banks gathers in the middle of the die, and it still overflowed
+# by about 25 at the mouths of the third column at 120 um, so it is 136
+# um high.
+
+# Each column of banks is centred over a tile. Every tile reads every
+# footprint bank alike, since the banks are interleaved on the low row
+# and column bits, so the footprint banks go by read port: F0, F1, F4 and
+# F5 serve port 0 and stand over u_tile0 and u_tile1, F2, F3, F6 and F7
+# serve port 1 and stand over u_tile2 and u_tile3. Each port's request
+# FIFOs and arbiters then gather between its four banks. Row 3 holds the
+# accumulator banks, A(t) over tile t.
 set sram_master  RM_IHPSG13_2P_256x32_c2_bm_bist
 set footprint    [macros_of $sram_master u_fbank]
 set accumulator  [macros_of $sram_master u_abank]
@@ -102,7 +95,7 @@ if {[dict size $footprint] != 8 || [dict size $accumulator] != 4} {
 set bank_master  [[dict get $footprint 0] getMaster]
 set bank_width   [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height  [ord::dbu_to_microns [$bank_master getHeight]]
-set pin_channels {180.0 120.0 120.0}
+set pin_channels {180.0 136.0 120.0}
 
 set row_bottom {}
 set y $tile_height
