@@ -254,7 +254,7 @@ and GDS that the top was built with. Its results are listed below.
                       shorts: 2 shorts, from the unfinished routing
                       inside/bp_tile: no passing tile run found for this tile GDS
    OPEN  mutants      24 of 30 (80%, at least 85)
-   RUNNING drc        decks extra0 and extra4 (flat) had not finished after 5 h
+   FAIL  drc          main rules: 7 markers (M5.b 5, M5.e 2); extra rules: extra0 and extra4 not finished
 
 The electrical, setup and routing misses follow from routing with the
 overflow left in and no repair after global routing: the detoured nets
@@ -268,11 +268,33 @@ comes from the end latch, which the top's stitching no longer adds
 (specification, section 9.2). The tile's passing run (section 6) is on
 the tile after its second ECO, which this top does not contain, so
 ``inside/bp_tile`` and the levels check can only pass on a new top. Each
-miss stands in ``signoff/pending`` with its figure. When this record was
-written, the DRC check was still running: the kit deck's flat main rules
-(extra0) and its latch-up rules (extra4) had run for 5 hours on the top,
-against 25 and 45 minutes on the tile, and the levels, goals and record
-checks wait for it. DRC of the top is therefore not yet judged.
+miss stands in ``signoff/pending`` with its figure.
+
+The DRC check ran the kit's decks one at a time with one thread each, and
+the run was ended by the end of the working session after about eight
+hours, before the last two decks finished. The table below gives what the
+decks' own logs and marker files hold (build/signoff/hesdin_bp/drc in the
+separate checkout).
+
+=================================  =====  =============  ============
+Deck                               Mode   Time           Markers
+=================================  =====  =============  ============
+Main rules, back end (back)        flat   38 min         7
+Main rules, front end (front)      flat   40 min         0
+Main rules, wells (wells)          deep   33 min         0
+Extra rules 1, 2, 3 and 5          flat   55 to 141 min  0
+Extra rules 0 (front-end extras)   flat   over 8 h       not finished
+Extra rules 4 (latch-up, LU.c)     flat   over 8 h       not finished
+=================================  =====  =============  ============
+
+The seven markers are Metal5 width and area (M5.b, M5.e) at the routing
+shorts over the north part of u_tile0 (x 110 to 264 um, y 925 to 966 um),
+where the detailed router was stopped with the overflow left in. The
+run ended without a verdict, so the levels, goals and record checks were
+not judged either. The extra rules are those that ``signoff run
+--release`` leaves out above 10,000 cells, and the later top runs leave
+them out as well (``extra_rules = false`` in the top's configuration,
+with its reason there).
 
 8. Not Run or Open
 ==================

@@ -93,6 +93,17 @@ modes  = ["func"]
 reason = "each reset passes a two-stage synchronizer on its own domain's clock, which takes both its assertion and its release"
 
 # ----------------------------------------------------------------------
+# Layout decks
+# ----------------------------------------------------------------------
+
+# The kit's extra rules are left out at the top, as a release run leaves
+# them out above 10,000 cells. On the first routed top two of their flat
+# decks ran for over eight hours without finishing; the other four found
+# no marker. The tile runs them.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
