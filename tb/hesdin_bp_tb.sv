@@ -40,15 +40,16 @@ module hesdin_bp_tb;
     // Sizes and limits
     // ----------------------------------------------------------------------
 
-    localparam int VIEW_BEATS      = 263;
-    localparam int DRAIN_BEATS     = 512;
-    localparam int FP_CAPACITY     = 1 << 18;
-    localparam int DR_CAPACITY     = 32 * DRAIN_BEATS;
-    localparam int CFG_WORDS       = 8;
-    localparam int MIN_RESET_CLK   = 8;
-    localparam int AXIL_TIMEOUT    = 400;
-    localparam int IRQ_LATENCY     = 16;
-    localparam real RATE_TARGET    = 2.5;
+    localparam int VIEW_BEATS       = 263;
+    localparam int DRAIN_BEATS      = 512;
+    localparam int FP_CAPACITY      = 1 << 18;
+    localparam int DR_CAPACITY      = 32 * DRAIN_BEATS;
+    localparam int CFG_WORDS        = 8;
+    localparam int MIN_RESET_CLK    = 8;
+    localparam int BROADCAST_RESETS = 16;
+    localparam int AXIL_TIMEOUT     = 400;
+    localparam int IRQ_LATENCY      = 16;
+    localparam real RATE_TARGET     = 2.5;
 
     localparam int RESET_CORE      = 0;
     localparam int RESET_AXIL      = 1;
@@ -1780,7 +1781,7 @@ module hesdin_bp_tb;
 
         get_case(CASE_SMALL, short_case);
         get_case(CASE_WORKLOAD, long_case);
-        watchdog_cycles = 22 * block_limit(short_case) + 2 * block_limit(long_case);
+        watchdog_cycles = (22 + BROADCAST_RESETS) * block_limit(short_case) + 2 * block_limit(long_case);
 
         // rst_n alone during view 3, with the register port used during the
         // reset; START and the next block's first beat in the first cycle
@@ -1858,6 +1859,20 @@ module hesdin_bp_tb;
         start_block(what);
         wait_block_done(short_case, what);
         check_block_end(short_case, short_case.fp_beats, what);
+
+        // rst_n alone in each cycle from the first view's last beat until
+        // its parameter words have passed the last tile, about ten cycles
+        // later. Each reset is checked at the ports and by the next block.
+        for (int offset = 0; offset < BROADCAST_RESETS; offset++) begin
+            what = $sformatf("resets broadcast %0d", offset);
+            prepare_block(short_case);
+            start_block(what);
+            fp_start(short_case);
+            wait_fp_beats(VIEW_BEATS, block_limit(short_case), what);
+            wait_cycles(offset);
+            reset_pulse(RESET_CORE, MIN_RESET_CLK, 1'b0);
+            check_after_reset(RESET_CORE, what);
+        end
 
         // Minimum-length resets across a START crossing between the clocks
         for (kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
