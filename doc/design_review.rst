@@ -254,6 +254,12 @@ The covers named in section 1 are found as listed below.
        tests/cases/
      - sign-off check ``bench`` on RTL (``make function``, CI) and
        ``gatesim`` on the netlists
+   * - Clock-gate pin checks
+     - tests/bench_bind/gate_pin_checker.sv, bound into every
+       ``sg13g2_slgcp_1`` by tests/bench_bind/hesdin_bp_binds.sv
+     - the RTL-only bench (``[[extra_bench]]``, ``+test=boundary`` and
+       ``+test=resets``) in the sign-off checks ``mutants`` and
+       ``coverage``, never in ``gatesim``
    * - ``read_return_within_four_cycles``
      - assertion in rtl/top/read_crossbar.sv
      - every bench run
@@ -295,6 +301,17 @@ beat equal to the reference model, the expected footprint beat count,
 IRQ_STATUS, VIEW_COUNTS and STATUS at the end of each block, and no checker
 or assertion failure. The gate-level runs of the check ``gatesim`` start the
 netlists and memories from random values and from all ones.
+
+The clock-gate pin checks read the enables of each tile's tag, data, return
+and view word gates, which keep their instance names in the flattened
+netlist that the mutant runs simulate. Each read port must replace the first
+entry from its pointer that no queued voxel still awaits, take its words in
+fetch order and hold at most five reads in flight and eight fetched words.
+No view word gate may open while the core logic is in reset. The
+replacement order is the tile's own choice, because Hesdin-BP
+Specification, section 4, does not give one. The main bench may not reach
+inside the design, so the checks are bound only in the RTL-only bench,
+which sign-off runs for mutants and coverage and never on the netlists.
 
 The results are taken from the run records listed below.
 
