@@ -330,3 +330,234 @@ the view ends, so a stale match on a word still in flight was not built
 separately. A BIST word returned to a tile is not observed at the tile
 pins. It is ruled out only through the check that no functional read
 reaches a footprint bank while BIST_EN is 1.
+
+7. Clock-Gate Pin Checks
+========================
+
+The default draw was rerun on the bench of section 6 and again caught 24 of
+its 30 mutants, with survivors 8, 11, 24, 26, 28 and 29. The mutants check
+does not simulate the RTL's hierarchy. It reads the RTL with Yosys and
+flattens it, and build/so_mut_before/mutants/mutated.v holds the whole
+design as one module with its registers renamed (``_05164_`` and so on). A
+checker bound into ``tile_read_port`` or ``drain_engine`` has no instance to
+attach to there. Only the ports, the register arrays, the SRAM macros and
+the ``sg13g2_slgcp_1`` clock-gate cells keep their names. Internal state is
+therefore checked at the pins of the tiles' clock gates, whose enables are
+the reuse buffer's allocations (tag gates), consumptions (data gates) and
+returns (return gates), and the view queue's word writes.
+
+The checker gate_pin_checker.sv is bound into every ``sg13g2_slgcp_1`` and
+finds its role from its instance path. For each of the eight read ports it
+requires replacement of the first entry from the round-robin pointer that no
+queued voxel still awaits, words taken in fetch order, one gate of each kind
+at a time, at most five reads in flight and at most eight fetched words
+waiting. Every view word gate must stay closed while the core logic is in
+reset, counted from the third ``clk`` edge after ``rst_n`` falls or the
+fifth after ``axil_rst_n`` falls, to the release of the port. The main
+bench may not reach inside the design (section 6), so the checks are bound
+only in a second bench of the same top, which sign-off runs on RTL for
+mutants and coverage and never in ``gatesim``. The committed
+signoff/hesdin_bp.toml does not carry that bench yet. The runs below used a
+copy of it, build/cfg_wb/hesdin_bp.toml, which adds the entry below and
+nothing else.
+
+.. code-block:: text
+
+   [[extra_bench]]
+   top      = "hesdin_bp_tb"
+   files    = ["tb/*.sv", "tests/bench_bind/*.sv"]
+   plusargs = ["+test=boundary", "+test=resets"]
+
+A reset reaches tile 3's view words only in the eight cycles of a broadcast,
+and the earlier resets of ``+test=resets`` are not timed to fall in them.
+The run now resets the core with ``rst_n`` alone at each of 16 offsets from
+the first view's last footprint beat, and checks each reset at the ports. It
+lengthens ``+test=resets`` from 344 us to 389 us of simulated time.
+
+The top's commands were run from the root of the working copy, before and
+after the change.
+
+.. code-block:: text
+
+   signoff run signoff/hesdin_bp.toml --only lock,design,bench,mutants -j 4 --out build/so_mut_before
+   signoff run build/cfg_wb/hesdin_bp.toml --only lock,design,bench,mutants -j 4 --out build/so_mut_final
+
+The top's results are compared below.
+
+==============================  ========================  ========================
+Figure                          Before                    After
+==============================  ========================  ========================
+Mutants, default draw           24 of 30 (80%)            27 of 30 (90%), bar 85%
+Mutants, control draw           18 of 20 (90%)            19 of 20 (95%), bar 70%
+Main bench alone, default       24 of 30 (80%)            24 of 30 (80%)
+Main bench alone, control       18 of 20 (90%)            18 of 20 (90%)
+Bench items passed              15 of 15                  15 of 15
+``+test=resets``, simulated     344 us                    389 us
+==============================  ========================  ========================
+
+The survivors are listed below with the run that caught each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Change
+     - Result
+   * - 8
+     - Tile 2's odd-row pending flag ignores whether slot 3 is valid
+     - caught, second bench ``+test=boundary``: ``miss replaces entry 1,
+       expected 0 (pointer 0, pending 00000000)``
+   * - 29
+     - Tile 2's odd-port replacement pointer returns to entry 0
+     - caught, second bench ``+test=boundary``: ``miss replaces entry 0,
+       expected 1 (pointer 1, pending 00000011)``
+   * - 26
+     - Tile 3's broadcast ``west_q`` without reset
+     - caught, second bench ``+test=resets``: ``view word 0 gate enabled
+       while the core is in reset``
+   * - 99 (control)
+     - Tile 3's odd-port pointer moves when no entry is allocated
+     - caught, second bench ``+test=boundary``
+   * - 28
+     - Bit 1 of tile 2's odd-port unconsumed count stuck at 1
+     - survives
+   * - 11
+     - Drain ``stage1_valid_q`` without reset
+     - survives
+   * - 24
+     - ``pipeline_busy[3]`` stuck at 0
+     - survives
+   * - 105 (control)
+     - An arbiter's read flag without reset
+     - survives
+
+Each check was seen to fail once on the inputs listed below. Mutants were
+run from the flattened netlist of the mutants check, rebuilt in
+build/dev_mut with tests/bench_bind added, using ``+signoff_mutant=N``. The
+broken copies were made in build/broken and given to Verilator in place of
+the original file, and rtl/ was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Bad input
+     - Result
+   * - Replacement order
+     - mutants 8, 29 and 99
+     - ``miss replaces entry ...``
+   * - View word gate in reset
+     - mutant 26
+     - ``view word 0 gate enabled while the core is in reset``
+   * - Reads in flight
+     - mutant 95 (tile 1's lookup ignores the odd-port credit)
+     - ``6 reads in flight, the limit is 5``
+   * - Return gates one at a time
+     - mutant 0 (tile 3's even-port return slot 7 decoded at pointer 6)
+     - ``return gates 11000000 enabled together``
+   * - Fetch order
+     - tile_read_port.sv with each data gate enabled for the other entry
+     - ``entry 1 takes a word, the oldest fetch is for entry 0``
+   * - Tag gates one at a time
+     - tile_read_port.sv with every tag gate enabled by ``allocate``
+     - ``tag gates 00000011 enabled together``
+   * - Data gates one at a time
+     - tile_read_port.sv with every data gate enabled by ``consume_fetch``
+     - ``data gates 00000011 enabled together``
+   * - Words waiting
+     - the checker's limit lowered from 8 to 7, on the RTL
+     - ``8 fetched words wait, the return queue holds 7``
+   * - Cells found
+     - hesdin_bp_binds.sv without the clock-gate bind
+     - BENCH PASS, then ``bound to 0 tag and 0 data gates``
+   * - Table size
+     - the checker's entry table cut to one entry
+     - ``gate index 1 is beyond the checker's tables``
+
+The tile's bench runs the same tb/ files, so the tile was run again, and
+once more on the committed files in a second working copy for the figures
+before. The commands and results are given below.
+
+.. code-block:: text
+
+   signoff run signoff/bp_tile.toml --only lock,design,bench,mutants -j 4 --out build/so_tile_before
+   signoff run signoff/bp_tile.toml --only lock,design,bench,mutants,gatesim -j 3 --out build/so_tile_mut
+
+==============================  ========================  ========================
+Check                           Before                    After
+==============================  ========================  ========================
+``bench``                       14 of 14 items passed     14 of 14 items passed
+``gatesim``                     not run                   22 of 22 items passed
+``mutants``, default draw       26 of 30 (86.7%)          26 of 30 (86.7%)
+``mutants``, control draw       18 of 20 (90%)            18 of 20 (90%)
+==============================  ========================  ========================
+
+The tile's gate-level runs used the synthesized and final netlists of the
+routed tile. Its survivors are the same before and after (4, 15, 19 and 24,
+control 105 and 109), because signoff/bp_tile.toml has no second bench. A
+copy of it, build/cfg_wb/bp_tile.toml, with the entry below caught 27 of 30
+(90%) and 19 of 20 (95%). The clock-gate checks caught tile mutant 24 (a
+voxel queue slot set on every cycle) and control mutant 105 (the
+even-port pointer updated on the wrong lookups). The entry needs the rest of
+the RTL, as the tile's own bench does.
+
+.. code-block:: text
+
+   signoff run build/cfg_wb/bp_tile.toml --only lock,design,mutants -j 4 --out build/so_tile_wb
+
+   [[extra_bench]]
+   top      = "hesdin_bp_tb"
+   files    = ["rtl/lib/reset_sync.sv", "rtl/lib/sram_2p_256x32.sv", "rtl/top/*.sv",
+               "tb/*.sv", "tests/bench_bind/*.sv"]
+   plusargs = ["+test=boundary", "+test=resets"]
+
+The top's coverage with the second bench stays at 99.829% of lines (1,166 of
+1,168) and 99.738% of branches (381 of 382), the figures of section 4.
+
+.. code-block:: text
+
+   signoff run build/cfg_wb/hesdin_bp.toml --only coverage -j 4 --out build/so_cov_wb
+
+8. Misses and Weaknesses
+========================
+
+The figures of section 7 hold only with the second bench, which
+signoff/hesdin_bp.toml and signoff/bp_tile.toml do not carry yet. At a
+release sign-off counts the main bench alone, which stays at 24 of 30 at the
+top (``80.0% by the design's own bench alone, which is what binds at a
+release``). No port of the top shows the three survivors that the clock-gate
+checks catch, because the reuse buffer changes only the number of bank
+reads, and the stale view word of mutant 26 is written again before the
+next GO.
+
+Mutant 28 forces bit 1 of the count's sum, so the count never takes the
+values 0, 4, 8 or 12, and the port never stops at eight waiting words. A
+port can exceed eight waiting words only when its head voxel waits for the
+other port while nine later voxels all fetch on this port. The two rows of a
+voxel are adjacent, so the two ports fetch at nearly the same rate along a
+column. No run of the second bench reached more than eight waiting words
+with the mutant, and the count register itself is not visible in the
+flattened netlist.
+
+Mutants 11 and 24 stay as section 2 gives them. In the flattened netlist
+``stage1_valid_q`` reaches the next stage, which the reset holds, and the
+drain's busy flag, which the clock control ignores during reset.
+``accumulate_busy`` reaches only the sequencer's state, which the status
+chain holds for longer. No port or cell pin shows either one within the
+specified reset length.
+
+The replacement check's branch for a pending entry at the pointer was never
+taken by the RTL. None of the 15,696 misses of ``+test=boundary`` and the
+81,526 of ``+test=resets``, over the eight ports, skipped an entry, so only
+mutant 8 exercises that branch. The words-waiting check was seen to fail
+only with a lowered limit. The replacement order is the tile's own design
+and is not given in Hesdin-BP Specification, section 4, so that check
+follows the RTL's stated rule rather than the specification.
+
+The row ``hesdin_bp:mutants:all`` in signoff/pending fails the run with
+``nothing fails under the pending row`` once the second bench is in the
+configuration. The top's ``gatesim`` was not run, because this working copy
+has no routed top and the top's flow was being rebuilt in the project's main
+build folder during these runs.
