@@ -104,6 +104,19 @@ reason = "each reset passes a two-stage synchronizer on its own domain's clock, 
 extra_rules = false
 
 # ----------------------------------------------------------------------
+# Second bench
+# ----------------------------------------------------------------------
+
+# The main bench sees the ports only. This one adds checkers bound to the
+# clock-gate cells, whose names survive flattening, and watches the tiles'
+# reuse buffers and view words there (run record Bench, Mutants and
+# Coverage, section 7). It runs on RTL only, for mutants and coverage.
+[[extra_bench]]
+top      = "hesdin_bp_tb"
+files    = ["tb/*.sv", "tests/bench_bind/*.sv"]
+plusargs = ["+test=boundary", "+test=resets"]
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
