@@ -22,7 +22,7 @@ TILE_VIEWS = $(BUILD_DIR)/bp_tile/views
 
 .PHONY: all tile-synth tile-place tile-cts tile-grt tile-route tile-final tile-eco \
         tile-views tile-views-placed top-synth top-place top-cts top-grt \
-        top-route top-final top-views tile-judge top-judge judge check-tile check-top \
+        top-route top-final top-eco top-views tile-judge top-judge judge check-tile check-top \
         check clean-tile clean-top
 
 all: top-final check
@@ -110,10 +110,22 @@ top-route: top-grt
 top-final: top-route
 	$(TOP) finish
 
+# The same scripted ECO as the tile's, on the routed top with the
+# parasitics that sign-off extracts from it
+TOP_ECO_SIGNOFF = $(PROJECT_DIR)/build/signoff/hesdin_bp_eco
+
+top-eco: top-final
+	cd $(PROJECT_DIR) && signoff run signoff/hesdin_bp.toml --only parasitics \
+	    --out $(TOP_ECO_SIGNOFF) -j $(TOP_CORES)
+	ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics \
+	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP) do-finish
+	$(TOP) do-gds
+
 # The top's own hand-off views, one corner a session like the tile's
 TOP_VIEWS = $(BUILD_DIR)/hesdin_bp/views
 
-top-views: top-final
+top-views: top-eco
 	for corner in slow fast typ; do \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SOURCE=6_final \
 	    SDC_NO_DRIVERS=1 SDC_SCAN_FREE=1 \

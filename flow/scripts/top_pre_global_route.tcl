@@ -51,6 +51,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 950 "added $::diode_count antenna diodes at the tile boundaries"
 
+# ----------------------------------------------------------------------
+# Clock nets on the default rule
+# ----------------------------------------------------------------------
+
+# The repair's incremental routing stopped with GRT-0183 (heap underflow
+# during 3D maze routing) on a clock net that carried the tree's wider
+# rule, and the router drops that rule under congestion anyway. Every net
+# routes on the default rule.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 953 "took the non-default rule off $cleared nets"
+
 global_connect
 detailed_placement
 check_placement -verbose
