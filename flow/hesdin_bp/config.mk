@@ -135,6 +135,10 @@ export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.05
 
+# Clock loads farther than this from their driver get a buffer of their
+# own after the tree (post_cts.tcl), in um
+export CLOCK_WIRE_LIMIT       = 300
+
 # ----------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------

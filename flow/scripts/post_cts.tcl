@@ -96,9 +96,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The tree builder drives sparse sinks, such as the control registers
 # spread over the die and distant gates, straight from a branch point up
 # to 1.4 mm away. Such a wire gave up to 290 ps of clock slew at the
-# typical corner, against 150. Loads more than 300 um from their driver
-# get a buffer at the centre of each group of them, and a repeater goes
-# halfway back while the wire to that buffer is still longer than 600 um.
+# typical corner, against 150. Loads more than CLOCK_WIRE_LIMIT from
+# their driver get a buffer at the centre of each group of them, and a
+# repeater goes halfway back while the wire to that buffer is still
+# longer than twice the limit. The tile sets no limit and skips this.
 set ::clock_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_dlygate*}
 proc is_clock_cell {master} {
     foreach pattern $::clock_cells {
@@ -127,100 +128,102 @@ proc sta_pin {iterm} {
     return [get_pins $name/[[$iterm getMTerm] getName]]
 }
 
-set block [ord::get_db_block]
-set clock_nets {}
-set queue {}
-foreach port {clk axil_clk} {
-    set bterm [$block findBTerm $port]
-    if {$bterm ne "NULL"} {
-        lappend queue [$bterm getNet]
+if {[info exists ::env(CLOCK_WIRE_LIMIT)]} {
+    set block [ord::get_db_block]
+    set clock_nets {}
+    set queue {}
+    foreach port {clk axil_clk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
     }
-}
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $clock_nets [$net getName]]} continue
-    dict set clock_nets [$net getName] $net
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![is_clock_cell [[$inst getMaster] getName]]} continue
-        if {[[$iterm getMTerm] getName] eq "GATE"} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend queue [$output getNet]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $clock_nets [$net getName]]} continue
+        dict set clock_nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_clock_cell [[$inst getMaster] getName]]} continue
+            if {[[$iterm getMTerm] getName] eq "GATE"} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
             }
         }
     }
-}
 
-set far_limit    [ord::microns_to_dbu 300]
-set group_span   [ord::microns_to_dbu 200]
-set repeat_limit [ord::microns_to_dbu 600]
-set added 0
-dict for {name net} $clock_nets {
-    set origin [driver_xy $net]
-    if {$origin eq {}} continue
-    lassign $origin driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-            lappend far [list $iterm $x $y]
-        }
-    }
-    if {![llength $far]} continue
-
-    set groups {}
-    foreach load [lsort -integer -index 1 $far] {
-        lassign $load iterm x y
-        set placed 0
-        for {set index 0} {$index < [llength $groups]} {incr index} {
-            lassign [lindex [lindex $groups $index] 0] seed seed_x seed_y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} {
-                set group [lindex $groups $index]
-                lappend group $load
-                lset groups $index $group
-                set placed 1
-                break
+    set far_limit    [ord::microns_to_dbu $::env(CLOCK_WIRE_LIMIT)]
+    set group_span   [ord::microns_to_dbu 200]
+    set repeat_limit [expr {2 * $far_limit}]
+    set added 0
+    dict for {name net} $clock_nets {
+        set origin [driver_xy $net]
+        if {$origin eq {}} continue
+        lassign $origin driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+                lappend far [list $iterm $x $y]
             }
         }
-        if {!$placed} {
-            lappend groups [list $load]
-        }
-    }
+        if {![llength $far]} continue
 
-    foreach group $groups {
-        set pins {}
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $group {
+        set groups {}
+        foreach load [lsort -integer -index 1 $far] {
             lassign $load iterm x y
-            lappend pins [sta_pin $iterm]
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex [lindex $groups $index] 0] seed seed_x seed_y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} {
+                    set group [lindex $groups $index]
+                    lappend group $load
+                    lset groups $index $group
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $load]
+            }
         }
-        set x [expr {round($sum_x / [llength $group])}]
-        set y [expr {round($sum_y / [llength $group])}]
-        set buffer clock_wire_$added
-        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name $buffer -net_name ${buffer}_net
-        incr added
-        while {abs($x - $driver_x) + abs($y - $driver_y) > $repeat_limit} {
-            set x [expr {($x + $driver_x) / 2}]
-            set y [expr {($y + $driver_y) / 2}]
-            set input [get_pins $buffer/A]
+
+        foreach group $groups {
+            set pins {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $group {
+                lassign $load iterm x y
+                lappend pins [sta_pin $iterm]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set x [expr {round($sum_x / [llength $group])}]
+            set y [expr {round($sum_y / [llength $group])}]
             set buffer clock_wire_$added
-            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $input \
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name $buffer -net_name ${buffer}_net
             incr added
+            while {abs($x - $driver_x) + abs($y - $driver_y) > $repeat_limit} {
+                set x [expr {($x + $driver_x) / 2}]
+                set y [expr {($y + $driver_y) / 2}]
+                set input [get_pins $buffer/A]
+                set buffer clock_wire_$added
+                insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $input \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name $buffer -net_name ${buffer}_net
+                incr added
+            }
         }
     }
+    utl::info FLW 972 "$added buffers on long clock wires of [dict size $clock_nets] clock nets"
 }
-utl::info FLW 972 "$added buffers on long clock wires of [dict size $clock_nets] clock nets"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
