@@ -22,7 +22,7 @@ TILE_VIEWS = $(BUILD_DIR)/bp_tile/views
 
 .PHONY: all tile-synth tile-place tile-cts tile-grt tile-route tile-final tile-eco \
         tile-views tile-views-placed top-synth top-place top-cts top-grt \
-        top-route top-final top-eco top-views tile-judge top-judge judge check-tile check-top \
+        top-route top-final top-eco top-views routed-images tile-judge top-judge judge check-tile check-top \
         check clean-tile clean-top
 
 all: top-final check
@@ -132,6 +132,13 @@ top-views: top-eco
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
 	        RUN_LOG_NAME_STEM=views_6_final_$$corner || exit 1; \
 	done
+
+# Pictures of the final layouts for the run records
+routed-images:
+	QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=6_final IMAGE_FILE=$(PROJECT_DIR)/runs/bp_tile_routed.png \
+	    $(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_image.tcl RUN_LOG_NAME_STEM=6_image
+	QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=6_final IMAGE_FILE=$(PROJECT_DIR)/runs/hesdin_bp_routed.png \
+	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/place_image.tcl RUN_LOG_NAME_STEM=6_image
 
 # ----------------------------------------------------------------------
 # Placement judged at the slow corner
