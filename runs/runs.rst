@@ -148,6 +148,42 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - n/a
      - n/a
      - 11 of 11 runs pass, 24 of 30 mutants caught, 99.83% lines
+   * - bench with the clock-gate pin checks
+     - hesdin_bp
+     - RTL simulation, mutants, coverage (second bench added)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15 of 15 items, 27 of 30 mutants caught (24 by the main bench alone)
+   * - second pass, first build on outline 4
+     - hesdin_bp
+     - synthesis to GDS (flow of commit 37443c9), sign-off timing
+     - +0.004 on global routes; -2.748 at sign-off (BIST read-back)
+     - not recorded
+     - -0.667 at sign-off
+     - 0
+     - 0 in routing
+     - 31 clock pins over 150 ps at typical; 484 slew pins
+   * - second pass, gates moved
+     - hesdin_bp
+     - global route (stopped, GRT-0183 on a clock net)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - 52 clock gates moved to their loads
+   * - second pass, third build and ECO
+     - hesdin_bp
+     - clock tree changes, GDS, ``make -C flow top-eco``, sign-off timing
+     - -0.154 on global routes; -4.574 at sign-off after the ECO (BIST bus)
+     - -728.3 at sign-off, 1,107 endpoints
+     - +0.003 at sign-off
+     - 0
+     - 0 in routing, antenna 0
+     - clock slew pass; 388 slew and 30 capacitance pins; port skew 0.794 ns
 
 2. Records
 ==========
@@ -161,6 +197,8 @@ also gives the bench and mutants run of commit 390ac94,
 ``first_full_pass.rst`` (both levels through routing on outline 3 and the
 tile's sign-off) and ``own_layout_checks.rst`` (the project's own layout
 and flat timing checks), ``own_simulation_checks.rst`` (reset X, scan shift
-and idle power). ``signoff.csv`` is written by ``signoff run
+and idle power), ``top_congestion.rst`` (the top's floorplan runs that led
+to outline 4) and ``top_second_pass.rst`` (the top's builds on outline 4,
+its ECO and its second whole sign-off run). ``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the last such run of each level (the
 tile's fourth sign-off run, First Full Pass, section 6).

@@ -18,3 +18,23 @@ bp_tile,setup_slack_ns,0.124061
 bp_tile,synth_cells,26543
 bp_tile,timed_endpoints,32221
 bp_tile,wire_length_um,1.38652e+06
+hesdin_bp,bench_cycles,10462
+hesdin_bp,bench_drain_cycles,512
+hesdin_bp,bench_idle_end_ns,110812
+hesdin_bp,bench_idle_start_ns,80812.5
+hesdin_bp,bench_load_end_ns,79068.8
+hesdin_bp,bench_load_start_ns,611.2
+hesdin_bp,bench_update_rate,3.132
+hesdin_bp,cell_area_um2,486740
+hesdin_bp,core_area_um2,8.10111e+06
+hesdin_bp,die_area_um2,8.10216e+06
+hesdin_bp,excepted_endpoints,2538
+hesdin_bp,exceptions,9
+hesdin_bp,hold_slack_ns,0.003336
+hesdin_bp,max_delays_ns,62.5
+hesdin_bp,period_ns,7.5
+hesdin_bp,power_mw,153.628
+hesdin_bp,setup_slack_ns,-4.57368
+hesdin_bp,synth_cells,14754
+hesdin_bp,timed_endpoints,32492
+hesdin_bp,wire_length_um,4.20946e+06
