@@ -402,13 +402,18 @@ following hold:
   issued,
 * the SRAM port selected by ``bist_sel`` and ``bist_port`` takes
   ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and
-  ``bist_bm`` on its BIST pins, with the macro's polarities,
+  ``bist_bm`` on its BIST pins, with the macro's polarities, one cycle
+  after they are presented: the bus is registered at the ports,
 * every other SRAM port has BIST_MEN at 0.
 
-``bist_dout`` is the selected port's DOUT, registered beside its SRAM and
-then selected and registered again. Read data appears on ``bist_dout`` three
-cycles after the cycle in which the read's inputs are presented, and stays
-there until ``bist_sel`` names another SRAM or that SRAM is read again. BIST_MEN of every SRAM is forced to 0 in the cycle before and the
+An access presented in cycle n thus reaches the macro's pins in cycle
+n + 1 and is taken by the macro at the end of that cycle.
+``bist_dout`` is the selected port's DOUT, registered beside its SRAM,
+then gathered with the other banks of its column into a column register,
+and then selected and registered again. Read data appears on ``bist_dout``
+five cycles after the cycle in which the read's inputs are presented, and
+stays there until ``bist_sel`` names another SRAM or that SRAM is read
+again. BIST_MEN of every SRAM is forced to 0 in the cycle before and the
 cycle after each change of the registered ``bist_en``. The controller must
 therefore keep ``bist_men`` at 0 for two cycles before and two cycles after
 each change of ``bist_en``. ``bist_en`` may change only while the block is

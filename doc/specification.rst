@@ -475,7 +475,7 @@ Gate                               Clock it drives
 ``u_cg_accum``                     accumulate pipelines
 ``u_cg_drain``                     drain
 ``u_cg_sram``                      footprint and accumulator SRAMs
-``u_cg_bist``                      BIST read-back register
+``u_cg_bist``                      BIST input stage and read-back registers
 =================================  ===========================================================
 
 The four tile gates share one enable, so a feedthrough never crosses from a
@@ -534,7 +534,10 @@ is idle. While its registered copy is 1, the SRAM and read-back clock gates
 are forced open, independently of the core reset, both streams are held off
 and no functional SRAM access is issued. MEN of every SRAM is held low for
 one cycle on each side of each change of the registered ``bist_en``. The
-BIST bus is specified in Hesdin-BP Interface, section 11.
+bus is registered at the ports and drives the 24 BIST ports from that
+input stage, and the read-back is registered beside each bank, then in a
+register for each column of three banks, then at the port. The BIST bus is
+specified in Hesdin-BP Interface, section 11.
 
 11. Floorplan
 =============
@@ -600,6 +603,17 @@ pin channel 2, so the margins and channel 2 were widened without an RTL
 change (outline 4, Hesdin-BP Run Record: Top Routing Congestion). The
 table below lists both with the estimate. After the freeze an RTL change
 needs a reason from a report, a review or a failing test.
+
+The BIST bus was changed after the freeze for such a reason. On outline 4
+the top's whole sign-off run missed setup by 4.57 ns at the slow corner on
+the combinational path from the BIST ports to the 24 BIST ports of the
+SRAMs, which has half the period inside the block, and its first build
+missed by 2.75 ns on the read-back from the bank registers to
+``bist_dout`` (Hesdin-BP Run Record: Top Second Pass, sections 2 and 4).
+The bus is now registered at the ports and the read-back has a register
+for each column of banks, so that read data appears on ``bist_dout`` five
+cycles after the read, against three before (Hesdin-BP Interface,
+section 11).
 
 .. list-table::
    :header-rows: 1

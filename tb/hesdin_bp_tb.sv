@@ -1325,7 +1325,7 @@ module hesdin_bp_tb;
         bist_din = $urandom;
     endtask
 
-    // Read data is on bist_dout three cycles after the cycle of the request
+    // Read data is on bist_dout five cycles after the cycle of the request
     // and stays there while no other read or select follows
     task automatic bist_read_expect(input int sram, input logic port, input logic [7:0] address,
                                     input logic [31:0] expected, input string what);
@@ -1340,7 +1340,7 @@ module hesdin_bp_tb;
         @(negedge clk);
         bist_men = 1'b0;
         bist_ren = 1'b0;
-        wait_cycles(2);
+        wait_cycles(4);
         got = bist_dout;
         @(negedge clk);
         if (got !== expected)

@@ -41,37 +41,69 @@ module bist_access (
     // ------------------------------------------------------------------
 
     // No reset, so BIST runs whatever rst_n does. The first stage gives one
-    // cycle of warning of each change of the registered bist_en, the third
-    // marks the cycle after it.
+    // cycle of warning of each change of the registered bist_en; the second
+    // drives the macros' BIST_EN pins.
     logic sample_q;
     logic active_q;
-    logic late_q;
     logic guard;
 
     always_ff @(posedge clk) begin
         sample_q <= bist_en;
         active_q <= sample_q;
-        late_q   <= active_q;
     end
 
-    assign guard       = sample_q != active_q || active_q != late_q;
     assign bist_hold   = sample_q;
     assign bist_active = active_q;
 
     // ------------------------------------------------------------------
-    // Port select
+    // Input stage
     // ------------------------------------------------------------------
 
-    for (genvar sram = 0; sram < 12; sram++) begin : g_select
-        assign a_bist_men[sram] = bist_men && !guard && bist_sel == 4'(sram) && !bist_port;
-        assign b_bist_men[sram] = bist_men && !guard && bist_sel == 4'(sram) && bist_port;
+    // The bus is registered at the ports, so that it reaches the 24 BIST
+    // ports across the strip from registers, with a whole cycle. The guard
+    // looks one cycle ahead: a capture in the cycle in which bist_en or the
+    // registered bist_en changes holds BIST_MEN at 0 in the cycle before
+    // and the cycle after each change of the macros' BIST_EN. bist_clk
+    // runs from the cycle after bist_en is sampled as 1 to the cycle
+    // after BIST_EN falls, so both captures take place.
+    assign guard = bist_en != sample_q || sample_q != active_q;
+
+    logic [11:0] men_a_q;
+    logic [11:0] men_b_q;
+    logic [3:0]  sel_q;
+    logic        port_q;
+    logic        wen_q;
+    logic        ren_q;
+    logic [7:0]  addr_q;
+    logic [31:0] din_q;
+    logic [31:0] bm_q;
+
+    always_ff @(posedge bist_clk) begin
+        for (int sram = 0; sram < 12; sram++) begin
+            men_a_q[sram] <= bist_men && !guard && bist_sel == 4'(sram) && !bist_port;
+            men_b_q[sram] <= bist_men && !guard && bist_sel == 4'(sram) && bist_port;
+        end
+        sel_q  <= bist_sel;
+        port_q <= bist_port;
+        wen_q  <= bist_wen;
+        ren_q  <= bist_ren;
+        addr_q <= bist_addr;
+        din_q  <= bist_din;
+        bm_q   <= bist_bm;
     end
 
-    assign sram_bist_wen  = bist_wen;
-    assign sram_bist_ren  = bist_ren;
-    assign sram_bist_addr = bist_addr;
-    assign sram_bist_din  = bist_din;
-    assign sram_bist_bm   = bist_bm;
+    // BIST_MEN follows BIST_EN, which also masks the enables from power-up
+    // until bist_clk first runs
+    for (genvar sram = 0; sram < 12; sram++) begin : g_select
+        assign a_bist_men[sram] = men_a_q[sram] && active_q;
+        assign b_bist_men[sram] = men_b_q[sram] && active_q;
+    end
+
+    assign sram_bist_wen  = wen_q;
+    assign sram_bist_ren  = ren_q;
+    assign sram_bist_addr = addr_q;
+    assign sram_bist_din  = din_q;
+    assign sram_bist_bm   = bm_q;
 
     // ------------------------------------------------------------------
     // Read-back
@@ -79,22 +111,25 @@ module bist_access (
 
     // The select and the read flag are registered with the read. Each SRAM
     // then registers its selected port's DOUT on its own, so the only logic
-    // behind the macro access time is a 2:1 port mux with an early select,
-    // and the select across the strip runs from register to register.
+    // behind the macro access time is a 2:1 port mux with an early select.
+    // Each column of three banks is then gathered into a register of its
+    // own, and the four columns into the output register, so that the
+    // selects and data cross the strip from register to register.
     logic [11:0] select_a_q;
     logic [11:0] select_b_q;
     logic [11:0] read_q;
     logic [11:0] bank_clk;
     logic [31:0] bank_q [12];
     logic [11:0] select_bank_q;
+    logic [31:0] column_q [4];
     logic [31:0] read_back;
     logic [31:0] bist_dout_q;
 
     always_ff @(posedge bist_clk) begin
         for (int sram = 0; sram < 12; sram++) begin
-            select_a_q[sram] <= bist_sel == 4'(sram) && !bist_port;
-            select_b_q[sram] <= bist_sel == 4'(sram) && bist_port;
-            read_q[sram]     <= bist_ren && (a_bist_men[sram] || b_bist_men[sram]);
+            select_a_q[sram] <= sel_q == 4'(sram) && !port_q;
+            select_b_q[sram] <= sel_q == 4'(sram) && port_q;
+            read_q[sram]     <= ren_q && (a_bist_men[sram] || b_bist_men[sram]);
         end
     end
 
@@ -116,15 +151,26 @@ module bist_access (
         assign bank_q[sram] = data_q;
     end
 
-    // Select and output register
     always_ff @(posedge bist_clk) begin
         select_bank_q <= select_a_q | select_b_q;
     end
 
+    // Column registers: column c holds banks c, c + 4 and c + 8 (Hesdin-BP
+    // Specification, floorplan), the footprint banks of its two rows and
+    // the accumulator bank of the third
+    for (genvar column = 0; column < 4; column++) begin : g_column
+        always_ff @(posedge bist_clk) begin
+            column_q[column] <= (bank_q[column]     & {32{select_bank_q[column]}})
+                              | (bank_q[column + 4] & {32{select_bank_q[column + 4]}})
+                              | (bank_q[column + 8] & {32{select_bank_q[column + 8]}});
+        end
+    end
+
+    // Output register: only the selected bank's column is not zero
     always_comb begin
         read_back = '0;
-        for (int sram = 0; sram < 12; sram++) begin
-            read_back = read_back | (bank_q[sram] & {32{select_bank_q[sram]}});
+        for (int column = 0; column < 4; column++) begin
+            read_back = read_back | column_q[column];
         end
     end
 

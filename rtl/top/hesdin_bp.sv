@@ -176,10 +176,12 @@ module hesdin_bp (
         .gclk    (sram_clk)
     );
 
-    // The read-back gate opens on the registered bist_en alone
+    // The BIST gate opens on the registered bist_en alone, from the cycle
+    // after its first stage rises to the cycle after its second falls, so
+    // that the BIST input stage captures its guard around each change
     clock_gate u_cg_bist (
         .clk     (clk),
-        .enable  (bist_active),
+        .enable  (bist_hold || bist_active),
         .scan_en (scan_en),
         .gclk    (bist_clk)
     );

@@ -127,7 +127,7 @@ bist_pins:
 # The pin checker must fire when the BIST_MEN guard is lost
 mutant_bist_guard:
 	mkdir -p $(BUILD)/mutant_bist_guard
-	sed 's/assign guard       = sample_q != active_q || active_q != late_q;/assign guard       = 1'"'"'b0;/' \
+	sed 's/assign guard = bist_en != sample_q || sample_q != active_q;/assign guard = 1'"'"'b0;/' \
 	    $(REPO)/rtl/top/bist_access.sv > $(BUILD)/mutant_bist_guard/bist_access.sv
 	! cmp -s $(REPO)/rtl/top/bist_access.sv $(BUILD)/mutant_bist_guard/bist_access.sv
 	$(call pin_run,mutant_bist_guard,$(filter-out %/bist_access.sv,$(RTL_TOP)) $(BUILD)/mutant_bist_guard/bist_access.sv)
