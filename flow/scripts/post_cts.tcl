@@ -227,6 +227,18 @@ if {[info exists ::env(CLOCK_WIRE_LIMIT)]} {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Set PORT_SKEW_TARGET (ns) to move the clock arrivals of the registers
+# on port paths toward the mean (port_balance.tcl). No configuration sets
+# it yet: a trial build with 0.25 is recorded in Hesdin-BP Run Record: Top
+# Third Pass, section 6, and has not been through the ECO and sign-off.
+if {[info exists ::env(PORT_SKEW_TARGET)]} {
+    source [file join [file dirname [info script]] port_balance.tcl]
+}
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
