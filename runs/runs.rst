@@ -184,6 +184,42 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - 0
      - 0 in routing, antenna 0
      - clock slew pass; 388 slew and 30 capacitance pins; port skew 0.794 ns
+   * - BIST input stage and read-back columns
+     - hesdin_bp
+     - RTL simulation, mutants, coverage (commit 611c2b5, signoff --only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15 of 15 items, 27 of 30 mutants caught (24 by the main bench alone)
+   * - tile rebuilt on the current machine
+     - bp_tile
+     - synthesis to views, two whole sign-off runs (the second with --record)
+     - +0.136 at sign-off
+     - 0
+     - +0.049 at sign-off
+     - 0
+     - 0
+     - first run failed record alone (wire length +2.2%); second SIGNOFF PASS
+   * - third pass
+     - hesdin_bp
+     - synthesis to GDS and ECO (commit 611c2b5), whole sign-off run
+     - -0.140 on global routes; -1.514 at sign-off (BIST read-back)
+     - -49.17 at sign-off, 134 endpoints
+     - -0.154 at sign-off (fast)
+     - 0
+     - 0 in routing; LVS and main DRC rules pass
+     - 454 slew and 19 capacitance pins; port skew 1.308 ns; spread 2.160 ns
+   * - third pass, port step trial
+     - hesdin_bp
+     - clock tree to GDS with PORT_SKEW_TARGET = 0.25, no ECO; signoff --only clocks,slack
+     - -1.641 at sign-off
+     - -91.83 at sign-off
+     - -0.782 at sign-off
+     - 0
+     - not judged
+     - port skew 0.948 ns slow, 0.514 ns typical, fast and shift pass
 
 2. Records
 ==========
@@ -198,7 +234,10 @@ also gives the bench and mutants run of commit 390ac94,
 tile's sign-off) and ``own_layout_checks.rst`` (the project's own layout
 and flat timing checks), ``own_simulation_checks.rst`` (reset X, scan shift
 and idle power), ``top_congestion.rst`` (the top's floorplan runs that led
-to outline 4) and ``top_second_pass.rst`` (the top's builds on outline 4,
-its ECO and its second whole sign-off run). ``signoff.csv`` is written by ``signoff run
+to outline 4) ``top_second_pass.rst`` (the top's builds on outline 4,
+its ECO and its second whole sign-off run) and ``top_third_pass.rst`` (the
+BIST change, the rebuild of both levels on the current machine, the
+top's third layout and the clock-tree trials). ``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the last such run of each level (the
-tile's fourth sign-off run, First Full Pass, section 6).
+rebuilt tile's second run and the top's third pass, Top Third Pass,
+sections 3 and 5).

@@ -6,18 +6,18 @@ bp_tile,bench_idle_start_ns,80812.5
 bp_tile,bench_load_end_ns,79068.8
 bp_tile,bench_load_start_ns,611.2
 bp_tile,bench_update_rate,3.132
-bp_tile,cell_area_um2,607260
+bp_tile,cell_area_um2,604613
 bp_tile,core_area_um2,1.02141e+06
 bp_tile,die_area_um2,1.0335e+06
 bp_tile,excepted_endpoints,0
 bp_tile,exceptions,6
-bp_tile,hold_slack_ns,0.029842
+bp_tile,hold_slack_ns,0.048683
 bp_tile,period_ns,7.5
-bp_tile,power_mw,25.1825
-bp_tile,setup_slack_ns,0.124061
+bp_tile,power_mw,24.9864
+bp_tile,setup_slack_ns,0.135895
 bp_tile,synth_cells,26543
 bp_tile,timed_endpoints,32221
-bp_tile,wire_length_um,1.38652e+06
+bp_tile,wire_length_um,1.4173e+06
 hesdin_bp,bench_cycles,10462
 hesdin_bp,bench_drain_cycles,512
 hesdin_bp,bench_idle_end_ns,110812
@@ -25,16 +25,16 @@ hesdin_bp,bench_idle_start_ns,80812.5
 hesdin_bp,bench_load_end_ns,79068.8
 hesdin_bp,bench_load_start_ns,611.2
 hesdin_bp,bench_update_rate,3.132
-hesdin_bp,cell_area_um2,486740
+hesdin_bp,cell_area_um2,504075
 hesdin_bp,core_area_um2,8.10111e+06
 hesdin_bp,die_area_um2,8.10216e+06
-hesdin_bp,excepted_endpoints,2538
+hesdin_bp,excepted_endpoints,2532
 hesdin_bp,exceptions,9
-hesdin_bp,hold_slack_ns,0.003336
+hesdin_bp,hold_slack_ns,-0.154012
 hesdin_bp,max_delays_ns,62.5
 hesdin_bp,period_ns,7.5
-hesdin_bp,power_mw,153.628
-hesdin_bp,setup_slack_ns,-4.57368
-hesdin_bp,synth_cells,14754
-hesdin_bp,timed_endpoints,32492
-hesdin_bp,wire_length_um,4.20946e+06
+hesdin_bp,power_mw,153.135
+hesdin_bp,setup_slack_ns,-1.51367
+hesdin_bp,synth_cells,15228
+hesdin_bp,timed_endpoints,33870
+hesdin_bp,wire_length_um,4.12349e+06
