@@ -38,8 +38,8 @@ sign-off runs and the top's whole sign-off run on its third layout after
 the ECO (flow and RTL of commit 611c2b5, run from a separate checkout of
 that commit; `runs/top_third_pass.rst`, sections 3 to 5); the project's
 own checks on those layouts (`make -k layout-checks reset-x scan-tile`
-at commit 9195de0; `make -k scan-top idle-power` had not ended when these figures were committed); and CI trials on
-clean checkouts (commit 005331d, 29.3 minutes; commit 611c2b5, 29.3 minutes).
+at commit 9195de0, and `make -k scan-top idle-power`, whose scan shift passed through all eight chains and whose idle power ratio had not ended when these figures were committed); and CI trials on
+clean checkouts (commits 005331d and 611c2b5, 29.3 minutes each; commit b6a8f80, 27.6 minutes).
 `runs/runs.rst` lists every run.
 
 | Target | Specification | Measured | Run |
