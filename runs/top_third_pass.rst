@@ -127,7 +127,7 @@ step of section 6):
   capture (the read-back path above); hold +0.060 ns slow and -0.113 ns
   fast; clock spread 2.160 ns slow (top 3.894 to 6.055 ns, tiles 4.509 to
   5.212 ns) and 0.914 ns fast, against 0.6 ns.
-* ``make -k scan-top idle-power`` at commit b6a8f80: the top's scan shift
+* ``make -k scan-top idle-power`` at commit 9195de0: the top's scan shift
   passes through all eight chains (5,065 to 5,073 flops through the
   tiles, 916 to 921 in the top's own). The idle power ratio had not ended
   when this record was committed; its last figure is that of the first
