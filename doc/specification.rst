@@ -511,7 +511,8 @@ from the pin outwards.
 Tap                         Place                                       Drives
 ==========================  ==========================================  ======================================
 Entry                       north margin, below the ``clk`` pin         centre tap and tile bar
-Centre tap                  centre gap, middle of pin channel 2         root gates and the ungated registers
+Centre tap                  centre gap, middle of pin channel 2         two sub-taps
+Sub-taps                    beside the centre tap                       half the root gates and register taps
 Tile bar                    centre gap, 12 um above the tile row        one repeater towards each half
 Bar repeaters               channel 1, halfway to each half's tap       the half's tap
 Half taps                   channel 1, between two tiles' ``clk`` pins  two tile gates
@@ -530,8 +531,25 @@ Every root gate (``u_cg_feeder``, ``u_cg_xbar``, ``u_cg_accum``,
 ``u_cg_drain``, ``u_cg_sram``, ``u_cg_bist`` and the sequencer's two gates)
 stands at the centre tap and is followed by a ``sg13g2_buf_16``, which drives
 the root of its branch. The gate cell is the smallest of its kind and
-drives only that buffer. The registers on ``clk`` without a gate hang from
-two buffers of their own at the same tap, one for each half of the die.
+drives only that buffer. The root gates are shared between the two
+sub-taps by the position of their loads, west half and east half, so that
+no trunk buffer drives more than the fanout limit of 8.
+
+Four branches hold gates of their own (the read crossbar's ``u_cg_dout``,
+the BIST banks' ``u_cg_bank``, the accumulate pipelines' read gates and the
+feeder's word gates). Left to the tree builder, such a gate hangs at a leaf
+of its parent's tree, up to 2 mm from its leaf buffer and a whole tree
+later than the parent's registers. Each group of inner gates within
+400 um of each other therefore gets a feed of its own from the root
+buffer, a ``sg13g2_buf_16`` at the group's centre with repeaters at most
+400 um apart on the way, and the parent's registers get a buffer of their
+own beside the root buffer.
+
+The registers on ``clk`` without a gate hang from buffers of their own at
+the centre tap: one for those within 400 um of the tap, and one for each
+half of the die beyond that. A half with fewer than 8 such registers joins
+the middle group.
+
 Where the centre of a branch's loads is more than 400 um from the tap,
 repeaters at most 400 um apart carry the branch along its channel towards
 them, so that no branch begins with a long wire, whose delay would not
@@ -574,8 +592,8 @@ the slow corner.
 * A gate inside a branch is moved to an earlier buffer of its parent's tree
   that stands within 300 um of it, until its registers arrive with the
   parent's own.
-* Where a branch's gated registers are still later, the branch's own
-  register tree waits for them behind small buffers.
+* Within each branch, the branch's own register tree and each inner gate
+  wait behind small buffers for the latest of them.
 * Each branch gets small buffers (``sg13g2_buf_2``) in front of its root gate,
   or its root buffer where it has none, until its mean latency is within
   80 ps of the latest branch, which is a tile.
@@ -729,6 +747,20 @@ stood 640 to 1,420 um east of its banks. Each column of banks now has its
 own copy of these registers, so its column register and select and read
 flags can be placed beside it. The read latency of five cycles and the
 ports are unchanged.
+
+The placement follows from that. After global placement each column
+register is moved into pin channel 2 beside its column, every bit under
+the same bit of its three banks' read registers, with the column's select
+registers beside it. The select copies and the 24 ``BIST_MEN`` registers
+take inputs with half the period inside the block, so they stand beside
+the BIST ports on the north edge and reach their columns and banks with a
+whole cycle. On the fourth layout the ``BIST_MEN`` registers stood beside
+their banks and missed setup from ``bist_en`` by 1.253 ns (Hesdin-BP Run
+Record: Top Fourth Pass, section 5). After global routing every bank gets
+a ``sg13g2_buf_4`` under its pins for each bit of the BIST bus, since a pin
+in the middle of a bank is reached only along the channel below it, and
+the trunks from the port registers to these repeaters are repaired on the
+global routes.
 
 .. list-table::
    :header-rows: 1

@@ -122,7 +122,9 @@ export SCAN_SPLIT_AXIS        = x
 export SCAN_MACRO_CHAINS      = 0 1 2 3
 # The chains end at the chip's pins, so no lockup latch at their ends
 export SCAN_END_LOCKUP        = 0
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The BIST read-back registers go beside their columns and ports before
+# the chains are stitched (bist_place.tcl)
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_post_global_place.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree and repair
@@ -155,6 +157,9 @@ export TILE_CLOCK_INSERTION   = 1.756
 # Metal2 carries the cells' pin access and Metal3 the channels' long
 # horizontal buses, so the global router leaves them a larger reserve.
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
+# The BIST bus gets a repeater under each bank's pins, sized on the
+# global routes (bist_bus.tcl)
+export POST_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/bist_bus.tcl
 export ROUTE_ADJUST_METAL2           = 0.65
 export ROUTE_ADJUST_METAL3           = 0.5
 export ROUTE_ADJUST_ABOVE            = 0.15

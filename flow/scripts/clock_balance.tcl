@@ -167,14 +167,19 @@ foreach root $::clock_branch_roots {
 utl::info FLW 963 "$moved gates moved up their parent's tree"
 
 # ----------------------------------------------------------------------
-# Registers of a branch behind its gated registers
+# Registers and gates within a branch
 # ----------------------------------------------------------------------
 
-# Where a gate is still late with the nearest earlier buffers used, the
-# branch's own register tree (the builder's *_regs net) waits for it
+# The branch's own registers (the tap of top_clock.tcl, or the builder's
+# *_regs net) and each inner gate are brought to the latest of them
 proc cb_register_trees {} {
     set trees {}
     foreach root $::clock_branch_roots {
+        if {[info exists ::clock_register_taps] && [dict exists $::clock_register_taps $root]} {
+            set tap [[ord::get_db_block] findInst [dict get $::clock_register_taps $root]]
+            dict set trees $root [$tap findITerm A]
+            continue
+        }
         set inst [[ord::get_db_block] findInst $root]
         foreach iterm [[cb_output $inst] getITerms] {
             if {![$iterm isInputSignal] || ![cb_is_buffer [$iterm getInst]]} continue
@@ -195,33 +200,57 @@ proc cb_pad {pin cell index} {
         -buffer_name clock_balance_$index -net_name clock_balance_${index}_net
 }
 
+proc cb_stages {short} {
+    return [expr {max(1, int($short / 0.15))}]
+}
+
 set added 0
 set trees [cb_register_trees]
 for {set round 0} {$round < 12} {incr round} {
     set table  [cb_latency_table]
     set stages 0
-    dict for {root tree_input} $trees {
+    foreach root $::clock_branch_roots {
         set inst [$block findInst $root]
         lassign [cb_below [cb_output $inst]] direct gates
-        set gated {}
+        if {![llength $gates]} continue
+        set means {}
         foreach gate $gates {
             lassign [cb_below [[$gate findITerm GCLK] getNet] 1] sinks
-            lappend gated {*}$sinks
+            set mean [cb_mean $table $sinks]
+            if {$mean ne {}} {
+                dict set means $gate $mean
+            }
         }
         set direct_mean [cb_mean $table $direct]
-        set gated_mean  [cb_mean $table $gated]
-        if {$direct_mean eq {} || $gated_mean eq {}} continue
-        set short [expr {($gated_mean - $direct_mean) * 1e9}]
-        if {$round == 0} {
-            utl::info FLW 967 [format "branch %s: gated registers %.3f ns after the others" $root $short]
+        set values [dict values $means]
+        if {$direct_mean ne {}} {
+            lappend values $direct_mean
         }
-        if {$short < $balance_tolerance} continue
-        set count [expr {max(1, int($short / 0.15))}]
-        for {set stage 0} {$stage < $count} {incr stage} {
-            cb_pad [[$tree_input getInst] findITerm A] $balance_cell $added
-            incr added
+        if {![llength $values]} continue
+        set latest [tcl::mathfunc::max {*}$values]
+        if {$round == 0 && $direct_mean ne {}} {
+            utl::info FLW 967 [format "branch %s: latest registers %.3f ns after its own" \
+                $root [expr {($latest - $direct_mean) * 1e9}]]
         }
-        incr stages
+        if {$direct_mean ne {} && [dict exists $trees $root]} {
+            set short [expr {($latest - $direct_mean) * 1e9}]
+            if {$short >= $balance_tolerance} {
+                for {set stage 0} {$stage < [cb_stages $short]} {incr stage} {
+                    cb_pad [[[dict get $trees $root] getInst] findITerm A] $balance_cell $added
+                    incr added
+                }
+                incr stages
+            }
+        }
+        dict for {gate mean} $means {
+            set short [expr {($latest - $mean) * 1e9}]
+            if {$short < $balance_tolerance} continue
+            for {set stage 0} {$stage < [cb_stages $short]} {incr stage} {
+                cb_pad [$gate findITerm CLK] $balance_cell $added
+                incr added
+            }
+            incr stages
+        }
     }
     estimate_parasitics -placement
     if {$stages == 0} break

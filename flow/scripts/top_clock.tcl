@@ -97,6 +97,66 @@ proc input_loads {net} {
     return $loads
 }
 
+proc load_centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+# Pins gathered around the first of those left, within radius (dbu)
+proc pin_groups {iterms radius} {
+    set groups {}
+    while {[llength $iterms]} {
+        lassign [[lindex $iterms 0] getAvgXY] found seed_x seed_y
+        set group {}
+        set others {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+                lappend group $iterm
+            } else {
+                lappend others $iterm
+            }
+        }
+        lappend groups $group
+        set iterms $others
+    }
+    return $groups
+}
+
+# A buffer at the centre of a group of loads, reached from the source
+# buffer along its channel and then across, with repeaters at most
+# CLOCK_BRANCH_REACH apart. The repeaters are inserted from the group
+# back towards the source, each in front of the last.
+proc feed_group {source name loads} {
+    set reach [ord::microns_to_dbu $::env(CLOCK_BRANCH_REACH)]
+    lassign [load_centre $loads] centre_x centre_y
+    lassign [$source getLocation] source_x source_y
+    set feed [trunk_tap ${name} ${name}_net $loads [um $centre_x] [um $centre_y] $::drive_buffer]
+    set run_x  [expr {abs($centre_x - $source_x)}]
+    set length [expr {$run_x + abs($centre_y - $source_y)}]
+    set count  [expr {int(ceil(double($length) / $reach)) - 1}]
+    set next   $feed
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set distance [expr {round(double($length) * $index / ($count + 1))}]
+        if {$distance <= $run_x} {
+            set x [expr {$source_x + ($centre_x > $source_x ? $distance : -$distance)}]
+            set y $source_y
+        } else {
+            set x $centre_x
+            set y [expr {$source_y + ($centre_y > $source_y ? 1 : -1) * ($distance - $run_x)}]
+        }
+        set next [trunk_tap ${name}_repeater$index ${name}_repeater${index}_net \
+            [list [$next findITerm A]] [um $x] [um $y] $::drive_buffer]
+    }
+    return $feed
+}
+
 # ----------------------------------------------------------------------
 # Floorplan figures
 # ----------------------------------------------------------------------
@@ -236,39 +296,104 @@ foreach side {west east} {
 # Every root gate stands at the centre tap, so that each gated branch
 # starts from the same point, followed by a buffer that drives its
 # branch. Ungated registers hang from a buffer of their own there.
+# Gates inside a branch would otherwise hang at the leaves of their
+# parent's tree, one tree later than the parent's registers and up to
+# 2 mm from their leaf buffer. Each group of them gets its own feed from
+# the root's buffer, and the parent's registers a buffer of their own.
 set branch_nets {}
-set offset 0
+set ::clock_register_taps {}
+set side_gates {west {} east {}}
+set ordered {}
 foreach iterm $root_gates {
+    set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+    lappend ordered [list $iterm [lindex [load_centre [input_loads $gated_net]] 0]]
+}
+set ordered [lsort -integer -index 1 $ordered]
+set offset 0
+foreach entry $ordered {
+    set iterm [lindex $entry 0]
     set inst [$iterm getInst]
     set x [expr {$entry_x + 8.0 * ($offset % 6) - 20.0}]
     set y [expr {$channel2_mid + 8.0 * ($offset / 6) - 8.0}]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
+    dict lappend side_gates [expr {$offset < [llength $ordered] / 2 ? "west" : "east"}] $iterm
     set gated_net [[$inst findITerm GCLK] getNet]
     set name  [string map {. _ [ _ ] _} [$inst getName]]
     set drive [trunk_tap ${name}_drive ${name}_drive_net [input_loads $gated_net] \
         $x [expr {$y + 4.0}] $::drive_buffer]
-    lappend branch_nets [output_net [extend_branch $drive]]
     lappend ::clock_branch_roots [$drive getName]
     incr offset
-}
-# The ungated registers get one buffer for each side of the centre tap,
-# so that the builder never hangs a lone register on the far side from a
-# leaf of the other side's cluster
-foreach side {west east} {
-    set loads {}
-    foreach iterm $ungated {
-        lassign [$iterm getAvgXY] found x y
-        if {([um $x] < $entry_x) == ($side eq "west")} {
-            lappend loads $iterm
+
+    set inner {}
+    set registers {}
+    foreach load [input_loads [output_net $drive]] {
+        if {[[[$load getInst] getMaster] getName] eq $gate_master} {
+            lappend inner $load
+        } else {
+            lappend registers $load
         }
     }
+    if {![llength $inner]} {
+        lappend branch_nets [output_net [extend_branch $drive]]
+        continue
+    }
+    set radius [ord::microns_to_dbu $::env(CLOCK_BRANCH_REACH)]
+    while {[llength [set groups [pin_groups $inner $radius]]] > 7} {
+        set radius [expr {$radius * 3 / 2}]
+    }
+    set index 0
+    foreach group $groups {
+        feed_group $drive ${name}_feed$index $group
+        incr index
+    }
+    utl::info FLW 970 "[$inst getName]: [llength $inner] inner gates fed in [llength $groups] groups"
+    if {[llength $registers]} {
+        set tap [trunk_tap ${name}_registers ${name}_registers_net $registers \
+            [expr {$x + 4.0}] [expr {$y + 4.0}] $::drive_buffer]
+        dict set ::clock_register_taps [$drive getName] [$tap getName]
+        lappend branch_nets [output_net [extend_branch $tap]]
+    }
+}
+# Ungated registers within CLOCK_BRANCH_REACH of the centre tap get a
+# buffer of their own, and those further out one for each side, so that
+# the builder never hangs a register near the tap on a leaf across the
+# die. A side with fewer registers than a cluster joins the middle group.
+set reach [expr {double($::env(CLOCK_BRANCH_REACH))}]
+set register_groups {middle {} west {} east {}}
+foreach iterm $ungated {
+    lassign [$iterm getAvgXY] found x y
+    set dx [expr {[um $x] - $entry_x}]
+    set group [expr {abs($dx) <= $reach ? "middle" : ($dx < 0 ? "west" : "east")}]
+    dict lappend register_groups $group $iterm
+}
+foreach side {west east} {
+    if {[llength [dict get $register_groups $side]] < $::env(CTS_CLUSTER_SIZE)} {
+        dict lappend register_groups middle {*}[dict get $register_groups $side]
+        dict set register_groups $side {}
+    }
+}
+set side_registers {west {} east {}}
+foreach group {middle west east} {
+    set loads [dict get $register_groups $group]
     if {![llength $loads]} continue
-    set offset [expr {$side eq "west" ? -8.0 : 8.0}]
-    set registers [trunk_tap clock_registers_$side clock_registers_${side}_net $loads \
+    set offset [dict get {middle 0.0 west -8.0 east 8.0} $group]
+    set registers [trunk_tap clock_registers_$group clock_registers_${group}_net $loads \
         [expr {$entry_x + $offset}] [expr {$channel2_mid + 16.0}] $::drive_buffer]
     lappend branch_nets [output_net [extend_branch $registers]]
     lappend ::clock_branch_roots [$registers getName]
+    set side [expr {$group eq "middle" ? ([llength [dict get $side_gates west]] <= [llength [dict get $side_gates east]] ? "west" : "east") : $group}]
+    dict lappend side_registers $side [$registers findITerm A]
+}
+
+# The centre tap drives one sub-tap for each half of the root gates and
+# registers, which keeps every trunk buffer within the fanout limit
+foreach side {west east} {
+    set loads [concat [dict get $side_gates $side] [dict get $side_registers $side]]
+    if {![llength $loads]} continue
+    set offset [expr {$side eq "west" ? -6.0 : 6.0}]
+    trunk_tap clock_centre_$side clock_centre_${side}_net $loads \
+        [expr {$entry_x + $offset}] [expr {$channel2_mid + 24.0}]
 }
 
 # ----------------------------------------------------------------------
