@@ -73,6 +73,10 @@ proc extract_round {round} {
     file copy -force $database $final_odb
     dict set ::round_databases $round $database
 
+    # Fillers come out before the parasitics are read. Removed later, they
+    # would leave the estimator with changed nets (EST-0104).
+    remove_fillers
+
     set out $::env(ECO_SIGNOFF_OUT)_$round
     set start [clock seconds]
     catch {exec sh -c "cd $project_dir && signoff run $config --only parasitics --out $out -j $::env(NUM_CORES) 2>&1"} result
@@ -209,7 +213,6 @@ proc repair_round {round} {
     global block flow_scripts
     set start [clock seconds]
     sta::set_cmd_scene [sta::find_scene [lindex [sta::scenes] 0]]
-    remove_fillers
     lassign [snapshot] instances_before nets_before
 
     # Repair on the extracted parasitics. The nets that repair creates or
