@@ -595,8 +595,11 @@ the slow corner.
 * Within each branch, the branch's own register tree and each inner gate
   wait behind small buffers for the latest of them.
 * Each branch gets small buffers (``sg13g2_buf_2``) in front of its root gate,
-  or its root buffer where it has none, until its mean latency is within
-  80 ps of the latest branch, which is a tile.
+  or its root buffer where it has none, until the middle of its earliest
+  and latest registers is within 80 ps of the latest branch's. The spread
+  across the die is set by the ends of the branches, so the middle and
+  not the mean is aligned, and a tile's middle is its pin's arrival plus
+  its mean insertion.
 
 These are balance stages of one branch each, not a trunk. They are small
 buffers, which follow the corners as the tiles' own buffer trees do. The

@@ -260,15 +260,31 @@ for {set round 0} {$round < 12} {incr round} {
 # Branches to the latest branch
 # ----------------------------------------------------------------------
 
+# A branch is judged by the middle of its earliest and latest registers,
+# since the spread across the die is set by the ends of each branch and
+# not by its mean
+proc cb_middle {table sinks} {
+    set times {}
+    foreach iterm $sinks {
+        if {[dict exists $table $iterm]} {
+            lappend times [dict get $table $iterm]
+        }
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
 proc cb_branch_means {} {
     set table [cb_latency_table]
     set means {}
     foreach root $::clock_branch_roots {
         set inst [[ord::get_db_block] findInst $root]
         lassign [cb_below [cb_output $inst] 1] sinks
-        set mean [cb_mean $table $sinks]
-        if {$mean ne {}} {
-            dict set means $root [expr {$mean * 1e9}]
+        set middle [cb_middle $table $sinks]
+        if {$middle ne {}} {
+            dict set means $root [expr {$middle * 1e9}]
         }
     }
     return $means
@@ -298,7 +314,7 @@ proc cb_branch_input {root} {
 set means  [cb_branch_means]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 dict for {root mean} $means {
-    utl::info FLW 964 [format "branch %s: mean latency %.3f ns at the slow corner" $root $mean]
+    utl::info FLW 964 [format "branch %s: middle latency %.3f ns at the slow corner" $root $mean]
 }
 for {set round 0} {$round < 40} {incr round} {
     set stages 0
@@ -319,6 +335,6 @@ for {set round 0} {$round < 40} {incr round} {
     set means [cb_branch_means]
 }
 dict for {root mean} [cb_branch_means] {
-    utl::info FLW 964 [format "branch %s: mean latency %.3f ns at the slow corner" $root $mean]
+    utl::info FLW 964 [format "branch %s: middle latency %.3f ns at the slow corner" $root $mean]
 }
 utl::info FLW 965 "$added balance stages at branch roots"
