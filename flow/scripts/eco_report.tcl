@@ -126,7 +126,7 @@ proc eco_report {round} {
     set start [clock seconds]
     set figures [dict create]
     set misses 0
-    set prefix $::env(REPORTS_DIR)/5_4_eco_round$round
+    set prefix $::env(REPORTS_DIR)/[expr {[info exists ::stem] ? $::stem : "5_4_eco"}]_round$round
 
     puts "ECO round $round"
     puts [format "  %-12s %-8s %-8s %12s %8s  %s" class mode corner worst misses at]

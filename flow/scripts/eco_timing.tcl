@@ -53,8 +53,16 @@ foreach corner $corners {
     }
 }
 
-set routed_input $::env(RESULTS_DIR)/5_route_before_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $routed_input
+# A later pass starts from the kept database of an earlier one, under a
+# stem of its own
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4_eco"}]
+if {[info exists ::env(ECO_START)]} {
+    set routed_input $::env(RESULTS_DIR)/${stem}_input.odb
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_START) $routed_input
+} else {
+    set routed_input $::env(RESULTS_DIR)/5_route_before_eco.odb
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $routed_input
+}
 log_cmd read_db $routed_input
 set block [ord::get_db_block]
 
@@ -67,8 +75,8 @@ source $flow_scripts/final_names.tcl
 # ----------------------------------------------------------------------
 
 proc extract_round {round} {
-    global corners project_dir config final_odb
-    set database $::env(RESULTS_DIR)/5_4_eco_round$round.odb
+    global corners project_dir config final_odb stem
+    set database $::env(RESULTS_DIR)/${stem}_round$round.odb
     write_db $database
     file copy -force $database $final_odb
     dict set ::round_databases $round $database
@@ -209,6 +217,116 @@ proc snapshot {} {
     return [list $instances $nets]
 }
 
+# Weak drivers on long routed nets. Repair estimates a net that it
+# changes from its Steiner tree, which misses the detours around the
+# banks, so a net that crosses a bank row looked repaired and was not.
+# Here each driver is judged on the extracted parasitics: on a net that
+# misses its slew limit, or on a failing setup path with a slow edge, a
+# cell is sized up to the strongest of its kind and a gate, macro pin or
+# port gets a buffer at its output. The cells are held from the repair
+# that follows.
+proc drive_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc drive_worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+proc drive_stronger {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
+        return {}
+    }
+    set limit [expr {[regexp {^sg13g2_(buf|inv)_$} $family] ? 8 : 99}]
+    set best {}
+    set best_size $size
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {[regexp "^[string map {. \\.} $family](\\d+)$" [$candidate getName] -> other]
+                && $other > $best_size && $other <= $limit} {
+                set best $candidate
+                set best_size $other
+            }
+        }
+    }
+    return $best
+}
+
+proc drive_step {round} {
+    global block
+    set held {}
+    set resized 0
+    set buffered 0
+    set index 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set loads {}
+        set clocked 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "sg13g2_antennanp"} continue
+            if {[[$iterm getMTerm] getName] in {CLK GATE}} {
+                set clocked 1
+            }
+            lappend loads $iterm
+        }
+        if {$clocked || ![llength $loads]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^(clock|clkbuf|clkload)} [[$driver getInst] getName]]} continue
+        set load_pins [lmap iterm $loads { drive_pin $iterm }]
+        set slew [drive_worst_slew $load_pins]
+        if {$slew < 0.5} continue
+        set failing 0
+        if {$driver ne "NULL"} {
+            set slack [get_property [drive_pin $driver] slack_max]
+            set failing [expr {$slack ne "" && $slack < 0.0}]
+        }
+        if {$slew < 2.0 && !$failing} continue
+
+        set buffer 1
+        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+            set inst [$driver getInst]
+            set stronger [drive_stronger [$inst getMaster]]
+            if {$stronger ne {}} {
+                replace_cell [$inst getName] [$stronger getName]
+                incr resized
+            }
+            lappend held [$inst getName]
+            set buffer [expr {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && $slew >= 0.8}]
+        }
+        if {$buffer} {
+            if {$driver ne "NULL"} {
+                lassign [$driver getAvgXY] found x y
+            } else {
+                set box [[lindex [$net getBTerms] 0] getBBox]
+                set x [$box xMin]
+                set y [$box yMin]
+            }
+            set new [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_drive${round}_$index -net_name eco_drive${round}_${index}_net]
+            lappend held [get_full_name $new]
+            incr buffered
+            incr index
+        }
+    }
+    if {[llength $held]} {
+        set_dont_touch [get_cells $held]
+    }
+    utl::info FLW 991 "round $round: $resized drivers sized up and $buffered buffers added on slow routed nets"
+    return $held
+}
+
 proc repair_round {round} {
     global block flow_scripts
     set start [clock seconds]
@@ -220,11 +338,18 @@ proc repair_round {round} {
     # corner, so new buffers are sized on their own wires. The global
     # router stays out of the repair: its routes, rebuilt from the saved
     # guides, miss pins on some nets (RSZ-0074, GRT-0703).
+    set held {}
+    if {[info exists ::env(ECO_DRIVE)] && $::env(ECO_DRIVE)} {
+        set held [drive_step $round]
+    }
     est::set_parasitics_src placement
     log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
         -repair_tns $::env(TNS_END_PERCENT) -verbose
     log_cmd repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    if {[llength $held]} {
+        unset_dont_touch [get_cells $held]
+    }
     utl::info FLW 985 "round $round repaired in [expr {[clock seconds] - $start}] s"
 
     # Placement of new and resized cells only
@@ -294,7 +419,7 @@ proc repair_round {round} {
 
     # Detailed routing
     source $flow_scripts/pre_detail_route.tcl
-    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    set route_args [list -output_drc $::env(REPORTS_DIR)/${::stem}_drc.rpt -verbose 1]
     append_env_var route_args OR_SEED -or_seed 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     log_cmd detailed_route {*}$route_args
@@ -304,7 +429,7 @@ proc repair_round {round} {
         repair_antennas
         log_cmd detailed_route {*}$route_args
     }
-    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+    check_antennas -report_file $::env(REPORTS_DIR)/${::stem}_antennas.log
     if {![design_is_routed]} {
         utl::error FLW 987 "round $round left unrouted nets"
     }
