@@ -220,11 +220,11 @@ proc snapshot {} {
 # Weak drivers on long routed nets. Repair estimates a net that it
 # changes from its Steiner tree, which misses the detours around the
 # banks, so a net that crosses a bank row looked repaired and was not.
-# Here each driver is judged on the extracted parasitics: on a net that
-# misses its slew limit, or on a failing setup path with a slow edge, a
-# cell is sized up to the strongest of its kind and a gate, macro pin or
-# port gets a buffer at its output. The cells are held from the repair
-# that follows.
+# Here each driver is judged on the extracted parasitics: on a net over
+# a slew or capacitance limit in any scene, or on a failing setup path
+# with a slow edge, a cell is sized up to the strongest of its kind and a
+# gate, macro pin or port gets a buffer at its output. The cells are held
+# from the repair that follows.
 proc drive_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -261,37 +261,68 @@ proc drive_stronger {master} {
     return $best
 }
 
+# Nets with a pin over a slew or capacitance limit in any scene
+proc drive_limit_nets {} {
+    set nets [dict create]
+    set index 0
+    foreach scene [sta::scenes] {
+        foreach kind {slew capacitance} {
+            set file $::env(REPORTS_DIR)/${::stem}_drive_${kind}_$index.rpt
+            foreach entry [eco_limits $scene $kind $file] {
+                set pin [get_pins [lindex $entry 0]]
+                if {$pin eq ""} continue
+                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }
+        incr index
+    }
+    return $nets
+}
+
 proc drive_step {round} {
     global block
+    set limit_nets [drive_limit_nets]
+    set reach [ord::microns_to_dbu 20]
     set held {}
     set resized 0
     set buffered 0
     set index 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^(clock|clkbuf|clkload)} [[$driver getInst] getName]]} continue
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+        } else {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set driver_x [$box xMin]
+            set driver_y [$box yMin]
+        }
+
+        # Loads, with the antenna diodes away from the driver
         set loads {}
         set clocked 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[$master getName] eq "sg13g2_antennanp"} continue
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                lassign [$iterm getAvgXY] found x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) < $reach} continue
+            }
             if {[[$iterm getMTerm] getName] in {CLK GATE}} {
                 set clocked 1
             }
             lappend loads $iterm
         }
         if {$clocked || ![llength $loads]} continue
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [regexp {^(clock|clkbuf|clkload)} [[$driver getInst] getName]]} continue
         set load_pins [lmap iterm $loads { drive_pin $iterm }]
+        set over [dict exists $limit_nets [$net getName]]
         set slew [drive_worst_slew $load_pins]
-        if {$slew < 0.5} continue
         set failing 0
-        if {$driver ne "NULL"} {
+        if {!$over} {
+            if {$slew < 0.5 || $driver eq "NULL"} continue
             set slack [get_property [drive_pin $driver] slack_max]
-            set failing [expr {$slack ne "" && $slack < 0.0}]
+            if {$slack eq "" || $slack >= 0.0} continue
         }
-        if {$slew < 2.0 && !$failing} continue
 
         set buffer 1
         if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
@@ -302,18 +333,12 @@ proc drive_step {round} {
                 incr resized
             }
             lappend held [$inst getName]
-            set buffer [expr {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && $slew >= 0.8}]
+            set buffer [expr {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+                              && ($slew >= 0.8 || ($over && $stronger eq {}))}]
         }
         if {$buffer} {
-            if {$driver ne "NULL"} {
-                lassign [$driver getAvgXY] found x y
-            } else {
-                set box [[lindex [$net getBTerms] 0] getBBox]
-                set x [$box xMin]
-                set y [$box yMin]
-            }
             set new [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
                 -buffer_name eco_drive${round}_$index -net_name eco_drive${round}_${index}_net]
             lappend held [get_full_name $new]
             incr buffered
@@ -323,7 +348,7 @@ proc drive_step {round} {
     if {[llength $held]} {
         set_dont_touch [get_cells $held]
     }
-    utl::info FLW 991 "round $round: $resized drivers sized up and $buffered buffers added on slow routed nets"
+    utl::info FLW 991 "round $round: $resized drivers sized up and $buffered buffers added on slow routed nets, [dict size $limit_nets] nets over a limit"
     return $held
 }
 
