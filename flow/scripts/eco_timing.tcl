@@ -271,7 +271,8 @@ proc drive_limit_nets {} {
             foreach entry [eco_limits $scene $kind $file] {
                 set pin [get_pins [lindex $entry 0]]
                 if {$pin eq ""} continue
-                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+                # By the database's name, which keeps its escaped brackets
+                dict set nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
             }
         }
         incr index
