@@ -353,6 +353,66 @@ proc drive_step {round} {
     return $held
 }
 
+# Clock nets whose far sinks see a slow edge. The builder sometimes hangs
+# sinks on an upper net of its tree beside its leaf buffers, and such a
+# net can reach 250 ps of slew at the typical corner. The sinks farther
+# from the driver than half the net's reach get a sg13g2_buf_16 at their
+# centre. The slow corner's 0.22 ns stands for the typical corner's
+# 150 ps limit, since the scenes hold the slow and fast corners only.
+proc drive_clock_step {round} {
+    global block
+    set held {}
+    set index 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        set sinks {}
+        set clocked 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                set clocked 1
+            }
+            lappend sinks $iterm
+        }
+        if {!$clocked || [llength $sinks] < 2} continue
+        set pins [lmap iterm $sinks { drive_pin $iterm }]
+        if {[drive_worst_slew $pins] < 0.22} continue
+
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set reach 0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach / 2} {
+                lappend far [drive_pin $iterm]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {![llength $far] || [llength $far] == [llength $sinks]} continue
+        set x [ord::dbu_to_microns [expr {round($sum_x / [llength $far])}]]
+        set y [ord::dbu_to_microns [expr {round($sum_y / [llength $far])}]]
+        set new [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far -location [list $x $y] \
+            -buffer_name eco_clock${round}_$index -net_name eco_clock${round}_${index}_net]
+        lappend held [get_full_name $new]
+        incr index
+    }
+    if {[llength $held]} {
+        set_dont_touch [get_cells $held]
+    }
+    utl::info FLW 992 "round $round: $index clock buffers added before far sinks"
+    return $held
+}
+
 proc repair_round {round} {
     global block flow_scripts
     set start [clock seconds]
@@ -368,14 +428,20 @@ proc repair_round {round} {
     if {[info exists ::env(ECO_DRIVE)] && $::env(ECO_DRIVE)} {
         set held [drive_step $round]
     }
+    if {[info exists ::env(ECO_DRIVE)] && $::env(ECO_DRIVE) >= 2} {
+        lappend held {*}[drive_clock_step $round]
+    }
     est::set_parasitics_src placement
     log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
         -repair_tns $::env(TNS_END_PERCENT) -verbose
-    log_cmd repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+    # Hold repair puts its buffers in front of a net's loads, and stops
+    # (RSZ-3009) where every load is held
     if {[llength $held]} {
         unset_dont_touch [get_cells $held]
     }
+    log_cmd repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     utl::info FLW 985 "round $round repaired in [expr {[clock seconds] - $start}] s"
 
     # Placement of new and resized cells only
