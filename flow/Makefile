@@ -113,9 +113,10 @@ top-final: top-route
 # The same ECO loop as the tile's, on the routed top
 TOP_ECO_SIGNOFF = $(PROJECT_DIR)/build/signoff/hesdin_bp_eco
 
-# A last pass from the kept database sizes up or buffers the drivers of
-# slow routed nets, and buffers far sinks of slow clock nets, judged on
-# the extraction
+# Two last passes from the kept database size up or buffer the drivers of
+# slow routed nets and buffer far sinks of slow clock nets, judged on the
+# extraction. The second takes the hold misses that the first one's clock
+# buffers leave, which its hold repair sees only once they are routed.
 top-eco: top-final
 	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
 	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF) ECO_ROUNDS=2 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
@@ -124,6 +125,10 @@ top-eco: top-final
 	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_drive ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
 	    ECO_START=5_route.odb ECO_STEM=5_5_drive ECO_DRIVE=2 \
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_drive
+	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
+	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_drive2 ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+	    ECO_START=5_route.odb ECO_STEM=5_6_drive ECO_DRIVE=2 \
+	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_drive
 	$(TOP) do-finish
 	$(TOP) do-gds
 
