@@ -12,24 +12,23 @@ It holds four instances of the hardened tile ``bp_tile`` and twelve
 ``axil_clk`` at 15 ns, and is placed by the chip as one block. Its function
 and ports are specified in Hesdin-BP Specification and Hesdin-BP Interface.
 
-The block is not signed off. The tile passed its whole sign-off run, and
-the top's latest whole sign-off run, on its third layout, leaves setup,
-hold, port skew and electrical misses open (section 10). Figures that will
-change with the next layout name the run that produced them. The runs
-named in this document are the following.
+The block is not signed off. The tile passed its whole sign-off run. The
+top's whole sign-off run on its sixth layout meets every timing, electrical,
+layout and function check and leaves clock slew on two clock pins open
+(section 10). The runs named in this document are the following.
 
 ==========================  ==============================================================
 Run                         What it is
 ==========================  ==============================================================
-Top third pass              the top's whole sign-off run on its third layout after its
-                            ECO, commit 611c2b5 (Hesdin-BP Run Record: Top Third Pass,
-                            section 5)
-Tile sign-off               the rebuilt tile's second whole sign-off run, SIGNOFF PASS
-                            (Hesdin-BP Run Record: Top Third Pass, section 3)
-Hand-off trial              ``make handoff-views`` on those two final databases, with
+Top sixth layout            the top's whole sign-off run on its sixth layout after the ECO
+                            loop and its two drive passes, flow of commit 27da4d2
+                            (Hesdin-BP Run Record: Top Fifth Pass, section 8)
+Tile sign-off               the tile's whole sign-off run on the current RTL, SIGNOFF
+                            PASS (Hesdin-BP Run Record: Top Fifth Pass, section 7)
+Hand-off views              ``make handoff-views`` on those two final databases, with
                             the scripts of section 1.2
-First-pass power            the idle power check on the first-pass netlists (Own
-                            Simulation Checks, section 4.2)
+Own checks                  flat timing and idle power on the same databases
+                            (Hesdin-BP Run Record: Top Fifth Pass, section 11)
 ==========================  ==============================================================
 
 1.1 Views
@@ -148,16 +147,16 @@ north    ``clk``, ``rst_n``                          Metal2  x 2178.2 and 2182.1
 The top routes signals on Metal2 to Metal5 and leaves TopMetal2 to the
 chip. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the
 chip may route over the block on TopMetal2 only. The use of each layer is
-listed below, with the wire lengths of the top third pass.
+listed below, with the wire lengths of the top sixth layout.
 
 =============  =======================================================  ===============
 Layer          Use in the top                                           Signal wire, um
 =============  =======================================================  ===============
 Metal1         cell rails                                               0
-Metal2         signals, north pins                                      515,601
-Metal3         signals, west and east pins                              1,484,565
-Metal4         signals, supply pins of the tiles and SRAMs              549,010
-Metal5         signals, supply straps east to west over the macros      1,574,317
+Metal2         signals, north pins                                      521,981
+Metal3         signals, west and east pins                              1,493,576
+Metal4         signals, supply pins of the tiles and SRAMs              549,990
+Metal5         signals, supply straps east to west over the macros      1,536,064
 TopMetal1      supply straps north to south, the block's supply pins    0
 TopMetal2      free for the chip                                        0
 =============  =======================================================  ===============
@@ -203,20 +202,16 @@ estimates.
 ======================================  ========  =======  ==========================
 Condition                               Power     Current  Run
 ======================================  ========  =======  ==========================
-Whole workload run, 110,963 ns, top     153.1 mW  128 mA   top third pass
+Whole workload run, 110,963 ns, top     146.3 mW  122 mA    top sixth layout
 and tiles with SRAMs
-Of which the top's cells                35.6 mW   30 mA    top third pass
 Of which the four tiles                 99.9 mW   83 mA    tile sign-off, 24.99 mW
                                                            each
-Of which the SRAMs (estimate)           17.6 mW   15 mA    top third pass
-Full load, 78,458 ns of 32 views        232.9 mW  194 mA   first-pass power
-Idle, block waiting, BIST off           7.1 mW    5.9 mA   first-pass power
 ======================================  ========  =======  ==========================
 
-The whole-run figure includes about 30 us of idle time. Full-load and
-idle power have not been measured on the third layout. On the first-pass
-netlists idle standard-cell power was 3.84% of full load, against a limit
-of 15%.
+The whole-run figure includes about 30 us of idle time. Idle standard-cell
+power of both levels on the final netlists with their parasitics, at the
+typical corner with activity from the workload run's load and idle
+windows, is 2.29% (sixth layout after its first drive pass) of full load, against a limit of 15%.
 
 3.3 IR Drop Budget
 ------------------
@@ -231,8 +226,8 @@ are listed below.
 =======  ====  ================  =================  ==============
 Level    Rail  Limit             Worst drop         Run
 =======  ====  ================  =================  ==============
-top      VDD   1.5% (18 mV)      0.073% (0.88 mV)   top third pass
-top      VSS   1.5% (18 mV)      0.092% (1.10 mV)   top third pass
+top      VDD   1.5% (18 mV)      0.057% (0.68 mV)   top sixth layout
+top      VSS   1.5% (18 mV)      0.064% (0.77 mV)   top sixth layout
 tile     VDD   1.5% (18 mV)      0.041% (0.49 mV)   tile sign-off
 tile     VSS   1.5% (18 mV)      0.043% (0.52 mV)   tile sign-off
 =======  ====  ================  =================  ==============
@@ -259,42 +254,40 @@ Clock         Pin           func and      shift             Uncertainty,
 ============  ============  ============  ================  ================
 
 Any offset between the two rising edges at the pins comes straight off the
-crossing slack. The worst crossing slacks of the hand-off trial, over the
+crossing slack. The worst crossing slacks of the hand-off views, over the
 slow and fast corners in func, already include the 50 ps hold uncertainty,
-and are listed below. Until the next layout has been measured, the rising
-edge of ``axil_clk`` must therefore reach its pin no more than 82 ps after
-and no more than 125 ps before the matching edge of ``clk``.
+and are listed below. The rising edge of ``axil_clk`` must therefore reach
+its pin no more than 223 ps after and no more than 50 ps before the matching
+edge of ``clk``.
 
 =======================  ==========  =========
 Crossing                 Setup       Hold
 =======================  ==========  =========
-``clk`` to ``axil_clk``  +1.996 ns   +0.082 ns
-``axil_clk`` to ``clk``  +1.826 ns   +0.125 ns
+``clk`` to ``axil_clk``  +1.847 ns   +0.223 ns
+``axil_clk`` to ``clk``  +2.043 ns   +0.050 ns
 =======================  ==========  =========
 
-4.2 Insertion Delay (to be updated)
------------------------------------
+4.2 Insertion Delay
+-------------------
 
-The top's clock tree is being redesigned, so these figures will change with
-the next layout. The Liberty views contain the tree, so the chip needs no
-latency of its own for the block. The chip must still clock its registers
-on the block's interfaces in step with the block's registers (section 5).
-The expected insertion delays are listed below: the mean arrival at the
-block's registers from the top third pass, and the least and greatest
-clock-tree path of each Liberty view.
+The Liberty views contain the clock tree, so the chip needs no latency of
+its own for the block. The chip must still clock its registers on the
+block's interfaces in step with the block's registers (section 5). The
+mean arrival of each clock at the block's port registers, from sign-off's
+port skew check, is listed below with the spread of those registers
+(Hesdin-BP Specification, section 9.4).
 
-=======  =================  =================  ==================  ===================
-Corner   ``clk`` mean at    ``clk`` Liberty    ``axil_clk`` mean   ``axil_clk``
-         registers          min to max         at registers        Liberty min to max
-=======  =================  =================  ==================  ===================
-slow     4.459 ns           3.342 to 5.176 ns  4.640 ns            4.562 to 4.707 ns
-typ      2.838 ns           2.200 to 3.415 ns  2.923 ns            2.893 to 2.990 ns
-fast     1.938 ns           1.569 to 2.456 ns  1.989 ns            1.977 to 2.057 ns
-=======  =================  =================  ==================  ===================
+=======  =================  ==================  ==================  ==================
+Corner   ``clk`` mean       ``clk`` port skew   ``axil_clk`` mean   ``axil_clk`` skew
+=======  =================  ==================  ==================  ==================
+slow     3.086 ns           0.285 ns            3.063 ns            0.057 ns
+typ      1.970 ns           0.209 ns            1.928 ns            0.038 ns
+fast     1.350 ns           0.159 ns            1.306 ns            0.021 ns
+=======  =================  ==================  ==================  ==================
 
-The spread of ``clk`` over the top's and the tiles' registers was 2.160 ns
-at the slow corner in the top third pass, against the specification's
-0.6 ns (section 10).
+The spread of ``clk`` over all the top's and the tiles' registers is
+0.945 ns at the slow corner and 0.472 ns at the fast corner, against the
+specification's 0.6 ns (section 10).
 
 5. Port Budgets
 ===============
@@ -389,9 +382,8 @@ The controller must keep these rules:
   access is issued.
 
 The BIST ports have half a ``clk`` period outside the block on each side.
-At the slow corner the read-back inside the block misses setup by 1.514 ns
-in the top third pass (section 10), so BIST at the full ``clk`` rate is not
-yet closed at that corner. The typical corner passes.
+Every BIST path meets setup and hold at every corner in the top sixth
+layout, so BIST runs at the full ``clk`` rate.
 
 8. Scan Hook-Up
 ===============
@@ -411,7 +403,7 @@ shift      1            1              both 40 ns
 capture    0            1              7.5 ns and 15 ns
 =========  ===========  =============  =====================
 
-The chains of the hand-off trial are listed below. Length is the number of
+The chains of the hand-off views are listed below. Length is the number of
 rising clock edges from ``scan_in`` to ``scan_out``. Chains 0 to 3 pass the
 four tiles west to east, each tile's chain ending on a lockup latch, and end
 on a tail flop on ``u_tile3``'s clock. Chains 4 to 7 are the top's own,
@@ -425,10 +417,10 @@ Chain  ``scan_in``      ``scan_out``      Length  Lockup latches  Clocks
 1      ``scan_in[1]``   ``scan_out[1]``   5,073   4               ``clk``
 2      ``scan_in[2]``   ``scan_out[2]``   5,073   4               ``clk``
 3      ``scan_in[3]``   ``scan_out[3]``   5,065   4               ``clk``
-4      ``scan_in[4]``   ``scan_out[4]``   921     1               ``axil_clk``, ``clk``
-5      ``scan_in[5]``   ``scan_out[5]``   919     0               ``clk``
-6      ``scan_in[6]``   ``scan_out[6]``   919     0               ``clk``
-7      ``scan_in[7]``   ``scan_out[7]``   916     0               ``clk``
+4      ``scan_in[4]``   ``scan_out[4]``   925     1               ``axil_clk``, ``clk``
+5      ``scan_in[5]``   ``scan_out[5]``   923     0               ``clk``
+6      ``scan_in[6]``   ``scan_out[6]``   923     0               ``clk``
+7      ``scan_in[7]``   ``scan_out[7]``   923     0               ``clk``
 =====  ===============  ================  ======  ==============  ====================
 
 A full load of the longest chain takes 5,073 shift cycles, 202.9 us at
@@ -437,8 +429,9 @@ outside shift. The chains end on a flop at the rising edge with no lockup
 latch, because each ``scan_out`` keeps half the shift period outside, so a
 chip segment that follows on another clock root needs its own lockup
 latch. A shift simulation through all eight chains of the third layout's
-netlists passed (Hesdin-BP Run Record: Top Third Pass, section 5). Capture
-has not been simulated.
+netlists passed (Hesdin-BP Run Record: Top Third Pass, section 5). It was
+not run again on the sixth layout, whose top chains were stitched anew
+after the BIST registers moved. Capture has not been simulated.
 
 9. Tile-to-Tile Pin Pairs
 =========================
@@ -446,14 +439,14 @@ has not been simulated.
 Every west pin of the tile has its east twin at the same offset, so each
 net between neighbouring tiles runs straight across its 11.84 um channel.
 ``hesdin_bp_tile_pin_pairs.txt`` lists each pair with both offsets and
-layers. The hand-off trial found 81 pairs in the tile's LEF and 243 nets
-between tiles, all at equal offsets and on Metal3 at both ends. The chip
+layers. The hand-off views of the sixth layout give 324 pairs, all at
+equal offsets and on Metal3 at both ends. The chip
 has no connection to these pins.
 
 10. Open Items
 ==============
 
-The items below are open. The first twelve stand in the pending list of
+The items below are open. The first ones stand in the pending list of
 sign-off or in the project's open list, and the last four were found while
 the hand-off views were made.
 
@@ -465,68 +458,47 @@ the hand-off views were made.
      - Figure
      - Run
    * - Sign-off
-     - Not signed off. The whole top run ended SIGNOFF FAIL on ``levels``,
-       which passed on its own once the tile's recorded run existed.
-     - top third pass
-   * - Setup at the slow corner
-     - -1.514 ns in func and capture, BIST read-back from
-       ``select_bank_q[8]`` to ``column_q[0][7]``, 134 endpoints
-     - top third pass
-   * - Hold
-     - -0.154 ns fast and -0.026 ns slow from ``fp_tvalid`` into
-       ``feeder_enable``. Until it is closed, the chip's least external
-       delay on ``fp_tvalid`` must be at least 0.154 ns.
-     - top third pass
-   * - Port skew at ``clk``
-     - 1.308 ns slow against 0.5 ns (594 of 998 port registers over),
-       0.743 ns typical, 0.526 ns fast, and 1.308 ns against 1.2 ns in shift
-     - top third pass
+     - Not signed off. The whole top run ended SIGNOFF FAIL on a pending row that no longer covered a miss, and its one open item is clock slew at the typical corner, 159.74 ps against 150 ps on 2 of 3,699 clock pins.
+     - top sixth layout
    * - Clock spread over top and tiles
-     - 2.160 ns slow and 0.914 ns fast against 0.6 ns, top arrivals 3.89 to
-       6.06 ns and tiles 4.51 to 5.21 ns at the slow corner
-     - flat timing, top third pass
-   * - Flat hold
-     - -0.113 ns at the fast corner
-     - flat timing, top third pass
-   * - Slew and capacitance
-     - 454 pins over slew at the slow corner (worst 2.598 ns at
-       ``u_abank2`` A_BIST_DIN[30] against 0.595 ns) and 19 over
-       capacitance (worst 469.5 fF against 300 fF)
-     - top third pass
+     - 0.945 ns slow and 0.472 ns fast against 0.6 ns, from 2.793 ns at a
+       tile's register to 3.738 ns at the read crossbar's ``rd_valid[5]``
+       at the slow corner
+     - own checks
+   * - Flat timing in capture
+     - -1.292 ns at the slow corner from ``rst_n`` through each tile's
+       reset distribution (1,461 tile registers), which neither level's
+       own run times end to end. In capture the tester must therefore
+       hold ``rst_n`` steady for 1.3 ns longer than one period before a
+       capture edge.
+     - own checks
    * - DRC of the top
      - the kit's main rules pass. The extra rules and density were not run.
-     - top third pass
+     - top sixth layout
    * - Mutants of the top
      - 24 of 30 caught by the main bench, 27 of 30 with the clock-gate pin
-       bench
-     - top third pass
-   * - Clock repeaters
-     - the repeater step of the top's clock tree script has never inserted
-       a repeater (142 lookups failed in the third build), so only its
-       group buffers stand
-     - top third pass
+       bench, against 26 of 30 at a release
+     - top sixth layout
    * - Checks outside sign-off
      - the SRAM pin checks of the BIST rules run outside sign-off and CI.
-       Scan capture and slow-corner power have not been simulated.
+       Scan capture has not been simulated, and the scan shift simulation
+       was last run on the third layout.
      - project's open list
-   * - Power on the third layout
-     - full-load and idle power not measured. The first pass gave 3.84%.
-     - first-pass power
    * - Layout beyond the outline
      - the VSS TopMetal1 straps end 0.39 um north of the 1,860 um edge and
        their Metal5 via pads 0.07 um north of it. NWell and pSD of the edge
        cells reach 0.24 um west and east of the outline.
-     - hand-off trial
+     - hand-off trial of the third layout
    * - Supply pins on Metal1
      - the top's LEF lists 234 Metal1 rail ends at the west and east edges
        under each of VDD and VSS besides the TopMetal1 straps
-     - hand-off trial
+     - hand-off trial of the third layout
    * - Parasitics of the Liberty views
      - every corner's view is built with the flow's nominal-RC SPEF, not
        the max and min RC of sign-off
-     - hand-off trial
+     - hand-off views
    * - Reference register of the SDC
      - the hand-off SDC names one reference register for both corners,
        while sign-off picks one per corner, so port slacks differ by a few
-       ps (design hold -0.147 ns against sign-off's -0.154 ns)
-     - hand-off trial
+       ps (design hold +0.0324 ns in the hand-off check against sign-off's +0.0324 ns at the fast corner)
+     - hand-off views

@@ -247,6 +247,51 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - 0
      - 0 in routing; LVS passes
      - 288 slew and 7 capacitance pins; port skew passes; spread 0.707 ns slow, 0.350 ns fast
+   * - tile sign-off, repeated
+     - bp_tile
+     - whole sign-off run on the current RTL (commit 989c9a4), --record
+     - +0.136
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - SIGNOFF PASS; recorded figures unchanged
+   * - fifth pass
+     - hesdin_bp
+     - placement to GDS with the BIST steps and trunk sub-taps, two ECO rounds and the first drive pass (commits 11b6d83, 7cc1e95), whole sign-off run
+     - +0.020 on global routes; -0.075 at sign-off (one SRAM address pin)
+     - -0.075
+     - +0.044 at sign-off (fast)
+     - 0
+     - 0 in routing; LVS passes
+     - 59 slew (antenna diodes) and 3 capacitance pins; clock slew 247.8 ps typical; flat spread 0.948 ns slow
+   * - sixth pass, first drive pass
+     - hesdin_bp
+     - clock stage to GDS with middle-aligned balance, two ECO rounds and one drive pass (commits 8a9b3bd, cee88dc), whole sign-off run
+     - +0.035 on global routes; met at sign-off
+     - 0
+     - -0.078 at sign-off (fast, 3 endpoints)
+     - 0
+     - 0 in routing; LVS passes
+     - no slew or capacitance pin over; clock slew 159.8 ps typical (2 pins); flat spread 0.945 ns slow
+   * - sixth pass, final
+     - hesdin_bp
+     - second drive pass (commit 27da4d2), whole sign-off run --record
+     - +0.078 at sign-off
+     - 0
+     - +0.032 at sign-off (fast)
+     - 0
+     - 0 in routing; DRC main rules and LVS pass
+     - SIGNOFF FAIL on a stale pending row; open: clock slew 159.74 ps typical (2 pins); no slew or capacitance pin over; flat spread 0.945 ns slow
+   * - tile clock trial
+     - bp_tile
+     - clock stage only, on a copy of the signed-off placement, four threads
+     - not compared
+     - not compared
+     - not compared
+     - not run
+     - not run
+     - designed trunk: mean insertion 1.304 ns against 1.802 ns stock (placement parasitics)
 
 2. Records
 ==========
@@ -266,7 +311,11 @@ its ECO and its second whole sign-off run), ``top_third_pass.rst`` (the
 BIST change, the rebuild of both levels on the current machine, the
 top's third layout and the clock-tree trials) and ``top_fourth_pass.rst``
 (the designed clock distribution, the ECO loop, the top's fourth layout,
-the tile's repeat build and the CI time). ``signoff.csv`` is written by ``signoff run
+the tile's repeat build and the CI time) and ``top_fifth_pass.rst`` (the
+BIST placement and bus steps, the trunk's sub-taps and inner-gate feeds,
+the ECO's drive passes, the top's fifth and sixth layouts, the tile's
+repeated sign-off, a tile clock trial and the mutants of the main bench).
+``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the last such run of each level (the
-rebuilt tile's second run, Top Third Pass, section 3, and the top's
-fourth pass, Top Fourth Pass, section 5).
+tile's repeated run, Top Fifth Pass, section 7, and the top's sixth
+layout, Top Fifth Pass, section 8).

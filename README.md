@@ -10,74 +10,73 @@ accumulator banks, the read crossbar, the drain and an AXI4-Lite register
 file. The function and interface are specified in `doc/specification.rst` and
 `doc/interface.rst`.
 
-<img src="runs/hesdin_bp_routed.png" width="480" alt="hesdin_bp fourth layout after detailed routing and one ECO round">
+<img src="runs/hesdin_bp_routed.png" width="480" alt="hesdin_bp sixth layout after routing and its ECO">
 
-*hesdin_bp's fourth layout on outline 4 after detailed routing and one ECO
-round: four tiles on the south edge, three rows of banks above them and
-the top's cells as a density map (runs/hesdin_bp_routed.png; the routed
-tile is runs/bp_tile_routed.png).*
+*hesdin_bp's sixth layout on outline 4 after routing, the ECO loop and its
+two drive passes: four tiles on the south edge, three rows of banks above
+them and the top's cells as a density map (runs/hesdin_bp_routed.png; the
+routed tile is runs/bp_tile_routed.png).*
 
 ## Status
 
-The tile `bp_tile` is **signed off** (SIGNOFF PASS, `runs/bp_tile_signoff.txt`,
-run record Top Third Pass, section 3). A second build of the tile from the
-same inputs on this machine gave byte-identical databases at every stage
-(run record Top Fourth Pass, section 6).
+The tile `bp_tile` is **signed off**. Its whole sign-off run was repeated
+on the current RTL and ended SIGNOFF PASS with the same recorded figures
+(`runs/bp_tile_signoff.txt`, run record Top Fifth Pass, section 7). A
+second build of the tile from the same inputs on this machine gave
+byte-identical databases at every stage (run record Top Fourth Pass,
+section 6).
 
-The top `hesdin_bp` is **not signed off**. Its fourth layout has the
-designed clock distribution of Hesdin-BP Specification, section 9.4, the
-BIST read-back with a copy of its select state for each column (commit
-790c78b, a change after the RTL freeze for the reason in the
-specification, section 11), and one round of the ECO loop that times
-every sign-off mode. Port skew now passes at every corner and mode, the
-ECO's last report matches sign-off's misses within a picosecond, and
-routing, LVS, DRC (the kit's main rules), antenna, IR drop, gate-level
-simulation, the bench and both goals (die area, update rate) pass. Its
-whole sign-off run ended SIGNOFF FAIL with 26 checks passed: `levels`
-failed because the tile's sign-off report predates the BIST RTL change
-(the tile's bench is the top's, so its run must be repeated), and
-`clocks` failed on clock slew on one branch and on the pending row for
-port skew, which had nothing left to cover. Open are setup on one BIST
-input, small hold and recovery misses, slew and capacitance pins, clock
-slew on one branch and the spread across top and tiles, listed in
-`signoff/pending`.
+The top `hesdin_bp` is **not signed off**. Its sixth layout has the BIST
+registers placed by column and port, the BIST bus buffered under each bank,
+the designed clock trunk with sub-taps and inner-gate feeds, and the ECO
+loop with two drive passes. Its whole sign-off run (`runs/hesdin_bp_signoff.txt`)
+meets setup, hold and recovery in every mode and corner, every slew,
+capacitance and fanout limit, port skew, routing, LVS, DRC (the kit's main
+rules), antenna, IR drop, gate-level simulation, the bench, the mutants
+(with the second bench) and both goals. It ended SIGNOFF FAIL with 28
+checks passed: `slack` failed only on a pending row that no longer covered
+a miss (removed since), and `clocks` is open on 159.74 ps of clock slew at
+the typical corner on two clock pins, against 150 ps. The clock spread
+across top and tiles (0.945 ns against 0.6 ns) and two flat timing misses
+stay open in the project's own checks, and the main bench alone does not
+reach the release bar for mutants.
+
 RTL freeze is declared at commit ee1e2b4.
 
-The figures below come from these runs: the tile's whole sign-off runs
-(`runs/top_third_pass.rst`, section 3); the top's whole sign-off run on
-its fourth layout (flow and RTL of commit d189dd4, `runs/top_fourth_pass.rst`,
-section 5); the project's own checks (`runs/top_fourth_pass.rst`, section 8,
-and for checks not run again `runs/top_third_pass.rst`, section 5); and CI trials on
-clean checkouts of commit d6d4ae4 (21.8 minutes on a loaded machine) and
-commit 6c8cdf0 (13.3 minutes, pass; later commits change records only).
-`runs/runs.rst` lists every run.
+The figures below come from these runs: the tile's whole sign-off run
+(`runs/top_fifth_pass.rst`, section 7); the top's whole sign-off run on its
+sixth layout (flow of commit 27da4d2, `runs/top_fifth_pass.rst`, section
+8); the project's own checks (`runs/top_fifth_pass.rst`, section 11, and
+for checks not run again `runs/top_third_pass.rst`, section 5); and CI
+trials on clean checkouts of commit d6d4ae4 (21.8 minutes on a loaded
+machine) and commit 6c8cdf0 (13.3 minutes, pass; the CI steps have not
+changed since). `runs/runs.rst` lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.136 ns in every mode; top -1.253 ns from `bist_en` into the BIST MEN registers (14 endpoints in func, 19 in capture), every other path meets | tile sign-off; top fourth pass, section 5 |
-| Hold, slow and fast | >= 0 | tile +0.049 ns; top +0.101 ns slow, -0.066 ns fast at one BIST mask pin (4 endpoints) | tile sign-off; top fourth pass |
-| Recovery in capture | >= 0 | top -0.110 ns from `rst_n` (5 endpoints) | top fourth pass |
-| Flat timing across the levels | no negative slack | setup -1.076 ns slow (func), -1.333 ns (capture); hold +0.094 ns slow, -0.066 ns fast | own checks, top fourth pass, section 8 |
-| Skew across top and tiles | 0.6 ns | 0.707 ns slow (2.774 to 3.481 ns), 0.350 ns fast; 2.160 and 0.914 ns on the third layout | own checks, top fourth pass |
-| Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 2.99 ns, the mean of the `clk` registers at the slow corner | top fourth pass |
-| Port skew at `clk` | 0.5 ns (1.2 ns in shift) | 0.313 ns slow, 0.212 ns typical, 0.150 ns fast, 0.313 ns in shift; `axil_clk` 0.048 ns (third layout 1.308 ns slow) | top fourth pass |
-| Clock slew | 150 ps at the typical corner | tile pass; top 434.6 ps on one branch (28 of 3,699 pins) | tile sign-off, top fourth pass |
+| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.136 ns in every mode; top +0.078 ns in func and capture, every mode and corner met (the fourth layout missed by 1.253 ns) | tile sign-off; top sixth layout |
+| Hold, slow, typical and fast | >= 0 | tile +0.049 ns; top +0.055 ns slow, +0.097 ns typical, +0.032 ns fast; recovery +0.126 ns in capture | tile sign-off; top sixth layout |
+| Flat timing across the levels | no negative slack | setup +0.049 ns slow (func), -1.292 ns in capture from `rst_n` through each tile's reset distribution (1,461 tile endpoints); hold +0.055 ns slow, -0.026 ns fast (11 top endpoints from `fp_tdata`) | own checks, sixth layout |
+| Skew across top and tiles | 0.6 ns | 0.945 ns slow (2.793 to 3.738 ns), 0.472 ns fast; 0.707 and 0.350 ns on the fourth layout | own checks, sixth layout |
+| Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 3.086 ns, the mean of the `clk` port registers at the slow corner (1.970 ns typical, 1.350 ns fast) | top sixth layout |
+| Port skew at `clk` | 0.5 ns (1.2 ns in shift) | 0.285 ns slow, 0.209 ns typical, 0.159 ns fast, 0.312 ns in shift; `axil_clk` 0.057 ns | top sixth layout |
+| Clock slew | 150 ps at the typical corner | tile pass; top 159.74 ps on 2 of 3,699 pins (434.6 ps on 28 pins on the fourth layout) | tile sign-off, top sixth layout |
 | Tile utilization | 58% | 59.19% routed (56% to 60% accepted) | own checks, third pass |
-| Tile channels | at most 12 um | 11.84 um | own checks, third pass |
-| Tile pin pairs at equal offsets | every pair | pass, 324 pairs on Metal3 | own checks, third pass; hand-off trial |
-| Hold buffers | under 8% of cell area | tile 0.45%, top 5.02% | own checks, fourth pass |
-| Clock gates with test enable on `scan_en` | every gate | 77 in the tile, 52 in the top, none inferred | own checks, third pass |
-| Global routing overflow | 0 | tile 0, top 0 | tile flow, top fourth pass |
-| Routing, DRC, LVS, antenna | clean | tile clean; top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; extra rules and density not run | tile sign-off, top fourth pass |
-| Slew and capacitance | Liberty limits | tile pass; top 288 pins over slew (worst 3.032 ns against 2.507), 7 over capacitance, the centre clock tap over fanout (10 against 8) | tile sign-off, top fourth pass |
-| Die area | 8,102,160 um2 (top), 1,033,500 um2 (tile) | top 8,102,160 um2 (4,356 x 1,860 um), tile 1,033,500 um2: both at their goals | tile flow, top fourth pass |
+| Tile channels | at most 12 um | 11.84 um | own checks, sixth layout |
+| Tile pin pairs at equal offsets | every pair | pass, 324 pairs on Metal3 | hand-off views of the sixth layout |
+| Hold buffers | under 8% of cell area | tile 0.45%, top 4.50% | own checks, sixth layout |
+| Clock gates with test enable on `scan_en` | every gate | 77 in the tile, 52 in the top, none inferred | own checks, sixth layout |
+| Global routing overflow | 0 | tile 0, top 0 | tile flow, top sixth layout |
+| Routing, DRC, LVS, antenna | clean | tile clean; top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; extra rules and density not run | tile sign-off, top sixth layout |
+| Slew and capacitance | Liberty limits | tile pass; top pass in every mode and corner (288 slew and 7 capacitance pins on the fourth layout) | tile sign-off, top sixth layout |
+| Die area | 8,102,160 um2 (top), 1,033,500 um2 (tile) | top 8,102,160 um2 (4,356 x 1,860 um), tile 1,033,500 um2: both at their goals | tile sign-off, top sixth layout |
 | Tile cells | 17,000 planned | 26,543 synthesized with REUSE_ENTRIES = 4 | tile sign-off |
-| Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views) | top fourth pass bench |
-| Bench against the model | every run passes | 15 of 15 items | top fourth pass |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | top fourth pass |
-| Mutants | 26 of 30 drawn, 14 of 20 in control logic | top pass with the clock-gate pin bench (24 of 30 by the main bench alone, which a release counts); tile 27 of 30 by the main bench | top fourth pass; Bench, Mutants and Coverage, section 9 |
-| Static IR drop | 1.5% per level | pass at both levels | tile sign-off, top fourth pass |
-| Idle to full-load power | at most 15% | 3.84% on the first-pass netlists (typical corner); not measured on the fourth layout | own simulation checks |
+| Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views) | top sixth layout bench |
+| Bench against the model | every run passes | 15 of 15 items | top sixth layout |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | top sixth layout |
+| Mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 19 of 20 with the clock-gate pin bench, 24 of 30 and 18 of 20 by the main bench alone, which a release counts; tile 27 of 30 by the main bench | top sixth layout; Top Fifth Pass, section 10 |
+| Static IR drop | 1.5% per level | pass at both levels | tile sign-off, top sixth layout |
+| Idle to full-load power | at most 15% | 2.29% on the sixth layout after its first drive pass, typical corner, activity from the workload run's load and idle windows (2.44% on the fourth layout, 3.84% on the first-pass netlists) | own simulation check |
 | CI time | about 20 minutes | 13.3 min at 6c8cdf0; 21.8 min at d6d4ae4 on a loaded machine | CI trials |
 
 ## Closed and open
@@ -94,17 +93,20 @@ Closed:
   790c78b); the testbench with coverage in CI, a second bench with
   checkers at the clock-gate pins for the mutants, and unit benches.
 - The tile: flow from synthesis to GDS, a scripted ECO and hand-off views
-  written one corner a session. SIGNOFF PASS. Its build repeats exactly
-  on one machine at its pinned thread count.
-- The top: outline 4 with placement fences, the designed clock trunk with
-  root gates at the centre tap and branch balance (`flow/scripts/top_clock.tcl`,
-  `clock_balance.tcl`), the ECO loop on sign-off's extraction in every mode
-  (`flow/scripts/eco_timing.tcl`), routing without overflow or violations,
-  LVS, DRC (main rules), antenna and port skew clean.
+  written one corner a session. SIGNOFF PASS, repeated on the current RTL.
+  Its build repeats exactly on one machine at its pinned thread count.
+- The top: outline 4 with placement fences, the BIST registers placed by
+  column and port and the BIST bus buffered under each bank
+  (`flow/scripts/bist_place.tcl`, `bist_bus.tcl`), the designed clock
+  trunk with sub-taps, inner-gate feeds and branch balance
+  (`flow/scripts/top_clock.tcl`, `clock_balance.tcl`), the ECO loop on
+  sign-off's extraction in every mode and its drive passes
+  (`flow/scripts/eco_timing.tcl`), routing without overflow or violations.
 - `make signoff` builds and signs off the tile before it builds the top;
-  `make handoff` writes every hand-off view from the final databases,
-  each generator seen to fail on a broken input; CI runs its steps side by
-  side in about 17 to 22 minutes.
+  `make handoff-views` wrote every hand-off view from the sixth layout's
+  final databases (`runs/handoff_manifest.txt`,
+  `runs/hesdin_bp_tile_pin_pairs.txt`); CI runs its steps side by side in
+  about 13 to 22 minutes.
 - The project's own checks: tile utilization, channel width, tile pin
   pairs, hold buffers, clock gates and flat timing with skew
   (`make layout-checks`); four-state reset, scan shift and idle power
@@ -112,33 +114,29 @@ Closed:
 
 Open, with the sign-off misses in `signoff/pending`:
 
-- Setup on the BIST input from `bist_en` into the MEN registers misses by
-  1.253 ns at the slow corner: those registers stand beside their banks,
-  across the die from the BIST ports. A placement step for them and a
-  bus-buffering step were tried to global routing on a copy of the top
-  and are not in the flow yet (`runs/top_fourth_pass.rst`, section 9).
-- Hold -0.066 ns at one BIST mask pin (fast corner), recovery -0.110 ns
-  from `rst_n` in capture, 288 slew and 7 capacitance pins: the ECO loop
-  ran one round only, and the ECO script file was changed while that run
-  read it, so its loop of two rounds has not yet run to its end on a
-  layout.
-- The trunk's centre tap drives 10 loads against a fanout limit of 8, and
-  one branch of ungated registers has 434.6 ps of clock slew at the
-  typical corner (limit 150 ps).
-- The clock spread across top and tiles is 0.707 ns at the slow corner
-  against 0.6 ns (0.350 ns at the fast corner). The inner gates of the
-  read crossbar and BIST banks are late, and the branch balance uses 136
-  `sg13g2_buf_2` stages, up to 25 on one branch.
-- The top's mutants reach the bar only with the second bench (24 of 30 by
-  the main bench, which a release counts): the design check refuses a
-  bind in the main bench, and the six survivors change nothing visible at
-  a port (`runs/bench_mutants_coverage.rst`, section 9).
+- Clock slew at the typical corner is 159.74 ps on two clock pins of the
+  feeder's `sample_q` registers, against 150 ps, the top's only sign-off
+  miss (`signoff/pending`).
+- The clock spread across top and tiles is 0.945 ns at the slow corner
+  against 0.6 ns (0.472 ns at the fast corner), worse than the fourth
+  layout's 0.707 ns. The tiles' own registers span 0.54 ns of it. The top's
+  branches are balanced to the tiles' 1.756 ns insertion by 275 balance
+  stages, and the branches' own spread grows after routing. A trial of a
+  designed trunk inside the tile took about 0.5 ns off its mean insertion
+  at the clock stage (run record Top Fifth Pass, section 9); it has not
+  been built further.
+- Flat timing in capture misses by 1.292 ns from `rst_n` through each
+  tile's reset distribution, a path that neither level's own sign-off run
+  times end to end. The fourth layout's record put its -1.333 ns in
+  capture on the BIST input; it was this path.
+- The top's main bench alone catches 24 of 30 mutants, against the 26
+  that a release counts. The six it misses change nothing at the ports
+  in any run (run record Top Fifth Pass, section 10), and the bench rules
+  forbid a bind into the design.
 - DRC of the top runs the kit's main rules only (`extra_rules = false` in
   `signoff/hesdin_bp.toml`, as a release does above 10,000 cells).
-- Not run on the fourth layout: the idle power ratio (last 3.84% on the
-  first-pass netlists), the top's scan shift, `make handoff` (its views
-  were built by `make handoff-views` on the third layout) and the layout
-  checks other than flat timing and hold buffers.
+- The top's scan shift simulation and `make handoff` from a clean
+  checkout were not run on the sixth layout; `make handoff-views` was.
 - Results repeat on one machine at the pinned thread counts, not across
   machines (the tile's wire length differed by 2.2% on the earlier
   machine); a rebuild on another machine needs a new `--record` run.
