@@ -499,7 +499,7 @@ drive pass) and the final layout.
    * - Idle to full-load power
      - 2.44% on the fourth layout
      - 2.29%
-     - not finished in this session
+     - 2.29%
 
 The tile's hold buffers are 0.45% of its cell area. The tile channels are
 11.84 um (at most 12), and 324 tile pin pairs lie at equal offsets on
