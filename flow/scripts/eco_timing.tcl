@@ -357,8 +357,11 @@ proc drive_step {round} {
 # sinks on an upper net of its tree beside its leaf buffers, and such a
 # net can reach 250 ps of slew at the typical corner. The sinks farther
 # from the driver than half the net's reach get a sg13g2_buf_16 at their
-# centre. The slow corner's 0.22 ns stands for the typical corner's
-# 150 ps limit, since the scenes hold the slow and fast corners only.
+# centre. The scenes hold the slow and fast corners only, so a slow-corner
+# threshold stands for the typical corner's 150 ps limit: on the sixth top
+# layout's extraction a clock net read 0.202 ns slow for 0.160 ns typical
+# (a ratio of 1.26), and 0.22 ns let it through. 0.18 ns slow stands for
+# about 143 ps typical.
 proc drive_clock_step {round} {
     global block
     set held {}
@@ -379,7 +382,7 @@ proc drive_clock_step {round} {
         }
         if {!$clocked || [llength $sinks] < 2} continue
         set pins [lmap iterm $sinks { drive_pin $iterm }]
-        if {[drive_worst_slew $pins] < 0.22} continue
+        if {[drive_worst_slew $pins] < 0.18} continue
 
         lassign [$driver getAvgXY] found driver_x driver_y
         set reach 0
