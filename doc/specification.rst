@@ -607,6 +607,25 @@ tiles' internal spread of 0.54 ns at the slow corner is most of the
 0.6 ns budget for the spread across the top and the tiles, so the top's
 registers must fall inside the tiles' window.
 
+Routing moves the branches apart again, since the stages are set on
+placement parasitics, and the clock buffers that the ECO puts before far
+sinks add a stage to them. On the sixth layout the top's registers arrived
+3.03 to 3.78 ns after the pin and the tiles' 2.79 to 3.18 ns. The last ECO
+pass therefore trims the balance on the routed database, from sign-off's
+extraction at the slow corner:
+
+* Each ECO clock buffer that stands behind a buffer of the tree is moved
+  beside it, onto that buffer's input net, where that net has fewer than
+  8 loads. Its sinks then keep their stage count.
+* Each chain of balance stages, upstream chains first, loses stages from
+  its head while its latest register arrives more than 0.45 ns after the
+  earliest register of top and tiles, and as long as its earliest register
+  stays after that one.
+
+In the flat flow of flat timing, a tile's registers arrive 1.497 to
+1.825 ns after its pin at the slow corner, and the trim counts them so.
+Stages are only taken out.
+
 ``axil_clk`` enters on the west edge and drives the register file. Its tree
 is small, so delay cells and then small buffers at its root bring the mean
 of its registers to within 80 ps of the mean of the ``clk`` registers at

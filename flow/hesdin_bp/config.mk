@@ -150,6 +150,13 @@ export CLOCK_BRANCH_REACH        = 400
 # ns (bp_tile sign-off, clocks), which the branches are balanced to
 export TILE_CLOCK_INSERTION   = 1.756
 
+# Earliest and latest register of a tile after its clock pin at the slow
+# corner, in ns, from flat timing of the sixth top layout with the signed
+# off tile (the same in all four tiles within 3 ps), for the clock trim
+# of the routed ECO (clock_trim.tcl)
+export TILE_CLOCK_INSERTION_MIN = 1.497
+export TILE_CLOCK_INSERTION_MAX = 1.825
+
 # ----------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------

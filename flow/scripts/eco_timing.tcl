@@ -6,6 +6,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_scripts [file dirname [file normalize [info script]]]
 source $flow_scripts/eco_report.tcl
+source $flow_scripts/clock_trim.tcl
+set trim [expr {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM)}]
 
 set project_dir $::env(ECO_PROJECT_DIR)
 set config      $::env(ECO_SIGNOFF_CONFIG)
@@ -406,6 +408,17 @@ proc drive_clock_step {round} {
         set y [ord::dbu_to_microns [expr {round($sum_y / [llength $far])}]]
         set new [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far -location [list $x $y] \
             -buffer_name eco_clock${round}_$index -net_name eco_clock${round}_${index}_net]
+        # With the clock trim, the buffer stands beside a buffering driver
+        # (clock_trim.tcl), so that its sinks keep their stage count
+        set driver_inst [$driver getInst]
+        if {$::trim && [trim_is_buffer $driver_inst]} {
+            set upper [[$driver_inst findITerm A] getNet]
+            if {[llength [trim_loads $upper]] < 8} {
+                set input [[sta::sta_to_db_inst $new] findITerm A]
+                $input disconnect
+                $input connect $upper
+            }
+        }
         lappend held [get_full_name $new]
         incr index
     }
@@ -427,6 +440,14 @@ proc repair_round {round} {
     # corner, so new buffers are sized on their own wires. The global
     # router stays out of the repair: its routes, rebuilt from the saved
     # guides, miss pins on some nets (RSZ-0074, GRT-0703).
+    # The trim edits the database directly, which leaves the estimator
+    # with invalid nets (EST-0104), so every net is estimated and the
+    # round's parasitics are read again; the changed nets keep their old
+    # parasitics until the next extraction
+    if {$::trim} {
+        clock_trim $round
+        read_parasitics
+    }
     set held {}
     if {[info exists ::env(ECO_DRIVE)] && $::env(ECO_DRIVE)} {
         set held [drive_step $round]
@@ -540,16 +561,25 @@ proc repair_round {round} {
 # Loop
 # ----------------------------------------------------------------------
 
+# A pass with the clock trim runs its first round on a clean database
+# too and keeps it, since the trim is its purpose; later rounds repair
+# what it leaves and are kept only when better
 set best_round 0
 set best [eco_report 0]
+if {$trim} {
+    trim_report 0
+}
 set round 0
-while {[dict get $best misses] > 0 && $round < $::env(ECO_ROUNDS)} {
+while {([dict get $best misses] > 0 || ($trim && $round == 0)) && $round < $::env(ECO_ROUNDS)} {
     incr round
     repair_round $round
     extract_round $round
     read_parasitics
     set figures [eco_report $round]
-    if {![eco_better $figures $best]} break
+    if {$trim} {
+        trim_report $round
+    }
+    if {!($trim && $round == 1) && ![eco_better $figures $best]} break
     set best_round $round
     set best $figures
 }
