@@ -268,6 +268,29 @@ proc trim_stages {} {
     utl::info FLW 975 "clock trim: [llength $removed] balance stages taken out"
 }
 
+# Register clock pins over the clock step's threshold at the slow corner,
+# which stands for the typical corner's limit. A pass with the trim counts
+# them as misses, since its reroute can leave a long leaf net slow.
+proc trim_clock_slews {round} {
+    set scene [sta::cmd_scene]
+    sta::set_cmd_scene [sta::find_scene func_slow]
+    set over {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {[string is double -strict $slew] && $slew >= $::clock_slew_threshold} {
+                lappend over [get_full_name $pin]
+                break
+            }
+        }
+    }
+    sta::set_cmd_scene $scene
+    utl::info FLW 977 [format "round %d: %d register clock pins at or over %.2f ns of slew at the slow corner%s" \
+        $round [llength $over] $::clock_slew_threshold \
+        [expr {[llength $over] ? ", first [lindex $over 0]" : ""}]]
+    return [llength $over]
+}
+
 # Registers of top and tiles, earliest to latest, for the round's report
 proc trim_report {round} {
     set scene [sta::cmd_scene]

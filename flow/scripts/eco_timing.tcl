@@ -364,6 +364,7 @@ proc drive_step {round} {
 # layout's extraction a clock net read 0.202 ns slow for 0.160 ns typical
 # (a ratio of 1.26), and 0.22 ns let it through. 0.18 ns slow stands for
 # about 143 ps typical.
+set ::clock_slew_threshold 0.18
 proc drive_clock_step {round} {
     global block
     set held {}
@@ -384,7 +385,7 @@ proc drive_clock_step {round} {
         }
         if {!$clocked || [llength $sinks] < 2} continue
         set pins [lmap iterm $sinks { drive_pin $iterm }]
-        if {[drive_worst_slew $pins] < 0.18} continue
+        if {[drive_worst_slew $pins] < $::clock_slew_threshold} continue
 
         lassign [$driver getAvgXY] found driver_x driver_y
         set reach 0
@@ -563,11 +564,13 @@ proc repair_round {round} {
 
 # A pass with the clock trim runs its first round on a clean database
 # too and keeps it, since the trim is its purpose; later rounds repair
-# what it leaves and are kept only when better
+# what it leaves, slow register clock pins included, and are kept only
+# when better
 set best_round 0
 set best [eco_report 0]
 if {$trim} {
     trim_report 0
+    dict incr best misses [trim_clock_slews 0]
 }
 set round 0
 while {([dict get $best misses] > 0 || ($trim && $round == 0)) && $round < $::env(ECO_ROUNDS)} {
@@ -578,6 +581,7 @@ while {([dict get $best misses] > 0 || ($trim && $round == 0)) && $round < $::en
     set figures [eco_report $round]
     if {$trim} {
         trim_report $round
+        dict incr figures misses [trim_clock_slews $round]
     }
     if {!($trim && $round == 1) && ![eco_better $figures $best]} break
     set best_round $round
