@@ -276,6 +276,9 @@ proc trim_clock_slews {round} {
     sta::set_cmd_scene [sta::find_scene func_slow]
     set over {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
+        # Flip-flops only, as sign-off counts them; the macros' clock pins
+        # have limits of their own
+        if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         foreach property {slew_max_rise slew_max_fall} {
             set slew [get_property $pin $property]
             if {[string is double -strict $slew] && $slew >= $::clock_slew_threshold} {

@@ -369,6 +369,7 @@ proc drive_clock_step {round} {
     global block
     set held {}
     set index 0
+    set moved 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set driver [$net getFirstOutput]
@@ -404,6 +405,24 @@ proc drive_clock_step {round} {
                 set sum_y [expr {$sum_y + $y}]
             }
         }
+        # With the trim, a buffer far from every one of its sinks moves to
+        # their centre, where its own wire is short and its input net
+        # carries the distance
+        if {$::trim && [llength $far] == [llength $sinks]
+                && [trim_is_buffer [$driver getInst]]} {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $sinks {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            [$driver getInst] setLocation [expr {round($sum_x / [llength $sinks])}] \
+                [expr {round($sum_y / [llength $sinks])}]
+            lappend held [[$driver getInst] getName]
+            incr moved
+            continue
+        }
         if {![llength $far] || [llength $far] == [llength $sinks]} continue
         set x [ord::dbu_to_microns [expr {round($sum_x / [llength $far])}]]
         set y [ord::dbu_to_microns [expr {round($sum_y / [llength $far])}]]
@@ -426,7 +445,7 @@ proc drive_clock_step {round} {
     if {[llength $held]} {
         set_dont_touch [get_cells $held]
     }
-    utl::info FLW 992 "round $round: $index clock buffers added before far sinks"
+    utl::info FLW 992 "round $round: $index clock buffers added before far sinks, $moved moved to their sinks"
     return $held
 }
 
@@ -474,7 +493,7 @@ proc repair_round {round} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $instances_before $name]} continue
-        if {[lindex [dict get $instances_before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[dict get $instances_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
