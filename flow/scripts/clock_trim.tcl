@@ -305,12 +305,12 @@ proc trim_report {round} {
     sta::set_cmd_scene $scene
 }
 
-# The drive pass's buffers become siblings in the first round only: in a
-# later one they would climb another stage
+# The drive passes' buffers become siblings in the first round of the
+# first trim pass only (ECO_SIBLINGS): later they would climb another stage
 proc clock_trim {round} {
     set scene [sta::cmd_scene]
     sta::set_cmd_scene [sta::find_scene func_slow]
-    if {$round == 1} {
+    if {$round == 1 && [info exists ::env(ECO_SIBLINGS)] && $::env(ECO_SIBLINGS)} {
         trim_siblings
     }
     trim_stages
