@@ -148,7 +148,7 @@ top-eco: top-final
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_9_repair
 	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
 	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_repair2 ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_10_repair ECO_DRIVE=2 \
+	    ECO_START=5_route.odb ECO_STEM=5_10_repair ECO_DRIVE=2 ECO_HOLD_DELAY=1 \
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_10_repair
 	$(TOP) do-finish
 	$(TOP) do-gds

@@ -449,6 +449,48 @@ proc drive_clock_step {round} {
     return $held
 }
 
+# Hold misses on the extracted parasitics get a delay cell before the
+# endpoint. Hold repair times the nets it touches on Steiner estimates,
+# on which an SRAM BIST pin 10 ps short after the trim read +0.052 ns,
+# so it left the pin as it was. Only endpoints with over 1 ns of setup
+# slack in every scene are taken.
+proc hold_delay_step {round} {
+    set ends [dict create]
+    foreach scene [sta::scenes] {
+        foreach end [find_timing_paths -path_delay min -scenes $scene \
+                         -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0.0] {
+            if {[$end slack] < 0.0} {
+                dict set ends [sta::get_full_name [$end pin]] 1
+            }
+        }
+    }
+    set held {}
+    set index 0
+    foreach name [dict keys $ends] {
+        set pin [get_pins $name]
+        set setup inf
+        foreach scene [sta::scenes] {
+            set path [find_timing_paths -path_delay max -scenes $scene -to $pin]
+            if {[llength $path]} {
+                set setup [expr {min($setup, [[lindex $path 0] slack])}]
+            }
+        }
+        if {$setup < 1.0} {
+            utl::warn FLW 994 [format "round %d: hold miss at %s left, setup slack %.3f ns" $round $name $setup]
+            continue
+        }
+        set new [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+            -buffer_name eco_hold${round}_$index -net_name eco_hold${round}_${index}_net]
+        lappend held [get_full_name $new]
+        incr index
+    }
+    if {[llength $held]} {
+        set_dont_touch [get_cells $held]
+    }
+    utl::info FLW 993 "round $round: $index delay cells before hold misses"
+    return $held
+}
+
 proc repair_round {round} {
     global block flow_scripts
     set start [clock seconds]
@@ -474,6 +516,9 @@ proc repair_round {round} {
     }
     if {[info exists ::env(ECO_DRIVE)] && $::env(ECO_DRIVE) >= 2} {
         lappend held {*}[drive_clock_step $round]
+    }
+    if {[info exists ::env(ECO_HOLD_DELAY)] && $::env(ECO_HOLD_DELAY)} {
+        lappend held {*}[hold_delay_step $round]
     }
     est::set_parasitics_src placement
     log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
