@@ -472,7 +472,8 @@ proc hold_delay_step {round} {
         foreach scene [sta::scenes] {
             set path [find_timing_paths -path_delay max -scenes $scene -to $pin]
             if {[llength $path]} {
-                set setup [expr {min($setup, [[lindex $path 0] slack])}]
+                # Path slack is in seconds
+                set setup [expr {min($setup, [[lindex $path 0] slack] * 1e9)}]
             }
         }
         if {$setup < 1.0} {
