@@ -131,24 +131,24 @@ top-eco: top-final
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_drive
 	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
 	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_trim ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_7_trim ECO_DRIVE=2 ECO_TRIM=1 ECO_SIBLINGS=1 TRIM_WINDOW=0.45 \
+	    ECO_START=5_route.odb ECO_STEM=5_7_trim ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_TRIM=1 ECO_SIBLINGS=1 TRIM_WINDOW=0.45 \
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_7_trim
 	# A second round in the same session stopped the global router
 	# (signal 11 in findNets), so the trim's second round is a pass of its own
 	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
 	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_trim2 ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_8_trim ECO_DRIVE=2 ECO_TRIM=1 TRIM_WINDOW=0.45 \
+	    ECO_START=5_route.odb ECO_STEM=5_8_trim ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_TRIM=1 TRIM_WINDOW=0.45 \
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_8_trim
 	# The repair after the trim runs one round a session too: its second
 	# round also stopped the router (signal 11 in addDirtyNet during hold
 	# repair)
 	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
 	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_repair ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_9_repair ECO_DRIVE=2 \
+	    ECO_START=5_route.odb ECO_STEM=5_9_repair ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 \
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_9_repair
 	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
 	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_repair2 ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_10_repair ECO_DRIVE=2 ECO_HOLD_DELAY=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_10_repair ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_HOLD_DELAY=1 \
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_10_repair
 	$(TOP) do-finish
 	$(TOP) do-gds

@@ -363,8 +363,9 @@ proc drive_step {round} {
 # threshold stands for the typical corner's 150 ps limit: on the sixth top
 # layout's extraction a clock net read 0.202 ns slow for 0.160 ns typical
 # (a ratio of 1.26), and 0.22 ns let it through. 0.18 ns slow stands for
-# about 143 ps typical.
-set ::clock_slew_threshold 0.18
+# about 143 ps typical, and the trim passes use it (ECO_CLOCK_SLEW); the
+# drive passes before them keep 0.22 ns, with which they were built.
+set ::clock_slew_threshold [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.22}]
 proc drive_clock_step {round} {
     global block
     set held {}
