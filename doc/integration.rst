@@ -12,17 +12,16 @@ It holds four instances of the hardened tile ``bp_tile`` and twelve
 ``axil_clk`` at 15 ns, and is placed by the chip as one block. Its function
 and ports are specified in Hesdin-BP Specification and Hesdin-BP Interface.
 
-The block is not signed off. The tile passed its whole sign-off run. The
-top's whole sign-off run on its sixth layout meets every timing, electrical,
-layout and function check and leaves clock slew on two clock pins open
-(section 10). The runs named in this document are the following.
+The block is signed off at both levels: the tile's and the top's whole
+sign-off runs ended SIGNOFF PASS. The items that stay open are listed in
+section 10. The runs named in this document are the following.
 
 ==========================  ==============================================================
 Run                         What it is
 ==========================  ==============================================================
-Top sixth layout            the top's whole sign-off run on its sixth layout after the ECO
-                            loop and its two drive passes, flow of commit 27da4d2
-                            (Hesdin-BP Run Record: Top Fifth Pass, section 8)
+Top seventh layout          the top's whole sign-off run on its seventh layout, SIGNOFF
+                            PASS, flow of commit 2542a92 (Hesdin-BP Run Record: Top
+                            Seventh Pass, section 4)
 Tile sign-off               the tile's whole sign-off run on the current RTL, SIGNOFF
                             PASS (Hesdin-BP Run Record: Top Fifth Pass, section 7)
 Hand-off views              ``make handoff-views`` on those two final databases, with
@@ -147,16 +146,16 @@ north    ``clk``, ``rst_n``                          Metal2  x 2178.2 and 2182.1
 The top routes signals on Metal2 to Metal5 and leaves TopMetal2 to the
 chip. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the
 chip may route over the block on TopMetal2 only. The use of each layer is
-listed below, with the wire lengths of the top sixth layout.
+listed below, with the wire lengths of the top seventh layout.
 
 =============  =======================================================  ===============
 Layer          Use in the top                                           Signal wire, um
 =============  =======================================================  ===============
 Metal1         cell rails                                               0
-Metal2         signals, north pins                                      521,981
-Metal3         signals, west and east pins                              1,493,576
-Metal4         signals, supply pins of the tiles and SRAMs              549,990
-Metal5         signals, supply straps east to west over the macros      1,536,064
+Metal2         signals, north pins                                      523,873
+Metal3         signals, west and east pins                              1,497,766
+Metal4         signals, supply pins of the tiles and SRAMs              548,567
+Metal5         signals, supply straps east to west over the macros      1,534,403
 TopMetal1      supply straps north to south, the block's supply pins    0
 TopMetal2      free for the chip                                        0
 =============  =======================================================  ===============
@@ -202,7 +201,7 @@ estimates.
 ======================================  ========  =======  ==========================
 Condition                               Power     Current  Run
 ======================================  ========  =======  ==========================
-Whole workload run, 110,963 ns, top     146.3 mW  122 mA    top sixth layout
+Whole workload run, 110,963 ns, top     146.3 mW  122 mA    top seventh layout
 and tiles with SRAMs
 Of which the four tiles                 99.9 mW   83 mA    tile sign-off, 24.99 mW
                                                            each
@@ -226,8 +225,8 @@ are listed below.
 =======  ====  ================  =================  ==============
 Level    Rail  Limit             Worst drop         Run
 =======  ====  ================  =================  ==============
-top      VDD   1.5% (18 mV)      0.057% (0.68 mV)   top sixth layout
-top      VSS   1.5% (18 mV)      0.064% (0.77 mV)   top sixth layout
+top      VDD   1.5% (18 mV)      0.056% (0.67 mV)   top seventh layout
+top      VSS   1.5% (18 mV)      0.064% (0.77 mV)   top seventh layout
 tile     VDD   1.5% (18 mV)      0.041% (0.49 mV)   tile sign-off
 tile     VSS   1.5% (18 mV)      0.043% (0.52 mV)   tile sign-off
 =======  ====  ================  =================  ==============
@@ -280,14 +279,14 @@ port skew check, is listed below with the spread of those registers
 =======  =================  ==================  ==================  ==================
 Corner   ``clk`` mean       ``clk`` port skew   ``axil_clk`` mean   ``axil_clk`` skew
 =======  =================  ==================  ==================  ==================
-slow     3.086 ns           0.285 ns            3.063 ns            0.057 ns
-typ      1.970 ns           0.209 ns            1.928 ns            0.038 ns
-fast     1.350 ns           0.159 ns            1.306 ns            0.021 ns
+slow     2.887 ns           0.331 ns            3.063 ns            0.057 ns
+typ      1.845 ns           0.272 ns            1.928 ns            0.038 ns
+fast     1.266 ns           0.228 ns            1.306 ns            0.021 ns
 =======  =================  ==================  ==================  ==================
 
 The spread of ``clk`` over all the top's and the tiles' registers is
-0.945 ns at the slow corner and 0.472 ns at the fast corner, against the
-specification's 0.6 ns (section 10).
+0.585 ns at the slow corner and 0.365 ns at the fast corner, against the
+specification's 0.6 ns.
 
 5. Port Budgets
 ===============
@@ -382,8 +381,9 @@ The controller must keep these rules:
   access is issued.
 
 The BIST ports have half a ``clk`` period outside the block on each side.
-Every BIST path meets setup and hold at every corner in the top sixth
-layout, so BIST runs at the full ``clk`` rate.
+Every BIST path meets setup and hold at every corner in the top seventh
+layout, so BIST runs at the full ``clk`` rate. The least hold margin of
+the block, 9 ps at the fast corner, is on a BIST mask pin.
 
 8. Scan Hook-Up
 ===============
@@ -428,10 +428,9 @@ A full load of the longest chain takes 5,073 shift cycles, 202.9 us at
 outside shift. The chains end on a flop at the rising edge with no lockup
 latch, because each ``scan_out`` keeps half the shift period outside, so a
 chip segment that follows on another clock root needs its own lockup
-latch. A shift simulation through all eight chains of the third layout's
-netlists passed (Hesdin-BP Run Record: Top Third Pass, section 5). It was
-not run again on the sixth layout, whose top chains were stitched anew
-after the BIST registers moved. Capture has not been simulated.
+latch. A shift simulation through all eight chains of the seventh
+layout's netlists passed (Hesdin-BP Run Record: Top Seventh Pass,
+section 5). Capture has not been simulated.
 
 9. Tile-to-Tile Pin Pairs
 =========================
@@ -439,7 +438,7 @@ after the BIST registers moved. Capture has not been simulated.
 Every west pin of the tile has its east twin at the same offset, so each
 net between neighbouring tiles runs straight across its 11.84 um channel.
 ``hesdin_bp_tile_pin_pairs.txt`` lists each pair with both offsets and
-layers. The hand-off views of the sixth layout give 324 pairs, all at
+layers. The hand-off views of the seventh layout give 324 pairs, all at
 equal offsets and on Metal3 at both ends. The chip
 has no connection to these pins.
 
@@ -457,32 +456,28 @@ the hand-off views were made.
    * - Item
      - Figure
      - Run
-   * - Sign-off
-     - Not signed off. The whole top run ended SIGNOFF FAIL on a pending row that no longer covered a miss, and its one open item is clock slew at the typical corner, 159.74 ps against 150 ps on 2 of 3,699 clock pins.
-     - top sixth layout
-   * - Clock spread over top and tiles
-     - 0.945 ns slow and 0.472 ns fast against 0.6 ns, from 2.793 ns at a
-       tile's register to 3.738 ns at the read crossbar's ``rd_valid[5]``
-       at the slow corner
-     - own checks
+   * - Thin margins
+     - hold +9 ps at the fast corner at a BIST mask pin of ``u_fbank1``;
+       clock spread over top and tiles 0.585 ns at the slow corner, 15 ps
+       inside the specification's 0.6 ns
+     - top seventh layout, own checks
    * - Flat timing in capture
-     - -1.292 ns at the slow corner from ``rst_n`` through each tile's
-       reset distribution (1,461 tile registers), which neither level's
-       own run times end to end. In capture the tester must therefore
-       hold ``rst_n`` steady for 1.3 ns longer than one period before a
-       capture edge.
+     - -1.294 ns at the slow corner from ``rst_n`` through each tile's
+       reset distribution (1,461 tile registers), which flat timing bounds
+       without the tiles' clock latency and each level's run times only to
+       the tile's pin. In capture the tester must therefore hold ``rst_n``
+       steady for 1.3 ns longer than one period before a capture edge.
      - own checks
    * - DRC of the top
      - the kit's main rules pass. The extra rules and density were not run.
-     - top sixth layout
+     - top seventh layout
    * - Mutants of the top
      - 24 of 30 caught by the main bench, 27 of 30 with the clock-gate pin
        bench, against 26 of 30 at a release
-     - top sixth layout
+     - top seventh layout
    * - Checks outside sign-off
      - the SRAM pin checks of the BIST rules run outside sign-off and CI.
-       Scan capture has not been simulated, and the scan shift simulation
-       was last run on the third layout.
+       Scan capture has not been simulated.
      - project's open list
    * - Layout beyond the outline
      - the VSS TopMetal1 straps end 0.39 um north of the 1,860 um edge and
@@ -500,5 +495,5 @@ the hand-off views were made.
    * - Reference register of the SDC
      - the hand-off SDC names one reference register for both corners,
        while sign-off picks one per corner, so port slacks differ by a few
-       ps (design hold +0.0324 ns in the hand-off check against sign-off's +0.0324 ns at the fast corner)
+       ps (design hold +0.0088 ns in the hand-off check against sign-off's +0.0087 ns at the fast corner, setup +0.1045 ns in both)
      - hand-off views

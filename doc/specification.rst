@@ -610,9 +610,9 @@ registers must fall inside the tiles' window.
 Routing moves the branches apart again, since the stages are set on
 placement parasitics, and the clock buffers that the ECO puts before far
 sinks add a stage to them. On the sixth layout the top's registers arrived
-3.03 to 3.78 ns after the pin and the tiles' 2.79 to 3.18 ns. The last ECO
-pass therefore trims the balance on the routed database, from sign-off's
-extraction at the slow corner:
+3.03 to 3.78 ns after the pin and the tiles' 2.79 to 3.18 ns. The ECO
+therefore trims the balance on the routed database in two passes after
+its drive passes, from sign-off's extraction at the slow corner:
 
 * Each ECO clock buffer that stands behind a buffer of the tree is moved
   beside it, onto that buffer's input net, where that net has fewer than
@@ -621,6 +621,10 @@ extraction at the slow corner:
   its head while its latest register arrives more than 0.45 ns after the
   earliest register of top and tiles, and as long as its earliest register
   stays after that one.
+* A leaf buffer that lies farther than half its net's reach from every
+  one of its registers moves to their centre, where a register clock pin
+  reads 0.18 ns of slew or more at the slow corner (about 143 ps
+  typical).
 
 In the flat flow of flat timing, a tile's registers arrive 1.497 to
 1.825 ns after its pin at the slow corner, and the trim counts them so.

@@ -292,6 +292,24 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not run
      - not run
      - designed trunk: mean insertion 1.304 ns against 1.802 ns stock (placement parasitics)
+   * - seventh pass, first trim
+     - hesdin_bp
+     - the sixth layout's routed database, one clock trim pass (commit dfbe7f3), whole sign-off run --record
+     - +0.044 at sign-off
+     - 0
+     - +0.031 at sign-off (fast)
+     - 0
+     - 0 in routing; DRC main rules and LVS pass
+     - SIGNOFF OPEN; open: clock slew 194.66 ps typical (6 pins); ECO's spread reading 0.579 ns slow
+   * - seventh pass, final
+     - hesdin_bp
+     - two clock trim and two repair passes (commit 2542a92), whole sign-off run --record
+     - +0.104 at sign-off
+     - 0
+     - +0.009 at sign-off (fast)
+     - 0
+     - 0 in routing; DRC main rules and LVS pass
+     - SIGNOFF PASS, 30 checks; clock slew 135.67 ps typical; flat spread 0.585 ns slow, 0.365 ns fast; flat capture -1.294 ns on the reset path
 
 2. Records
 ==========
@@ -314,8 +332,11 @@ top's third layout and the clock-tree trials) and ``top_fourth_pass.rst``
 the tile's repeat build and the CI time) and ``top_fifth_pass.rst`` (the
 BIST placement and bus steps, the trunk's sub-taps and inner-gate feeds,
 the ECO's drive passes, the top's fifth and sixth layouts, the tile's
-repeated sign-off, a tile clock trial and the mutants of the main bench).
+repeated sign-off, a tile clock trial and the mutants of the main bench)
+and ``top_seventh_pass.rst`` (the clock trim and repair passes, the top's
+seventh layout and its sign-off, and the six mutants that the main bench
+misses).
 ``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the last such run of each level (the
-tile's repeated run, Top Fifth Pass, section 7, and the top's sixth
-layout, Top Fifth Pass, section 8).
+tile's repeated run, Top Fifth Pass, section 7, and the top's seventh
+layout, Top Seventh Pass, section 4).

@@ -3,32 +3,12 @@
 # Balance stages of the top's clock taken out on the routed database
 # ----------------------------------------------------------------------
 
-# clock_balance.tcl pads each branch and inner gate to the latest one at
-# the clock stage, on placement parasitics. After routing, the ECO's clock
-# buffers and the real wires move the branches apart again: on the sixth
-# top layout the top's registers reached 3.034 to 3.777 ns at the slow
-# corner and the tiles' 2.793 to 3.176 ns, a flat spread of 0.945 ns.
-# The late end lay behind padded inner gates (BIST bank and read data
-# gates) and behind the drive pass's clock buffers, which stood in series
-# in front of far sinks. Both are mended here, on the round's extracted
-# parasitics at the slow corner:
-#
-# * A clock buffer of the drive pass (eco_clock*) that stands behind a
-#   buffer becomes that buffer's sibling: its input moves to the buffer's
-#   input net, so that its sinks keep their stage count. A net that would
-#   pass eight loads (the kit's fanout limit) keeps it in series.
-# * Each chain of balance stages (clock_balance_*) loses stages from its
-#   head, upstream chains first, while the latest register below it lies
-#   after the window's end and its earliest would stay at or after the
-#   window's start. The window starts at the earliest register of top
-#   and tiles and is TRIM_WINDOW ns wide (Hesdin-BP Specification, clock
-#   distribution: a flat spread of at most 0.6 ns, planned at 0.45).
-#
-# The tiles' registers are the tile's clock pin's arrival plus the tile's
-# own insertion, from TILE_CLOCK_INSERTION_MIN to TILE_CLOCK_INSERTION_MAX
-# (ns, from the tile's pin to its registers in flat timing at the slow
-# corner). Stages are only taken out, so no new cell enters the tree.
-# Arrivals are in ns, the library's unit.
+# The balance stages are set on placement parasitics, and routing and the
+# drive passes' series clock buffers move the branches apart again (on
+# the sixth top layout a flat spread of 0.945 ns). The steps follow
+# Hesdin-BP Specification, section 9.4, on the round's extraction at the
+# slow corner. Tiles count as their pin's arrival plus
+# TILE_CLOCK_INSERTION_MIN to _MAX, and arrivals are in ns.
 
 proc trim_is_buffer {inst} {
     set master [[$inst getMaster] getName]

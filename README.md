@@ -10,12 +10,12 @@ accumulator banks, the read crossbar, the drain and an AXI4-Lite register
 file. The function and interface are specified in `doc/specification.rst` and
 `doc/interface.rst`.
 
-<img src="runs/hesdin_bp_routed.png" width="480" alt="hesdin_bp sixth layout after routing and its ECO">
+<img src="runs/hesdin_bp_routed.png" width="480" alt="hesdin_bp seventh layout after routing and its ECO">
 
-*hesdin_bp's sixth layout on outline 4 after routing, the ECO loop and its
-two drive passes: four tiles on the south edge, three rows of banks above
-them and the top's cells as a density map (runs/hesdin_bp_routed.png; the
-routed tile is runs/bp_tile_routed.png).*
+*hesdin_bp's seventh layout on outline 4 after routing and its ECO: four
+tiles on the south edge, three rows of banks above them and the top's
+cells as a density map (runs/hesdin_bp_routed.png; the routed tile is
+runs/bp_tile_routed.png).*
 
 ## Status
 
@@ -26,56 +26,54 @@ second build of the tile from the same inputs on this machine gave
 byte-identical databases at every stage (run record Top Fourth Pass,
 section 6).
 
-The top `hesdin_bp` is **not signed off**. Its sixth layout has the BIST
-registers placed by column and port, the BIST bus buffered under each bank,
-the designed clock trunk with sub-taps and inner-gate feeds, and the ECO
-loop with two drive passes. Its whole sign-off run (`runs/hesdin_bp_signoff.txt`)
-meets setup, hold and recovery in every mode and corner, every slew,
-capacitance and fanout limit, port skew, routing, LVS, DRC (the kit's main
-rules), antenna, IR drop, gate-level simulation, the bench, the mutants
-(with the second bench) and both goals. It ended SIGNOFF FAIL with 28
-checks passed: `slack` failed only on a pending row that no longer covered
-a miss (removed since), and `clocks` is open on 159.74 ps of clock slew at
-the typical corner on two clock pins, against 150 ps. The clock spread
-across top and tiles (0.945 ns against 0.6 ns) and two flat timing misses
-stay open in the project's own checks, and the main bench alone does not
-reach the release bar for mutants.
+The top `hesdin_bp` is **signed off**. Its seventh layout is the sixth
+(BIST registers placed by column and port, the BIST bus buffered under
+each bank, the designed clock trunk with sub-taps and inner-gate feeds,
+the ECO loop with two drive passes) with two clock trim passes and two
+repair passes added to its ECO. Its whole sign-off run ended SIGNOFF PASS
+with 30 checks passed (`runs/hesdin_bp_signoff.txt`, run record Top
+Seventh Pass, section 4). The clock spread across top and tiles is now
+0.585 ns at the slow corner against 0.6 ns. In the project's own checks,
+flat timing still misses by 1.294 ns in capture on the reset path into
+the tiles, and the main bench alone does not reach the release bar for
+mutants. Release 1.0 has not been made.
 
 RTL freeze is declared at commit ee1e2b4.
 
 The figures below come from these runs: the tile's whole sign-off run
 (`runs/top_fifth_pass.rst`, section 7); the top's whole sign-off run on its
-sixth layout (flow of commit 27da4d2, `runs/top_fifth_pass.rst`, section
-8); the project's own checks (`runs/top_fifth_pass.rst`, section 11, and
-for checks not run again `runs/top_third_pass.rst`, section 5); and CI
-trials on clean checkouts of commit d6d4ae4 (21.8 minutes on a loaded
-machine) and commit 6c8cdf0 (13.3 minutes, pass; the CI steps have not
-changed since). `runs/runs.rst` lists every run.
+seventh layout (flow of commit 2542a92, `runs/top_seventh_pass.rst`,
+section 4); the project's own checks on the seventh layout
+(`runs/top_seventh_pass.rst`, section 5, and for checks not run again
+`runs/top_fifth_pass.rst`, section 11, and `runs/top_third_pass.rst`,
+section 5); and CI trials on clean checkouts of commit d6d4ae4 (21.8
+minutes on a loaded machine) and commit 6c8cdf0 (13.3 minutes, pass; the
+CI steps have not changed since). `runs/runs.rst` lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.136 ns in every mode; top +0.078 ns in func and capture, every mode and corner met (the fourth layout missed by 1.253 ns) | tile sign-off; top sixth layout |
-| Hold, slow, typical and fast | >= 0 | tile +0.049 ns; top +0.055 ns slow, +0.097 ns typical, +0.032 ns fast; recovery +0.126 ns in capture | tile sign-off; top sixth layout |
-| Flat timing across the levels | no negative slack | setup +0.049 ns slow (func), -1.292 ns in capture from `rst_n` through each tile's reset distribution (1,461 tile endpoints); hold +0.055 ns slow, -0.026 ns fast (11 top endpoints from `fp_tdata`) | own checks, sixth layout |
-| Skew across top and tiles | 0.6 ns | 0.945 ns slow (2.793 to 3.738 ns), 0.472 ns fast; 0.707 and 0.350 ns on the fourth layout | own checks, sixth layout |
-| Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 3.086 ns, the mean of the `clk` port registers at the slow corner (1.970 ns typical, 1.350 ns fast) | top sixth layout |
-| Port skew at `clk` | 0.5 ns (1.2 ns in shift) | 0.285 ns slow, 0.209 ns typical, 0.159 ns fast, 0.312 ns in shift; `axil_clk` 0.057 ns | top sixth layout |
-| Clock slew | 150 ps at the typical corner | tile pass; top 159.74 ps on 2 of 3,699 pins (434.6 ps on 28 pins on the fourth layout) | tile sign-off, top sixth layout |
+| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.136 ns in every mode; top +0.104 ns in func and capture, every mode and corner met | tile sign-off; top seventh layout |
+| Hold, slow, typical and fast | >= 0 | tile +0.049 ns; top +0.039 ns slow, +0.102 ns typical, +0.009 ns fast; recovery +0.126 ns in capture | tile sign-off; top seventh layout |
+| Flat timing across the levels | no negative slack | setup +0.076 ns slow (func), -1.294 ns in capture from `rst_n` through each tile's reset distribution (1,461 tile endpoints); hold +0.039 ns slow, +0.009 ns fast | own checks, seventh layout |
+| Skew across top and tiles | 0.6 ns | 0.585 ns slow (2.793 to 3.378 ns), 0.365 ns fast; 0.945 and 0.472 ns on the sixth layout | own checks, seventh layout |
+| Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 2.887 ns, the mean of the `clk` port registers at the slow corner (1.845 ns typical, 1.266 ns fast) | top seventh layout |
+| Port skew at `clk` | 0.5 ns (1.2 ns in shift) | 0.331 ns slow, 0.272 ns typical, 0.228 ns fast, 0.331 ns in shift; `axil_clk` 0.057 ns | top seventh layout |
+| Clock slew | 150 ps at the typical corner | tile pass; top 135.67 ps (159.74 ps on 2 pins on the sixth layout) | tile sign-off, top seventh layout |
 | Tile utilization | 58% | 59.19% routed (56% to 60% accepted) | own checks, third pass |
-| Tile channels | at most 12 um | 11.84 um | own checks, sixth layout |
-| Tile pin pairs at equal offsets | every pair | pass, 324 pairs on Metal3 | hand-off views of the sixth layout |
-| Hold buffers | under 8% of cell area | tile 0.45%, top 4.50% | own checks, sixth layout |
-| Clock gates with test enable on `scan_en` | every gate | 77 in the tile, 52 in the top, none inferred | own checks, sixth layout |
-| Global routing overflow | 0 | tile 0, top 0 | tile flow, top sixth layout |
-| Routing, DRC, LVS, antenna | clean | tile clean; top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; extra rules and density not run | tile sign-off, top sixth layout |
-| Slew and capacitance | Liberty limits | tile pass; top pass in every mode and corner (288 slew and 7 capacitance pins on the fourth layout) | tile sign-off, top sixth layout |
-| Die area | 8,102,160 um2 (top), 1,033,500 um2 (tile) | top 8,102,160 um2 (4,356 x 1,860 um), tile 1,033,500 um2: both at their goals | tile sign-off, top sixth layout |
+| Tile channels | at most 12 um | 11.84 um | own checks, seventh layout |
+| Tile pin pairs at equal offsets | every pair | pass, 324 pairs on Metal3 | hand-off views of the seventh layout |
+| Hold buffers | under 8% of cell area | tile 0.45%, top 4.68% | own checks, seventh layout |
+| Clock gates with test enable on `scan_en` | every gate | 77 in the tile, 52 in the top, none inferred | own checks, seventh layout |
+| Global routing overflow | 0 | tile 0, top 0 | tile flow, top sixth layout (the seventh adds only ECO changes) |
+| Routing, DRC, LVS, antenna | clean | tile clean; top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; extra rules and density not run | tile sign-off, top seventh layout |
+| Slew and capacitance | Liberty limits | tile pass; top pass in every mode and corner | tile sign-off, top seventh layout |
+| Die area | 8,102,160 um2 (top), 1,033,500 um2 (tile) | top 8,102,160 um2 (4,356 x 1,860 um), tile 1,033,500 um2: both at their goals | tile sign-off, top seventh layout |
 | Tile cells | 17,000 planned | 26,543 synthesized with REUSE_ENTRIES = 4 | tile sign-off |
-| Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views) | top sixth layout bench |
-| Bench against the model | every run passes | 15 of 15 items | top sixth layout |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | top sixth layout |
-| Mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 19 of 20 with the clock-gate pin bench, 24 of 30 and 18 of 20 by the main bench alone, which a release counts; tile 27 of 30 by the main bench | top sixth layout; Top Fifth Pass, section 10 |
-| Static IR drop | 1.5% per level | pass at both levels | tile sign-off, top sixth layout |
+| Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views) | top seventh layout bench |
+| Bench against the model | every run passes | 15 of 15 items | top seventh layout |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | top seventh layout |
+| Mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 19 of 20 with the clock-gate pin bench, 24 of 30 and 18 of 20 by the main bench alone, which a release counts; tile 27 of 30 by the main bench | top seventh layout; Top Seventh Pass, section 6 |
+| Static IR drop | 1.5% per level | pass at both levels (top 0.064% VSS, 0.056% VDD) | tile sign-off, top seventh layout |
 | Idle to full-load power | at most 15% | 2.29% on the sixth layout, typical corner, activity from the workload run's load and idle windows (2.44% on the fourth layout, 3.84% on the first-pass netlists) | own simulation check, sixth layout |
 | CI time | about 20 minutes | 13.3 min at 6c8cdf0; 21.8 min at d6d4ae4 on a loaded machine | CI trials |
 
@@ -99,48 +97,54 @@ Closed:
   column and port and the BIST bus buffered under each bank
   (`flow/scripts/bist_place.tcl`, `bist_bus.tcl`), the designed clock
   trunk with sub-taps, inner-gate feeds and branch balance
-  (`flow/scripts/top_clock.tcl`, `clock_balance.tcl`), the ECO loop on
-  sign-off's extraction in every mode and its drive passes
-  (`flow/scripts/eco_timing.tcl`), routing without overflow or violations.
+  (`flow/scripts/top_clock.tcl`, `clock_balance.tcl`), the ECO on
+  sign-off's extraction in every mode with its loop, drive passes, clock
+  trim passes (`flow/scripts/clock_trim.tcl`) and repair passes
+  (`flow/scripts/eco_timing.tcl`), routing without overflow or
+  violations. SIGNOFF PASS on the seventh layout.
+- Clock slew at the typical corner (159.74 ps on the sixth layout, now
+  135.67 ps) and the clock spread across top and tiles (0.945 ns on the
+  sixth layout, now 0.585 ns at the slow corner against 0.6 ns), both by
+  the clock trim (run record Top Seventh Pass, section 3).
 - `make signoff` builds and signs off the tile before it builds the top;
-  `make handoff-views` wrote every hand-off view from the sixth layout's
-  final databases (`runs/handoff_manifest.txt`,
-  `runs/hesdin_bp_tile_pin_pairs.txt`); CI runs its steps side by side in
-  about 13 to 22 minutes.
+  `make handoff-views` wrote every hand-off view from the final databases
+  (`runs/handoff_manifest.txt`, `runs/hesdin_bp_tile_pin_pairs.txt`); CI
+  runs its steps side by side in about 13 to 22 minutes.
 - The project's own checks: tile utilization, channel width, tile pin
   pairs, hold buffers, clock gates and flat timing with skew
   (`make layout-checks`); four-state reset, scan shift and idle power
-  (`make sim-checks`).
+  (`make sim-checks`). The scan shift simulation passed through all eight
+  chains of the seventh layout.
 
 Open, with the sign-off misses in `signoff/pending`:
 
-- Clock slew at the typical corner is 159.74 ps on two clock pins of the
-  feeder's `sample_q` registers, against 150 ps, the top's only sign-off
-  miss (`signoff/pending`).
-- The clock spread across top and tiles is 0.945 ns at the slow corner
-  against 0.6 ns (0.472 ns at the fast corner), worse than the fourth
-  layout's 0.707 ns. The tiles' own registers span 0.54 ns of it. The top's
-  branches are balanced to the tiles' 1.756 ns insertion by 275 balance
-  stages, and the branches' own spread grows after routing. A trial of a
-  designed trunk inside the tile took about 0.5 ns off its mean insertion
-  at the clock stage (run record Top Fifth Pass, section 9); it has not
-  been built further.
-- Flat timing in capture misses by 1.292 ns from `rst_n` through each
-  tile's reset distribution, a path that neither level's own sign-off run
-  times end to end. The fourth layout's record put its -1.333 ns in
-  capture on the BIST input; it was this path.
+- Flat timing in capture misses by 1.294 ns from `rst_n` through each
+  tile's reset distribution to 1,461 tile registers. Flat timing counts
+  no clock latency at the tile's registers on this path, while each
+  level's run keeps the tile's own insertion in the tile view's check;
+  that account is reasoned, not read out (run record Top Seventh Pass,
+  section 5). Every other flat figure passes.
 - The top's main bench alone catches 24 of 30 mutants, against the 26
-  that a release counts. The six it misses change nothing at the ports
-  in any run (run record Top Fifth Pass, section 10), and the bench rules
+  that a release counts. The six it misses leave every output port
+  unchanged in every cycle of all eleven runs, and their causes are read
+  from the RTL (run record Top Seventh Pass, section 6); the bench rules
   forbid a bind into the design.
+- Thin margins on the seventh layout: hold +9 ps at the fast corner at a
+  BIST mask pin of `u_fbank1`, and the flat spread 15 ps inside its
+  limit, set by the feeder's own register tree (0.55 ns by itself).
 - DRC of the top runs the kit's main rules only (`extra_rules = false` in
   `signoff/hesdin_bp.toml`, as a release does above 10,000 cells).
-- The top's scan shift simulation and `make handoff` from a clean
-  checkout were not run on the sixth layout; `make handoff-views` was.
+- `make handoff` and `make signoff` have not run from a clean checkout;
+  `make handoff-views` ran on the final databases.
 - Results repeat on one machine at the pinned thread counts, not across
   machines (the tile's wire length differed by 2.2% on the earlier
-  machine); a rebuild on another machine needs a new `--record` run.
-- Release 1.0 has not been made: closure is not finished.
+  machine); a rebuild on another machine needs a new `--record` run. The
+  seventh layout's ECO passes were run one after another from kept
+  databases, and `make` runs the same passes in the same order
+  (`flow/Makefile`, `top-eco`); a rebuild from a clean checkout has not
+  been compared with it.
+- Release 1.0 has not been made: `make signoff` from a clean checkout
+  takes longer than one working session and has not been started.
 - The SRAM pin checks of finding R6 and the smoke benches run in
   `tests/unit/top`, outside sign-off and CI.
 - The locked limits give cells = 34000 (tile) and 26000 (top), twice the
