@@ -210,7 +210,7 @@ Of which the four tiles                 99.9 mW   83 mA    tile sign-off, 24.99 
 The whole-run figure includes about 30 us of idle time. Idle standard-cell
 power of both levels on the final netlists with their parasitics, at the
 typical corner with activity from the workload run's load and idle
-windows, is 2.29% of full load, against a limit of 15%.
+windows, is 2.25% of full load on the seventh layout, against a limit of 15%.
 
 3.3 IR Drop Budget
 ------------------

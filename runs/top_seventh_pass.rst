@@ -297,7 +297,14 @@ all eight chains of the seventh layout's netlists, the tiles' included::
    SCAN SHIFT PASS: 8 chains of hesdin_bp, 0:5073, 1:5073, 2:5073, 3:5065,
    4:925, 5:923, 6:923, 7:923
 
-IDLE_POWER
+The idle power check (``make idle-power``) read both levels' final
+netlists with the flow's SPEF at the typical corner, with activity from
+the workload run's load and idle windows::
+
+   idle to full-load standard-cell power: 2.25% (limit 15%)
+   IDLE POWER PASS: 2.25%
+
+The sixth layout read 2.29%.
 
 6. Mutants by the Main Bench
 ============================

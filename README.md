@@ -74,7 +74,7 @@ CI steps have not changed since). `runs/runs.rst` lists every run.
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | top seventh layout |
 | Mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 19 of 20 with the clock-gate pin bench, 24 of 30 and 18 of 20 by the main bench alone, which a release counts; tile 27 of 30 by the main bench | top seventh layout; Top Seventh Pass, section 6 |
 | Static IR drop | 1.5% per level | pass at both levels (top 0.064% VSS, 0.056% VDD) | tile sign-off, top seventh layout |
-| Idle to full-load power | at most 15% | 2.29% on the sixth layout, typical corner, activity from the workload run's load and idle windows (2.44% on the fourth layout, 3.84% on the first-pass netlists) | own simulation check, sixth layout |
+| Idle to full-load power | at most 15% | 2.25% on the seventh layout, typical corner, activity from the workload run's load and idle windows (2.29% on the sixth layout, 3.84% on the first-pass netlists) | own simulation check, seventh layout |
 | CI time | about 20 minutes | 13.3 min at 6c8cdf0; 21.8 min at d6d4ae4 on a loaded machine | CI trials |
 
 ## Closed and open
