@@ -6,6 +6,8 @@
 SIGNOFF  ?= signoff
 PYTHON   ?= /usr/bin/python3
 JOBS     := 4
+# The top's sign-off run has the machine to itself
+TOP_JOBS := 8
 CI_DIR   := build/ci
 
 TILE_RESULTS := build/flow/bp_tile/results/ihp-sg13g2/bp_tile/base
@@ -13,7 +15,7 @@ TOP_RESULTS  := build/flow/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base
 
 .PHONY: all cases model-test function tile-place tile-views-placed top-synth \
         top-place place early check-floorplan ci layout handoff signoff \
-        signoff-runs own-checks tile-utilization tile-channels tile-pin-pairs \
+        signoff-runs signoff-continue own-checks tile-utilization tile-channels tile-pin-pairs \
         hold-buffers clock-gates timing-netlists flat-timing layout-checks reset-x \
         scan-tile scan-top idle-power sim-checks clean signoff-tile signoff-top
 
@@ -180,14 +182,19 @@ handoff-manifest:
 # Sign-off: every level from a clean build, then the project's own checks
 # ----------------------------------------------------------------------
 
-# The tile is built and signed off before the top is built, so that the
-# top's check of its levels reads the tile's final report. A failed
-# sign-off run does not stop the rest; the target fails at the end.
+# The tile is built and signed off before the top's sign-off run, so that
+# the top's check of its levels reads the tile's final report. The tile's
+# sign-off run goes side by side with the top's flow, which reads only the
+# tile's views. A failed sign-off run does not stop the rest; the target
+# fails at the end. make signoff starts from an empty build folder and takes
+# about seven hours on eight cores; make signoff-continue goes on with one
+# that stopped, from the first flow stage or ECO pass that had not ended
+# (each sign-off run starts again).
 signoff-tile:
 	$(SIGNOFF) run signoff/bp_tile.toml --out build/signoff/bp_tile -j $(JOBS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/hesdin_bp.toml --out build/signoff/hesdin_bp -j $(JOBS)
+	$(SIGNOFF) run signoff/hesdin_bp.toml --out build/signoff/hesdin_bp -j $(TOP_JOBS)
 
 signoff-runs:
 	status=0; \
@@ -197,10 +204,17 @@ signoff-runs:
 
 signoff:
 	$(MAKE) clean
+	$(MAKE) signoff-continue
+
+signoff-continue:
 	status=0; \
 	$(MAKE) -C flow tile-views || exit 1; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) -C flow top-views || exit 1; \
+	mkdir -p build/signoff; \
+	echo "signoff-tile: log in build/signoff/bp_tile.log"; \
+	$(MAKE) signoff-tile > build/signoff/bp_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) -C flow top-views || { wait $$tile; exit 1; }; \
+	wait $$tile || status=1; \
+	tail -n 40 build/signoff/bp_tile.log; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) handoff-views || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -49,6 +49,14 @@ tile-route: tile-grt
 tile-final: tile-route
 	$(TILE) finish
 
+# A finished ECO pass leaves a stamp (STEM.done) newer than the database
+# that it started from, so that a build that stopped goes on from the
+# first pass without one, and a later make (make handoff after make
+# signoff) runs no pass again. A pass reads 5_route.odb as the pass before
+# it left it.
+TILE_DIR = $(BUILD_DIR)/bp_tile/results/ihp-sg13g2/bp_tile/base
+TOP_DIR  = $(BUILD_DIR)/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base
+
 # Timing and electrical ECO loop on the routed tile, timed in every
 # sign-off mode on sign-off's own extraction of each round, which goes to
 # $(TILE_ECO_SIGNOFF)_N. The finish stages then run again without their
@@ -56,31 +64,37 @@ tile-final: tile-route
 TILE_ECO_SIGNOFF = $(PROJECT_DIR)/build/signoff/bp_tile_eco
 
 tile-eco: tile-final
-	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/bp_tile.toml \
+	test $(TILE_DIR)/5_4_eco.done -nt $(TILE_DIR)/5_3_fillcell.odb || { \
+	    ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/bp_tile.toml \
 	    ECO_SIGNOFF_OUT=$(TILE_ECO_SIGNOFF) ECO_ROUNDS=2 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    $(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(TILE) do-finish
-	$(TILE) do-gds
+	    $(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    $(TILE) do-finish && $(TILE) do-gds && touch $(TILE_DIR)/5_4_eco.done; }
 
 # Each corner is written in a session of its own, so that the fast view
 # keeps the fast clock-to-output times. The constraints are read without
 # port drivers and with the scan controls free (see bp_tile.sdc). The
 # hand-off views come from the routed tile; the placed views let the
 # top's synthesis and placement run in CI.
+# A view that comes out equal to the one in place is not copied, so that
+# the top's synthesis, which reads the tile's Liberty, does not start again.
 define WRITE_VIEWS
 	for corner in slow fast typ; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) VIEW_SOURCE=$(1) \
+	    rm -rf $(3)/staging; \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(3)/staging VIEW_SOURCE=$(1) \
 	    SDC_NO_DRIVERS=1 SDC_SCAN_FREE=1 \
-	    $(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
+	    $(2) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
 	        RUN_LOG_NAME_STEM=views_$(1)_$$corner || exit 1; \
-	done
+	    for view in $(3)/staging/*; do \
+	        cmp -s $$view $(3)/$${view##*/} || cp $$view $(3)/ || exit 1; \
+	    done; \
+	done; \
+	rm -rf $(3)/staging
 endef
-
 tile-views: tile-eco
-	$(call WRITE_VIEWS,6_final)
+	$(call WRITE_VIEWS,6_final,$(TILE),$(TILE_VIEWS))
 
 tile-views-placed: tile-place
-	$(call WRITE_VIEWS,3_place)
+	$(call WRITE_VIEWS,3_place,$(TILE),$(TILE_VIEWS))
 
 # ----------------------------------------------------------------------
 # Top
@@ -117,52 +131,44 @@ TOP_ECO_SIGNOFF = $(PROJECT_DIR)/build/signoff/hesdin_bp_eco
 # slow routed nets and buffer far sinks of slow clock nets, judged on the
 # extraction. The second takes the hold misses that the first one's clock
 # buffers leave, which its hold repair sees only once they are routed.
+# One ECO pass of the top: $(1) its stem, $(2) the file that it must be
+# newer than, $(3) its settings
+define TOP_ECO_PASS
+	test $(TOP_DIR)/$(1).done -nt $(2) || { \
+	    ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
+	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 $(3) \
+	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=$(1) && \
+	    touch $(TOP_DIR)/$(1).done; }
+endef
+
 top-eco: top-final
-	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
-	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF) ECO_ROUNDS=2 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
-	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
-	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_drive ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_5_drive ECO_DRIVE=2 \
-	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_drive
-	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
-	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_drive2 ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_6_drive ECO_DRIVE=2 \
-	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_drive
-	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
-	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_trim ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_7_trim ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_TRIM=1 ECO_SIBLINGS=1 TRIM_WINDOW=0.45 \
-	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_7_trim
+	$(call TOP_ECO_PASS,5_4_eco,$(TOP_DIR)/5_3_fillcell.odb,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF) ECO_ROUNDS=2)
+	$(call TOP_ECO_PASS,5_5_drive,$(TOP_DIR)/5_4_eco.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_drive ECO_ROUNDS=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_5_drive ECO_DRIVE=2)
+	$(call TOP_ECO_PASS,5_6_drive,$(TOP_DIR)/5_5_drive.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_drive2 ECO_ROUNDS=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_6_drive ECO_DRIVE=2)
+	$(call TOP_ECO_PASS,5_7_trim,$(TOP_DIR)/5_6_drive.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_trim ECO_ROUNDS=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_7_trim ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_TRIM=1 ECO_SIBLINGS=1 TRIM_WINDOW=0.45)
 	# A second round in the same session stopped the global router
 	# (signal 11 in findNets), so the trim's second round is a pass of its own
-	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
-	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_trim2 ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_8_trim ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_TRIM=1 TRIM_WINDOW=0.45 \
-	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_8_trim
+	$(call TOP_ECO_PASS,5_8_trim,$(TOP_DIR)/5_7_trim.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_trim2 ECO_ROUNDS=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_8_trim ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_TRIM=1 TRIM_WINDOW=0.45)
 	# The repair after the trim runs one round a session too: its second
 	# round also stopped the router (signal 11 in addDirtyNet during hold
 	# repair)
-	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
-	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_repair ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_9_repair ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 \
-	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_9_repair
-	ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
-	    ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_repair2 ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	    ECO_START=5_route.odb ECO_STEM=5_10_repair ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_HOLD_DELAY=1 \
-	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_10_repair
-	$(TOP) do-finish
-	$(TOP) do-gds
+	$(call TOP_ECO_PASS,5_9_repair,$(TOP_DIR)/5_8_trim.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_repair ECO_ROUNDS=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_9_repair ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2)
+	$(call TOP_ECO_PASS,5_10_repair,$(TOP_DIR)/5_9_repair.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_repair2 ECO_ROUNDS=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_10_repair ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_HOLD_DELAY=1)
+	test $(TOP_DIR)/6_final_eco.done -nt $(TOP_DIR)/5_10_repair.done || { \
+	    $(TOP) do-finish && $(TOP) do-gds && touch $(TOP_DIR)/6_final_eco.done; }
 
-# The top's own hand-off views, one corner a session like the tile's
+# The top's own hand-off views, one corner a session like the tile's,
+# with the same SDC settings
 TOP_VIEWS = $(BUILD_DIR)/hesdin_bp/views
 
 top-views: top-eco
-	for corner in slow fast typ; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SOURCE=6_final \
-	    SDC_NO_DRIVERS=1 SDC_SCAN_FREE=1 \
-	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
-	        RUN_LOG_NAME_STEM=views_6_final_$$corner || exit 1; \
-	done
+	$(call WRITE_VIEWS,6_final,$(TOP),$(TOP_VIEWS))
 
 # Pictures of the final layouts for the run records
 routed-images:

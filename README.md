@@ -164,9 +164,10 @@ read_slang, Verilator, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make place` | both levels through placement |
 | `make -C flow judge` | placement repair, a global routing trial and the placement pictures |
 | `make -C flow routed-images` | the pictures of both final layouts in runs/ |
-| `make handoff` | both levels to GDS, then `make handoff-views`: GDS, LEF, Liberty at three corners, netlists, SPEF at three RC corners, stand-alone SDC for each mode, the scan chain description, the tile pin-pair report and a manifest in build/handoff |
+| `make handoff` | both levels to GDS (a finished flow stage, ECO pass or view is not run again), then `make handoff-views`: GDS, LEF, Liberty at three corners, netlists, SPEF at three RC corners, stand-alone SDC for each mode, the scan chain description, the tile pin-pair report and a manifest in build/handoff |
 | `make handoff-views` | the hand-off views from the final databases as they stand, without a rebuild |
-| `make signoff` | a clean rebuild: the tile and its sign-off run, then the top and its sign-off run, the hand-off views and the project's own checks |
+| `make signoff` | a clean rebuild: the tile and its views, then the top's flow beside the tile's sign-off run, the top's sign-off run, the hand-off views and the project's own checks (about seven hours on eight cores) |
+| `make signoff-continue` | the same without the clean start: a `make signoff` that stopped goes on from the first flow stage or ECO pass that had not ended; each sign-off run starts again |
 | `make layout-checks` | the project's own layout, clock-gate and flat timing checks on the routed databases |
 | `make sim-checks` | the four-state reset check, the scan shift simulation of every chain and the idle power ratio |
 
