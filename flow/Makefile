@@ -18,10 +18,14 @@ TILE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/bp_tile/config.mk \
 TOP  = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hesdin_bp/config.mk \
                WORK_HOME=$(BUILD_DIR)/hesdin_bp
 
-TILE_VIEWS = $(BUILD_DIR)/bp_tile/views
+# The final tile's views (sign-off and hand-off), and the views that the
+# top's flow reads: the placed tile's in CI, else the routed tile's before
+# its reset tree pass
+TILE_VIEWS        = $(BUILD_DIR)/bp_tile/views
+TILE_LAYOUT_VIEWS = $(BUILD_DIR)/bp_tile/views_layout
 
 .PHONY: all tile-synth tile-place tile-cts tile-grt tile-route tile-final tile-eco \
-        tile-views tile-views-placed top-synth top-place top-cts top-grt \
+        tile-reset tile-views tile-views-placed top-synth top-place top-cts top-grt \
         top-route top-final top-eco top-views routed-images tile-judge top-judge judge check-tile check-top \
         check clean-tile clean-top
 
@@ -68,7 +72,27 @@ tile-eco: tile-final
 	    ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/bp_tile.toml \
 	    ECO_SIGNOFF_OUT=$(TILE_ECO_SIGNOFF) ECO_ROUNDS=2 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
 	    $(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    $(TILE) do-finish && $(TILE) do-gds && touch $(TILE_DIR)/5_4_eco.done; }
+	    $(TILE) do-finish && \
+	    cp $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_layout.odb && \
+	    cp $(TILE_DIR)/6_final.spef $(TILE_DIR)/6_layout.spef && \
+	    touch $(TILE_DIR)/5_4_eco.done; }
+	$(MAKE) tile-reset
+
+# The reset tree's pass, a late ECO of the tile. In capture mode the top
+# drives rst_n from its port past its synchronizers to every register of
+# the tiles, and its constraints give the whole path one period from the
+# port with no clock latency; the tile's own check leaves its reset tree
+# weak (run record Reset Path in Flat Timing). The pass sizes every buffer
+# of the tree up. The top's layout is made against the tile as it was
+# before this pass (6_layout, views in $(TILE_LAYOUT_VIEWS)), and the top's
+# sign-off, the hand-off and flat timing read the final tile.
+tile-reset:
+	test $(TILE_DIR)/5_5_reset.done -nt $(TILE_DIR)/5_4_eco.done || { \
+	    ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/bp_tile.toml \
+	    ECO_SIGNOFF_OUT=$(TILE_ECO_SIGNOFF)_reset ECO_ROUNDS=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+	    ECO_START=5_route.odb ECO_STEM=5_5_reset ECO_RESET_TREE=1 \
+	    $(TILE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_reset && \
+	    $(TILE) do-finish && $(TILE) do-gds && touch $(TILE_DIR)/5_5_reset.done; }
 
 # Each corner is written in a session of its own, so that the fast view
 # keeps the fast clock-to-output times. The constraints are read without
@@ -91,18 +115,21 @@ define WRITE_VIEWS
 	rm -rf $(3)/staging
 endef
 tile-views: tile-eco
+	$(call WRITE_VIEWS,6_layout,$(TILE),$(TILE_LAYOUT_VIEWS))
 	$(call WRITE_VIEWS,6_final,$(TILE),$(TILE_VIEWS))
 
+# In CI the placed tile is also the tile that the top's early sign-off reads
 tile-views-placed: tile-place
+	$(call WRITE_VIEWS,3_place,$(TILE),$(TILE_LAYOUT_VIEWS))
 	$(call WRITE_VIEWS,3_place,$(TILE),$(TILE_VIEWS))
 
 # ----------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------
 
-# The top reads whichever tile views were written last
-TILE_VIEWS_READY = test -f $(TILE_VIEWS)/bp_tile_slow.lib || \
-    { echo "no tile views in $(TILE_VIEWS): make tile-views first"; exit 1; }
+# The top reads whichever layout views of the tile were written last
+TILE_VIEWS_READY = test -f $(TILE_LAYOUT_VIEWS)/bp_tile_slow.lib || \
+    { echo "no tile views in $(TILE_LAYOUT_VIEWS): make tile-views first"; exit 1; }
 
 top-synth:
 	$(TILE_VIEWS_READY)

@@ -12,7 +12,9 @@ FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
 IHP_LIB      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM         := RM_IHPSG13_2P_256x32_c2_bm_bist
-TILE_VIEWS   := $(PROJECT_DIR)/build/flow/bp_tile/views
+# The tile's views from before its reset tree pass (flow/Makefile,
+# tile-reset); sign-off and the hand-off read the final views
+TILE_VIEWS   := $(PROJECT_DIR)/build/flow/bp_tile/views_layout
 
 export NUM_CORES = 8
 

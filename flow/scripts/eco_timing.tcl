@@ -493,6 +493,54 @@ proc hold_delay_step {round} {
     return $held
 }
 
+# The reset tree from the rst_n port. The level's own check times rst_n
+# against the clock at each register, which leaves its tree weak (buf_1
+# stages with up to 1 ns of slew in the tile). In capture mode the top
+# drives rst_n from its port past the synchronizers, and the whole path,
+# top and tile, has one period from the port's bound with no clock latency
+# (the top's constraints). Each buffer of the tree is sized to
+# sg13g2_buf_8 and held from the repair that follows (ECO_RESET_TREE).
+set ::reset_tree [expr {[info exists ::env(ECO_RESET_TREE)] && $::env(ECO_RESET_TREE)}]
+proc reset_tree_step {round} {
+    global block
+    set port [$block findBTerm rst_n]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        utl::error FLW 995 "no rst_n port with a net"
+    }
+    # The tree's buffers, by name, before any is swapped
+    set tree {}
+    set queue [list [$port getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} continue
+            if {[$inst getName] in $tree} continue
+            lappend tree [$inst getName]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    set resized 0
+    foreach name $tree {
+        set master [[[$block findInst $name] getMaster] getName]
+        regexp {^sg13g2_buf_(\d+)$} $master -> size
+        if {$size < 8} {
+            replace_cell $name sg13g2_buf_8
+            incr resized
+        }
+    }
+    if {[llength $tree]} {
+        set_dont_touch [get_cells $tree]
+    }
+    utl::info FLW 996 "round $round: reset tree of [llength $tree] buffers, $resized sized to sg13g2_buf_8"
+    return $tree
+}
+
 proc repair_round {round} {
     global block flow_scripts
     set start [clock seconds]
@@ -513,8 +561,12 @@ proc repair_round {round} {
         read_parasitics
     }
     set held {}
+    if {$::reset_tree} {
+        lappend held {*}[reset_tree_step $round]
+        read_parasitics
+    }
     if {[info exists ::env(ECO_DRIVE)] && $::env(ECO_DRIVE)} {
-        set held [drive_step $round]
+        lappend held {*}[drive_step $round]
     }
     if {[info exists ::env(ECO_DRIVE)] && $::env(ECO_DRIVE) >= 2} {
         lappend held {*}[drive_clock_step $round]
@@ -639,7 +691,7 @@ if {$trim} {
     dict incr best misses [trim_clock_slews 0]
 }
 set round 0
-while {([dict get $best misses] > 0 || ($trim && $round == 0)) && $round < $::env(ECO_ROUNDS)} {
+while {([dict get $best misses] > 0 || (($trim || $::reset_tree) && $round == 0)) && $round < $::env(ECO_ROUNDS)} {
     incr round
     repair_round $round
     extract_round $round
@@ -649,7 +701,7 @@ while {([dict get $best misses] > 0 || ($trim && $round == 0)) && $round < $::en
         trim_report $round
         dict incr figures misses [trim_clock_slews $round]
     }
-    if {!($trim && $round == 1) && ![eco_better $figures $best]} break
+    if {!(($trim || $::reset_tree) && $round == 1) && ![eco_better $figures $best]} break
     set best_round $round
     set best $figures
 }
