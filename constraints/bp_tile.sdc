@@ -111,13 +111,9 @@ set_output_delay {*}$outside -min 0.0                          [get_ports {rq0_*
 set_input_delay  {*}$outside -max [expr {0.60 * $clk_period}] [get_ports {rd0_* rd1_*}]
 set_input_delay  {*}$outside -min 0.0                          [get_ports {rd0_* rd1_*}]
 
-# Reset: synchronous, from the top's core reset register. Its clock to
-# output and the top's reset buffers give the early bound: 0.83 ns from
-# that register's clock pin to the tile's pin at the fast corner (flat
-# timing of the seventh top layout), of which 0.5 ns is budgeted here.
-# The top's run checks its side against the tile view's removal time.
+# Reset: synchronous, from the top's core reset register
 set_input_delay  {*}$outside -max [expr {0.50 * $clk_period}] [get_ports rst_n]
-set_input_delay  {*}$outside -min 0.5                          [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0                          [get_ports rst_n]
 
 # Tile number: tied at the top
 set_input_delay  {*}$outside -max [expr {0.50 * $clk_period}] [get_ports tile_id*]

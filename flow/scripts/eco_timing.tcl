@@ -500,6 +500,11 @@ proc hold_delay_step {round} {
 # top and tile, has one period from the port's bound with no clock latency
 # (the top's constraints). Each buffer of the tree is sized to
 # sg13g2_buf_8 and held from the repair that follows (ECO_RESET_TREE).
+# The tree's nets are held through hold repair too: it judges the resized
+# nets on estimates, and on the tile it put a 0.775 ns delay cell in front
+# of the tree for a removal miss that the extraction does not show (run
+# record Reset Path in Flat Timing). The round's extraction then times
+# removal on the routed tree.
 set ::reset_tree [expr {[info exists ::env(ECO_RESET_TREE)] && $::env(ECO_RESET_TREE)}]
 proc reset_tree_step {round} {
     global block
@@ -525,6 +530,14 @@ proc reset_tree_step {round} {
             }
         }
     }
+    set ::reset_nets [list [[$port getNet] getName]]
+    foreach name $tree {
+        foreach out [[$block findInst $name] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend ::reset_nets [[$out getNet] getName]
+            }
+        }
+    }
     set resized 0
     foreach name $tree {
         set master [[[$block findInst $name] getMaster] getName]
@@ -537,7 +550,8 @@ proc reset_tree_step {round} {
     if {[llength $tree]} {
         set_dont_touch [get_cells $tree]
     }
-    utl::info FLW 996 "round $round: reset tree of [llength $tree] buffers, $resized sized to sg13g2_buf_8"
+    set_dont_touch [get_nets $::reset_nets]
+    utl::info FLW 996 "round $round: reset tree of [llength $tree] buffers and [llength $::reset_nets] nets, $resized sized to sg13g2_buf_8"
     return $tree
 }
 
@@ -585,6 +599,9 @@ proc repair_round {round} {
         unset_dont_touch [get_cells $held]
     }
     log_cmd repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    if {$::reset_tree} {
+        unset_dont_touch [get_nets $::reset_nets]
+    }
     utl::info FLW 985 "round $round repaired in [expr {[clock seconds] - $start}] s"
 
     # Placement of new and resized cells only
