@@ -467,6 +467,9 @@ the hand-off views were made.
        without the tiles' clock latency and each level's run times only to
        the tile's pin. In capture the tester must therefore hold ``rst_n``
        steady for 1.3 ns longer than one period before a capture edge.
+       The tile's reset tree pass closes it (+0.176 ns) on copies of the
+       signed-off databases; the clean build with the pass has not ended
+       (Hesdin-BP Run Record: Reset Path in Flat Timing, section 6).
      - own checks
    * - DRC of the top
      - the kit's main rules pass. The extra rules and density were not run.

@@ -310,6 +310,51 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - 0
      - 0 in routing; DRC main rules and LVS pass
      - SIGNOFF PASS, 30 checks; clock slew 135.67 ps typical; flat spread 0.585 ns slow, 0.365 ns fast; flat capture -1.294 ns on the reset path
+   * - tile reset pass, attempt 1
+     - bp_tile
+     - one ECO pass on a copy of the signed-off tile, reset tree sized (scratch), flat timing with the seventh top
+     - +0.127 in the ECO
+     - 0
+     - +0.049 in the ECO
+     - not run
+     - not run
+     - flat capture -0.496 ns: hold repair put a 0.775 ns delay cell in front of the tree
+   * - tile reset pass, attempt 2
+     - bp_tile, hesdin_bp
+     - the pass with an early bound of 0.5 ns on rst_n (scratch), whole sign-off of the tile and of the seventh top with its views
+     - tile +0.124, top +0.104 at sign-off
+     - 0
+     - top +0.009 at sign-off (fast)
+     - 0
+     - tile and top pass
+     - tile SIGNOFF FAIL on sdc alone (early bound above 0); top FAIL on levels alone; flat timing passes everywhere
+   * - tile reset pass, attempt 3
+     - bp_tile, hesdin_bp
+     - the pass with the tree's nets held through hold repair (commit 4dd67f5's step, scratch), whole sign-off of the tile and of the seventh top with its views
+     - tile +0.124, top +0.104 at sign-off
+     - 0
+     - tile +0.021, top +0.009 at sign-off (fast)
+     - 0
+     - tile and top pass
+     - tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks); flat timing passes in every mode and corner, reset path +0.176 ns
+   * - make signoff, clean checkout
+     - both
+     - commit 4dd67f5, started from an empty build folder (an earlier start at 3a5c1c5 and one at a3e32f0 were stopped for the changes after them)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not ended when recorded; the tile's floorplan, placement, tree and global routing databases equal the signed-off tile's byte for byte
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 4dd67f5, empty HOME
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 12.8 minutes, beside two flow runs
 
 2. Records
 ==========
@@ -335,7 +380,8 @@ the ECO's drive passes, the top's fifth and sixth layouts, the tile's
 repeated sign-off, a tile clock trial and the mutants of the main bench)
 and ``top_seventh_pass.rst`` (the clock trim and repair passes, the top's
 seventh layout and its sign-off, and the six mutants that the main bench
-misses).
+misses) and ``flat_reset_path.rst`` (the reset path in flat timing and
+the tile's reset tree pass).
 ``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the last such run of each level (the
 tile's repeated run, Top Fifth Pass, section 7, and the top's seventh

@@ -289,7 +289,8 @@ registers) stays in the check, which the run meets. Flat timing counts
 no clock latency at the tile's registers and misses by 1.294 ns. This
 account was reasoned from the constraint and the views, and the tile's
 reset-pin check in the top's run was not read out on its own. The miss
-stays listed.
+stays listed. (The path and both levels' checks of it were read out
+afterwards: run record Reset Path in Flat Timing, section 2.)
 
 The scan shift simulation (``make scan-top``) shifted a pattern through
 all eight chains of the seventh layout's netlists, the tiles' included::

@@ -24,7 +24,11 @@ on the current RTL and ended SIGNOFF PASS with the same recorded figures
 (`runs/bp_tile_signoff.txt`, run record Top Fifth Pass, section 7). A
 second build of the tile from the same inputs on this machine gave
 byte-identical databases at every stage (run record Top Fourth Pass,
-section 6).
+section 6). Commit 4dd67f5 adds a last ECO pass to the tile that sizes its
+reset tree up (`make -C flow tile-reset`); on a copy of the signed-off
+tile the pass gave SIGNOFF PASS with 28 checks, and with it the seventh
+top's whole run gave SIGNOFF PASS with 30 checks and flat timing passes
+in every mode and corner (run record Reset Path in Flat Timing).
 
 The top `hesdin_bp` is **signed off**. Its seventh layout is the sixth
 (BIST registers placed by column and port, the BIST bus buffered under
@@ -33,28 +37,32 @@ the ECO loop with two drive passes) with two clock trim passes and two
 repair passes added to its ECO. Its whole sign-off run ended SIGNOFF PASS
 with 30 checks passed (`runs/hesdin_bp_signoff.txt`, run record Top
 Seventh Pass, section 4). The clock spread across top and tiles is now
-0.585 ns at the slow corner against 0.6 ns. In the project's own checks,
-flat timing still misses by 1.294 ns in capture on the reset path into
-the tiles, and the main bench alone does not reach the release bar for
-mutants. Release 1.0 has not been made.
+0.585 ns at the slow corner against 0.6 ns. With the signed-off tile,
+flat timing misses by 1.294 ns in capture on the reset path into the
+tiles; with the tile's reset tree pass it meets by 0.176 ns there. The
+main bench alone does not reach the release bar for mutants. Release 1.0
+has not been made: `make signoff` from a clean checkout of commit 4dd67f5
+was started and had not ended when this README was written.
 
 RTL freeze is declared at commit ee1e2b4.
 
 The figures below come from these runs: the tile's whole sign-off run
 (`runs/top_fifth_pass.rst`, section 7); the top's whole sign-off run on its
 seventh layout (flow of commit 2542a92, `runs/top_seventh_pass.rst`,
-section 4); the project's own checks on the seventh layout
+section 4); the runs of the tile's reset tree pass (commit 4dd67f5 on
+copies of the signed-off databases, run record Reset Path in Flat Timing, sections 6
+and 8); the project's own checks on the seventh layout
 (`runs/top_seventh_pass.rst`, section 5, and for checks not run again
 `runs/top_fifth_pass.rst`, section 11, and `runs/top_third_pass.rst`,
 section 5); and CI trials on clean checkouts of commit d6d4ae4 (21.8
-minutes on a loaded machine) and commit 6c8cdf0 (13.3 minutes, pass; the
-CI steps have not changed since). `runs/runs.rst` lists every run.
+minutes on a loaded machine), commit 6c8cdf0 (13.3 minutes, pass) and
+commit 4dd67f5 (12.8 minutes, pass, beside two flow runs). `runs/runs.rst` lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.136 ns in every mode; top +0.104 ns in func and capture, every mode and corner met | tile sign-off; top seventh layout |
-| Hold, slow, typical and fast | >= 0 | tile +0.049 ns; top +0.039 ns slow, +0.102 ns typical, +0.009 ns fast; recovery +0.126 ns in capture | tile sign-off; top seventh layout |
-| Flat timing across the levels | no negative slack | setup +0.076 ns slow (func), -1.294 ns in capture from `rst_n` through each tile's reset distribution (1,461 tile endpoints); hold +0.039 ns slow, +0.009 ns fast | own checks, seventh layout |
+| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.136 ns in every mode (+0.124 ns with the reset tree pass); top +0.104 ns in func and capture, every mode and corner met | tile sign-off; top seventh layout |
+| Hold, slow, typical and fast | >= 0 | tile +0.049 ns (+0.021 ns with the reset tree pass, at the tree's removal check); top +0.039 ns slow, +0.102 ns typical, +0.009 ns fast; recovery +0.126 ns in capture | tile sign-off; top seventh layout |
+| Flat timing across the levels | no negative slack | with the tile's reset tree pass: pass in every mode and corner, setup +0.074 ns slow (func; reset path into the tiles +0.176 ns in capture), hold +0.039 ns slow, +0.009 ns fast. With the signed-off tile: -1.294 ns in capture from `rst_n` through each tile's reset tree (1,461 tile endpoints) | own check on the seventh top with the tile of the pass (Reset Path in Flat Timing, section 6); seventh layout |
 | Skew across top and tiles | 0.6 ns | 0.585 ns slow (2.793 to 3.378 ns), 0.365 ns fast; 0.945 and 0.472 ns on the sixth layout | own checks, seventh layout |
 | Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 2.887 ns, the mean of the `clk` port registers at the slow corner (1.845 ns typical, 1.266 ns fast) | top seventh layout |
 | Port skew at `clk` | 0.5 ns (1.2 ns in shift) | 0.331 ns slow, 0.272 ns typical, 0.228 ns fast, 0.331 ns in shift; `axil_clk` 0.057 ns | top seventh layout |
@@ -109,7 +117,9 @@ Closed:
 - `make signoff` builds and signs off the tile before it builds the top;
   `make handoff-views` wrote every hand-off view from the final databases
   (`runs/handoff_manifest.txt`, `runs/hesdin_bp_tile_pin_pairs.txt`); CI
-  runs its steps side by side in about 13 to 22 minutes.
+  runs its steps side by side in about 13 to 22 minutes. `make signoff`
+  goes on after a stop with `make signoff-continue`: ECO passes leave
+  stamps, and views are copied only when they change.
 - The project's own checks: tile utilization, channel width, tile pin
   pairs, hold buffers, clock gates and flat timing with skew
   (`make layout-checks`); four-state reset, scan shift and idle power
@@ -119,11 +129,15 @@ Closed:
 Open, with the sign-off misses in `signoff/pending`:
 
 - Flat timing in capture misses by 1.294 ns from `rst_n` through each
-  tile's reset distribution to 1,461 tile registers. Flat timing counts
-  no clock latency at the tile's registers on this path, while each
-  level's run keeps the tile's own insertion in the tile view's check;
-  that account is reasoned, not read out (run record Top Seventh Pass,
-  section 5). Every other flat figure passes.
+  tile's reset tree on the signed-off tile. Read out: the top takes 2.00
+  ns from the port to the tile's pin and the tile 2.56 ns behind a
+  `buf_1` input buffer; the top's run credits the tile's clock insertion
+  through the view's setup time (0.979 ns, +0.604 ns at the pin). The
+  tile's reset tree pass (commit 4dd67f5) closes it on scratch builds
+  (+0.176 ns); a first attempt left a hold delay cell in front of the tree
+  (-0.496 ns) and a second an early bound on `rst_n` that the
+  specification's port limits refuse (run record Reset Path in Flat
+  Timing). The clean build of that commit has not ended.
 - The top's main bench alone catches 24 of 30 mutants, against the 26
   that a release counts. The six it misses leave every output port
   unchanged in every cycle of all eleven runs, and their causes are read
@@ -134,8 +148,11 @@ Open, with the sign-off misses in `signoff/pending`:
   limit, set by the feeder's own register tree (0.55 ns by itself).
 - DRC of the top runs the kit's main rules only (`extra_rules = false` in
   `signoff/hesdin_bp.toml`, as a release does above 10,000 cells).
-- `make handoff` and `make signoff` have not run from a clean checkout;
-  `make handoff-views` ran on the final databases.
+- `make handoff` and `make signoff` have not run to their end from a
+  clean checkout; `make handoff-views` ran on the seventh layout's final
+  databases. `make signoff` on a clean checkout of commit 4dd67f5 was
+  started; the tile's stages that had ended were byte-identical to the
+  signed-off tile's.
 - Results repeat on one machine at the pinned thread counts, not across
   machines (the tile's wire length differed by 2.2% on the earlier
   machine); a rebuild on another machine needs a new `--record` run. The
@@ -144,7 +161,11 @@ Open, with the sign-off misses in `signoff/pending`:
   (`flow/Makefile`, `top-eco`); a rebuild from a clean checkout has not
   been compared with it.
 - Release 1.0 has not been made: `make signoff` from a clean checkout
-  takes longer than one working session and has not been started.
+  takes about seven hours on eight cores, longer than is left in one
+  working session after the day's changes; the run of commit 4dd67f5
+  goes on with `make signoff-continue`.
+- The tile's hold margin with the reset tree pass is +0.021 ns (was
+  +0.049 ns), at the tree's removal check at the fast corner.
 - The SRAM pin checks of finding R6 and the smoke benches run in
   `tests/unit/top`, outside sign-off and CI.
 - The locked limits give cells = 34000 (tile) and 26000 (top), twice the
