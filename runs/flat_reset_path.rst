@@ -228,6 +228,8 @@ Whole sign-off runs on the scratch builds, each in its own output folder:
   record was written; its figures replace these once it ends.
 - The tile's hold margin falls from +0.049 ns to +0.021 ns, at the reset
   tree's removal check behind the input buffer at the fast corner.
-- The project's own checks other than flat timing (hold buffers, clock
-  gates, scan shift, idle power) were not run on attempt 3's tile; the
-  pass adds 4 hold delay cells and resizes 68 buffers in each tile.
+- Of the project's own checks, flat timing and the hold buffer share
+  (``make hold-buffers`` on attempt 3's tile: 172 delay cells, 0.46% of
+  cell area, was 0.45%; top 4.68%) ran on attempt 3's tile; clock gates,
+  scan shift and idle power were not run on it. The pass adds 4 hold
+  delay cells and resizes 68 buffers in each tile.
