@@ -230,6 +230,9 @@ Whole sign-off runs on the scratch builds, each in its own output folder:
   tree's removal check behind the input buffer at the fast corner.
 - Of the project's own checks, flat timing and the hold buffer share
   (``make hold-buffers`` on attempt 3's tile: 172 delay cells, 0.46% of
-  cell area, was 0.45%; top 4.68%) ran on attempt 3's tile; clock gates,
-  scan shift and idle power were not run on it. The pass adds 4 hold
-  delay cells and resizes 68 buffers in each tile.
+  cell area, was 0.45%; top 4.68%) and the clock gates (``make
+  clock-gates``: 77 gates in the tile, 52 in the top, 0 misses) ran on
+  attempt 3's tile. The scan shift simulation of the top with it was
+  started and stopped by a 30-minute time-out of the command before it
+  ended, so it has no result; idle power was not run on it. The pass adds
+  4 hold delay cells and resizes 68 buffers in each tile.
