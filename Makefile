@@ -19,7 +19,7 @@ TOP_RESULTS  := build/flow/hesdin_bp/results/ihp-sg13g2/hesdin_bp/base
         top-place place early check-floorplan ci layout handoff signoff \
         signoff-runs signoff-continue own-checks tile-utilization tile-channels tile-pin-pairs \
         hold-buffers port-diodes clock-gates timing-netlists flat-timing layout-checks reset-x \
-        antenna-strict antenna-strict-selftest \
+        antenna-strict antenna-strict-selftest correlation \
         scan-tile scan-top idle-power sim-checks clean signoff-tile signoff-top
 
 all: handoff
@@ -299,7 +299,21 @@ antenna-strict-selftest:
 	if [ $$status -eq 0 ]; then echo "antenna_strict_selftest: PASS"; \
 	else echo "antenna_strict_selftest: FAIL"; fi; exit $$status
 
-layout-checks: tile-utilization tile-channels tile-pin-pairs hold-buffers port-diodes clock-gates flat-timing antenna-strict
+# The last ECO pass's report of each level against its sign-off run
+TILE_FLOW_LOGS := build/flow/bp_tile/logs/ihp-sg13g2/bp_tile/base
+TOP_FLOW_LOGS  := build/flow/hesdin_bp/logs/ihp-sg13g2/hesdin_bp/base
+
+correlation:
+	mkdir -p $(LAYOUTCHECK)
+	$(PYTHON) scripts/eco_correlation.py --eco-log $(TILE_FLOW_LOGS)/5_5_reset.log \
+	    --reports $(subst /logs/,/reports/,$(TILE_FLOW_LOGS)) --signoff build/signoff/bp_tile \
+	    > $(LAYOUTCHECK)/correlation_bp_tile.txt
+	$(PYTHON) scripts/eco_correlation.py --eco-log $(TOP_FLOW_LOGS)/5_10_repair.log \
+	    --reports $(subst /logs/,/reports/,$(TOP_FLOW_LOGS)) --signoff build/signoff/hesdin_bp \
+	    > $(LAYOUTCHECK)/correlation_hesdin_bp.txt
+	cat $(LAYOUTCHECK)/correlation_bp_tile.txt $(LAYOUTCHECK)/correlation_hesdin_bp.txt
+
+layout-checks: tile-utilization tile-channels tile-pin-pairs hold-buffers port-diodes clock-gates flat-timing antenna-strict correlation
 
 # ----------------------------------------------------------------------
 # Own simulation checks: reset X on RTL, scan shift and idle power on the

@@ -50,23 +50,9 @@ proc eco_limits {scene kind file} {
     return [lsort -real -index 3 $over]
 }
 
-# Whether a pin is a register's asynchronous set or reset
-proc eco_async_pin {pin} {
-    set port [$pin liberty_port]
-    if {$port eq "NULL"} {
-        return 0
-    }
-    foreach arcs [[[$port cell] liberty_cell] timing_arc_sets] {
-        if {[[$arcs to] name] eq [$port name] && [$arcs role] in {recovery removal}} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# Standard-cell registers on data paths from or to a port of the mode.
-# Asynchronous resets are left out, since their delays count from the
-# clock's edge and not from the registers' arrival.
+# Standard-cell registers on paths from or to a port of the mode. Those
+# reached only at an asynchronous reset count too, as sign-off's port
+# skew counts them.
 proc eco_port_registers {} {
     set clock_ports [lmap clock [all_clocks] { sta::get_full_name [lindex [$clock sources] 0] }]
     set inputs {}
@@ -83,7 +69,7 @@ proc eco_port_registers {} {
     set found [dict create]
     foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
                         [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-        if {[$pin is_top_level_port] || [eco_async_pin $pin]} continue
+        if {[$pin is_top_level_port]} continue
         set inst [sta::get_full_name [$pin instance]]
         if {![dict exists $registers $inst]} continue
         set clock_pin [dict get $registers $inst]
