@@ -152,6 +152,7 @@ def main():
         items = signoff_items(report)
         figures = report["figures"]
 
+        print("Written by scripts/eco_correlation.py")
         print(f"Flow: {args.eco_log.name}, kept round {kept_round}. Sign-off: {args.signoff}")
         print(f"Differences are flow minus sign-off in ps; * marks one over {AIM_PS:.0f} ps.")
         print()

@@ -50,10 +50,11 @@ proc eco_limits {scene kind file} {
     return [lsort -real -index 3 $over]
 }
 
-# Standard-cell registers on paths from or to a port of the mode. Those
-# reached only at an asynchronous reset count too, as sign-off's port
-# skew counts them.
-proc eco_port_registers {} {
+# Standard-cell registers at the far end of timed paths from or to a
+# port of the mode, as sign-off's port skew counts them. A path under a
+# set_max_delay exception (an asynchronous input or crossing) leaves its
+# register out, since its bound ignores clock latency.
+proc eco_port_registers {scene} {
     set clock_ports [lmap clock [all_clocks] { sta::get_full_name [lindex [$clock sources] 0] }]
     set inputs {}
     foreach port [all_inputs] {
@@ -66,9 +67,21 @@ proc eco_port_registers {} {
     foreach pin [all_registers -clock_pins] {
         dict set registers [sta::get_full_name [$pin instance]] $pin
     }
+    set pins {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -scenes $scene \
+                     -group_path_count 10000000 -endpoint_path_count 1] {
+        if {![$end is_path_delay]} {
+            lappend pins [$end pin]
+        }
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -scenes $scene \
+                     -group_path_count 10000000 -endpoint_path_count 1] {
+        if {![$end is_path_delay]} {
+            lappend pins [get_property $end startpoint]
+        }
+    }
     set found [dict create]
-    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    foreach pin $pins {
         if {[$pin is_top_level_port]} continue
         set inst [sta::get_full_name [$pin instance]]
         if {![dict exists $registers $inst]} continue
@@ -143,7 +156,7 @@ proc eco_report {round} {
         if {$mode in $done} continue
         lappend done $mode
         sta::set_cmd_scene [sta::find_scene $scene]
-        dict for {skew_scene clocks} [eco_port_skew [eco_port_registers]] {
+        dict for {skew_scene clocks} [eco_port_skew [eco_port_registers $scene]] {
             regexp {^(.*)_([^_]+)$} $skew_scene -> mode corner
             dict for {clock entry} $clocks {
                 lassign $entry worst mean counted at
