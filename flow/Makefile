@@ -206,7 +206,11 @@ top-eco: top-final
 	    ECO_START=5_route.odb ECO_STEM=5_9_repair ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2)
 	$(call TOP_ECO_PASS,5_10_repair,$(TOP_DIR)/5_9_repair.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_repair2 ECO_ROUNDS=1 \
 	    ECO_START=5_route.odb ECO_STEM=5_10_repair ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_HOLD_DELAY=1)
-	test $(TOP_DIR)/6_final_eco.done -nt $(TOP_DIR)/5_10_repair.done || { \
+	# Antenna diodes for the gates that the passes above added on nets from
+	# the tiles, and at the SRAM inputs of flow/hesdin_bp/antenna_pins.txt
+	$(call TOP_ECO_PASS,5_11_diodes,$(TOP_DIR)/5_10_repair.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_diodes ECO_ROUNDS=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_11_diodes ECO_DIODES=1 ECO_DIODE_PINS=$(PROJECT_DIR)/flow/hesdin_bp/antenna_pins.txt)
+	test $(TOP_DIR)/6_final_eco.done -nt $(TOP_DIR)/5_11_diodes.done || { \
 	    $(TOP) do-finish && $(TOP) do-gds && touch $(TOP_DIR)/6_final_eco.done; }
 
 # The top's own hand-off views, one corner a session like the tile's,

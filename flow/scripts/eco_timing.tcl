@@ -555,6 +555,80 @@ proc reset_tree_step {round} {
     return $tree
 }
 
+# Antenna diodes for gates that the routed ECO adds. The diodes at the
+# tiles' boundary are placed before global routing
+# (top_pre_global_route.tcl), so a buffer that a later pass puts on a net
+# from a tile output has none. SRAM inputs named in ECO_DIODE_PINS get a
+# diode beside the pin: the kit's deck counts a driver that only a higher
+# metal joins, and the stricter form of it marks their gates inside the
+# SRAM (run record Rebuild on the Current Machine, section 9).
+set ::diodes [expr {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES)}]
+proc diode_step {round} {
+    global block
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set added 0
+    set index 0
+    set places {}
+
+    # Gates on nets from tile outputs that carry no diode
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "bp_tile"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set gates {}
+            set protected 0
+            foreach other [$net getITerms] {
+                set master_name [[[$other getInst] getMaster] getName]
+                if {$master_name eq "sg13g2_antennanp"} {
+                    set protected 1
+                } elseif {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+                    lappend gates $other
+                }
+            }
+            if {$protected} continue
+            foreach gate $gates {
+                lappend places [list $net {*}[[$gate getInst] getLocation]]
+            }
+        }
+    }
+
+    # Named SRAM inputs
+    if {[info exists ::env(ECO_DIODE_PINS)]} {
+        set handle [open $::env(ECO_DIODE_PINS)]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^\s*(#|$)} $line]} continue
+            lassign $line inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                utl::error FLW 940 "no instance $inst_name for a diode"
+            }
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 941 "no connected pin $inst_name/$pin_name for a diode"
+            }
+            set box [$iterm getBBox]
+            lappend places [list [$iterm getNet] [$box xMin] [expr {[$box yMin] - 4000}]]
+        }
+        close $handle
+    }
+
+    foreach place $places {
+        lassign $place net x y
+        while {[$block findInst eco_antenna_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $block $master eco_antenna_$index]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr added
+    }
+    global_connect
+    utl::info FLW 942 "round $round: $added antenna diodes added"
+    return {}
+}
+
 proc repair_round {round} {
     global block flow_scripts
     set start [clock seconds]
@@ -603,6 +677,11 @@ proc repair_round {round} {
         unset_dont_touch [get_nets $::reset_nets]
     }
     utl::info FLW 985 "round $round repaired in [expr {[clock seconds] - $start}] s"
+
+    # Diodes after the repair, so that its new gates are judged too
+    if {$::diodes} {
+        diode_step $round
+    }
 
     # Placement of new and resized cells only
     set locked {}
@@ -708,7 +787,7 @@ if {$trim} {
     dict incr best misses [trim_clock_slews 0]
 }
 set round 0
-while {([dict get $best misses] > 0 || (($trim || $::reset_tree) && $round == 0)) && $round < $::env(ECO_ROUNDS)} {
+while {([dict get $best misses] > 0 || (($trim || $::reset_tree || $::diodes) && $round == 0)) && $round < $::env(ECO_ROUNDS)} {
     incr round
     repair_round $round
     extract_round $round
@@ -718,7 +797,7 @@ while {([dict get $best misses] > 0 || (($trim || $::reset_tree) && $round == 0)
         trim_report $round
         dict incr figures misses [trim_clock_slews $round]
     }
-    if {!(($trim || $::reset_tree) && $round == 1) && ![eco_better $figures $best]} break
+    if {!(($trim || $::reset_tree || $::diodes) && $round == 1) && ![eco_better $figures $best]} break
     set best_round $round
     set best $figures
 }
