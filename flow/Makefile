@@ -50,8 +50,13 @@ tile-grt: tile-cts
 tile-route: tile-grt
 	$(TILE) route
 
+# The flow's GDS merge depends on a phony target, so its finish stage
+# writes the GDS again at every call, with new time stamps inside. A
+# signed-off level's GDS must keep its bytes (the top's sign-off checks
+# that the tile's own run judged it), so finish runs only while the GDS is
+# older than the routed database's DEF.
 tile-final: tile-route
-	$(TILE) finish
+	test $(TILE_DIR)/6_final.gds -nt $(TILE_DIR)/6_final.def || $(TILE) finish
 
 # A finished ECO pass leaves a stamp (STEM.done) newer than the database
 # that it started from, so that a build that stopped goes on from the
@@ -168,7 +173,7 @@ top-route: top-grt
 	$(TOP) route
 
 top-final: top-route
-	$(TOP) finish
+	test $(TOP_DIR)/6_final.gds -nt $(TOP_DIR)/6_final.def || $(TOP) finish
 
 # The same ECO loop as the tile's, on the routed top
 TOP_ECO_SIGNOFF = $(PROJECT_DIR)/build/signoff/hesdin_bp_eco
