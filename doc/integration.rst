@@ -13,21 +13,25 @@ It holds four instances of the hardened tile ``bp_tile`` and twelve
 and ports are specified in Hesdin-BP Specification and Hesdin-BP Interface.
 
 The block is signed off at both levels: the tile's and the top's whole
-sign-off runs ended SIGNOFF PASS. The items that stay open are listed in
-section 10. The runs named in this document are the following.
+sign-off runs on a clean build ended SIGNOFF PASS. The items that stay
+open are listed in section 10. The runs named in this document are the
+following.
 
 ==========================  ==============================================================
 Run                         What it is
 ==========================  ==============================================================
-Top seventh layout          the top's whole sign-off run on its seventh layout, SIGNOFF
-                            PASS, flow of commit 2542a92 (Hesdin-BP Run Record: Top
-                            Seventh Pass, section 4)
-Tile sign-off               the tile's whole sign-off run on the current RTL, SIGNOFF
-                            PASS (Hesdin-BP Run Record: Top Fifth Pass, section 7)
-Hand-off views              ``make handoff-views`` on those two final databases, with
-                            the scripts of section 1.2
-Own checks                  flat timing and idle power on the same databases
-                            (Hesdin-BP Run Record: Top Fifth Pass, section 11)
+Clean build                 ``make signoff`` on a clean checkout of commit 61a6d04,
+                            continued at commits fbbe5d5 and 23e22dc, the last with the
+                            ECO's diode pass (Hesdin-BP Run Record: Rebuild on the
+                            Current Machine)
+Top sign-off                the top's whole sign-off run on the final layout of that
+                            build, SIGNOFF PASS (same record, section 11)
+Tile sign-off               the tile's whole sign-off run with the release bars on that
+                            build, SIGNOFF PASS (same record, section 11)
+Hand-off views              ``make handoff`` on those two final databases, with the
+                            scripts of section 1.2 (same record, section 11)
+Own checks                  flat timing, the strict antenna deck, scan shift and idle
+                            power on the same databases (same record, section 11)
 ==========================  ==============================================================
 
 1.1 Views
@@ -146,16 +150,16 @@ north    ``clk``, ``rst_n``                          Metal2  x 2178.2 and 2182.1
 The top routes signals on Metal2 to Metal5 and leaves TopMetal2 to the
 chip. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the
 chip may route over the block on TopMetal2 only. The use of each layer is
-listed below, with the wire lengths of the top seventh layout.
+listed below, with the wire lengths of the clean build.
 
 =============  =======================================================  ===============
 Layer          Use in the top                                           Signal wire, um
 =============  =======================================================  ===============
 Metal1         cell rails                                               0
-Metal2         signals, north pins                                      523,873
-Metal3         signals, west and east pins                              1,497,766
-Metal4         signals, supply pins of the tiles and SRAMs              548,567
-Metal5         signals, supply straps east to west over the macros      1,534,403
+Metal2         signals, north pins                                      529,382
+Metal3         signals, west and east pins                              1,498,905
+Metal4         signals, supply pins of the tiles and SRAMs              547,120
+Metal5         signals, supply straps east to west over the macros      1,523,368
 TopMetal1      supply straps north to south, the block's supply pins    0
 TopMetal2      free for the chip                                        0
 =============  =======================================================  ===============
@@ -213,16 +217,16 @@ estimates.
 ======================================  ========  =======  ==========================
 Condition                               Power     Current  Run
 ======================================  ========  =======  ==========================
-Whole workload run, 110,963 ns, top     146.3 mW  122 mA    top seventh layout
+Whole workload run, 110,963 ns, top     146.7 mW  122 mA    top sign-off
 and tiles with SRAMs
-Of which the four tiles                 99.9 mW   83 mA    tile sign-off, 24.99 mW
+Of which the four tiles                 100.2 mW  84 mA    tile sign-off, 25.06 mW
                                                            each
 ======================================  ========  =======  ==========================
 
 The whole-run figure includes about 30 us of idle time. Idle standard-cell
 power of both levels on the final netlists with their parasitics, at the
 typical corner with activity from the workload run's load and idle
-windows, is 2.25% of full load on the seventh layout, against a limit of 15%.
+windows, is 2.26% of full load on the clean build, against a limit of 15%.
 
 3.3 IR Drop Budget
 ------------------
@@ -237,10 +241,10 @@ are listed below.
 =======  ====  ================  =================  ==============
 Level    Rail  Limit             Worst drop         Run
 =======  ====  ================  =================  ==============
-top      VDD   1.5% (18 mV)      0.056% (0.67 mV)   top seventh layout
-top      VSS   1.5% (18 mV)      0.064% (0.77 mV)   top seventh layout
-tile     VDD   1.5% (18 mV)      0.041% (0.49 mV)   tile sign-off
-tile     VSS   1.5% (18 mV)      0.043% (0.52 mV)   tile sign-off
+top      VDD   1.5% (18 mV)      0.055% (0.66 mV)   top sign-off
+top      VSS   1.5% (18 mV)      0.071% (0.85 mV)   top sign-off
+tile     VDD   1.5% (18 mV)      0.034% (0.41 mV)   tile sign-off
+tile     VSS   1.5% (18 mV)      0.039% (0.46 mV)   tile sign-off
 =======  ====  ================  =================  ==============
 
 4. Clocks
@@ -268,14 +272,14 @@ Any offset between the two rising edges at the pins comes straight off the
 crossing slack. The worst crossing slacks of the hand-off views, over the
 slow and fast corners in func, already include the 50 ps hold uncertainty,
 and are listed below. The rising edge of ``axil_clk`` must therefore reach
-its pin no more than 223 ps after and no more than 50 ps before the matching
+its pin no more than 190 ps after and no more than 98 ps before the matching
 edge of ``clk``.
 
 =======================  ==========  =========
 Crossing                 Setup       Hold
 =======================  ==========  =========
-``clk`` to ``axil_clk``  +1.847 ns   +0.223 ns
-``axil_clk`` to ``clk``  +2.043 ns   +0.050 ns
+``clk`` to ``axil_clk``  +2.066 ns   +0.190 ns
+``axil_clk`` to ``clk``  +2.557 ns   +0.098 ns
 =======================  ==========  =========
 
 4.2 Insertion Delay
@@ -291,14 +295,14 @@ port skew check, is listed below with the spread of those registers
 =======  =================  ==================  ==================  ==================
 Corner   ``clk`` mean       ``clk`` port skew   ``axil_clk`` mean   ``axil_clk`` skew
 =======  =================  ==================  ==================  ==================
-slow     2.887 ns           0.331 ns            3.063 ns            0.057 ns
-typ      1.845 ns           0.272 ns            1.928 ns            0.038 ns
-fast     1.266 ns           0.228 ns            1.306 ns            0.021 ns
+slow     2.841 ns           0.273 ns            2.985 ns            0.022 ns
+typ      1.821 ns           0.233 ns            1.877 ns            0.014 ns
+fast     1.252 ns           0.204 ns            1.269 ns            0.006 ns
 =======  =================  ==================  ==================  ==================
 
 The spread of ``clk`` over all the top's and the tiles' registers is
-0.585 ns at the slow corner and 0.365 ns at the fast corner, against the
-specification's 0.6 ns.
+0.515 ns at the slow corner and 0.325 ns at the fast corner, against the
+specification's 0.6 ns (flat timing, own checks).
 
 5. Port Budgets
 ===============
@@ -393,9 +397,9 @@ The controller must keep these rules:
   access is issued.
 
 The BIST ports have half a ``clk`` period outside the block on each side.
-Every BIST path meets setup and hold at every corner in the top seventh
-layout, so BIST runs at the full ``clk`` rate. The least hold margin of
-the block, 9 ps at the fast corner, is on a BIST mask pin.
+Every BIST path meets setup and hold at every corner in the top sign-off
+run, so BIST runs at the full ``clk`` rate. The least hold margin of the
+block, 51 ps at the fast corner, is on a BIST data pin of ``u_abank2``.
 
 8. Scan Hook-Up
 ===============
@@ -440,9 +444,9 @@ A full load of the longest chain takes 5,073 shift cycles, 202.9 us at
 outside shift. The chains end on a flop at the rising edge with no lockup
 latch, because each ``scan_out`` keeps half the shift period outside, so a
 chip segment that follows on another clock root needs its own lockup
-latch. A shift simulation through all eight chains of the seventh
-layout's netlists passed (Hesdin-BP Run Record: Top Seventh Pass,
-section 5). Capture has not been simulated.
+latch. A shift simulation through all eight chains of the clean build's
+final netlists passed (Hesdin-BP Run Record: Rebuild on the Current
+Machine, section 9). Capture has not been simulated.
 
 9. Tile-to-Tile Pin Pairs
 =========================
@@ -450,7 +454,7 @@ section 5). Capture has not been simulated.
 Every west pin of the tile has its east twin at the same offset, so each
 net between neighbouring tiles runs straight across its 11.84 um channel.
 ``hesdin_bp_tile_pin_pairs.txt`` lists each pair with both offsets and
-layers. The hand-off views of the seventh layout give 324 pairs, all at
+layers. The hand-off views of the clean build give 324 pairs, all at
 equal offsets and on Metal3 at both ends. The chip
 has no connection to these pins.
 
@@ -468,39 +472,28 @@ the hand-off views were made.
    * - Item
      - Figure
      - Run
-   * - Thin margins
-     - hold +9 ps at the fast corner at a BIST mask pin of ``u_fbank1``;
-       clock spread over top and tiles 0.585 ns at the slow corner, 15 ps
-       inside the specification's 0.6 ns
-     - top seventh layout, own checks
-   * - Flat timing in capture
-     - -1.294 ns at the slow corner from ``rst_n`` through each tile's
-       reset distribution (1,461 tile registers), which flat timing bounds
-       without the tiles' clock latency and each level's run times only to
-       the tile's pin. In capture the tester must therefore hold ``rst_n``
-       steady for 1.3 ns longer than one period before a capture edge.
-       The tile's reset tree pass closes it (+0.176 ns) on copies of the
-       signed-off databases; flat timing has not yet run on a clean build
-       with the pass (Hesdin-BP Run Record: Reset Path in Flat Timing,
-       section 6).
+   * - Input diodes at the top
+     - 1 of 482 top gates driven by tile outputs has its diode joined one
+       metal later than the tile's pin (``eco_drive1_10``). The strict
+       antenna deck marks none of these gates.
+     - own checks
+   * - Strict antenna deck
+     - 2 gates inside ``u_fbank6`` under its pin ``A_ADDR[2]`` at a ratio
+       of 225.6, beyond the 220 that may stand against the limit of 200.
+       The Metal4 share (136.6) lies in the SRAM's own layout, and a diode
+       beside the pin left the figure as it was. No gate behind a tile
+       input is marked. Sign-off's antenna check passes.
      - own checks
    * - DRC of the top
      - the kit's main rules pass. The extra rules and density were not run.
-     - top seventh layout
-   * - Antenna inside the block
-     - the kit's antenna deck in its stricter form read ratios up to 1,710
-       against 200 at gates behind the west inputs of ``u_tile0`` on the
-       seventh layout, which sign-off's antenna check passes. The tile now
-       carries a diode at each input; the deck has not yet run on a block
-       built with them (Hesdin-BP Run Record: Antenna at Tile Inputs).
-     - own check, top seventh layout
+     - top sign-off
    * - Antenna at the block's pins
      - the LEF carries no antenna areas (section 2.4)
      - hand-off views
    * - Mutants of the top
      - 24 of 30 caught by the main bench, 27 of 30 with the clock-gate pin
        bench, against 26 of 30 at a release
-     - top seventh layout
+     - top sign-off
    * - Checks outside sign-off
      - the SRAM pin checks of the BIST rules run outside sign-off and CI.
        Scan capture has not been simulated.
@@ -521,5 +514,6 @@ the hand-off views were made.
    * - Reference register of the SDC
      - the hand-off SDC names one reference register for both corners,
        while sign-off picks one per corner, so port slacks differ by a few
-       ps (design hold +0.0088 ns in the hand-off check against sign-off's +0.0087 ns at the fast corner, setup +0.1045 ns in both)
+       ps (design setup +0.0734 ns in the hand-off check against
+       sign-off's +0.0742 ns at the slow corner, hold +0.0513 ns in both)
      - hand-off views

@@ -7,11 +7,13 @@ Hesdin-BP Run Record: Rebuild on the Current Machine
 
 The machine that held the signed-off layouts was replaced on 2026-12-26,
 and its build folders went with it. This record gives the clean build of
-both levels started on the current machine, as far as it had gone when
-the record was written: the tile from synthesis to sign-off, a second
-build of the tile from the same commit, and the start of the top. Runs
-were made with the machine's ``signoff`` 1.6d, the tile's flow at four
-threads and the top's at eight.
+both levels made on the current machine: the tile from synthesis to
+sign-off, a second build of the tile from the same commit, the top from
+synthesis to sign-off, the correlation of the flow's last report with
+sign-off, the project's own checks, a last ECO pass for antenna diodes,
+and the final sign-off runs, checks and hand-off views. Runs were made
+with the machine's ``signoff`` 1.6d, the tile's flow at four threads and
+the top's at eight.
 
 2. Build
 ========
@@ -255,8 +257,353 @@ mode at the slow and fast corners.
        Top Seventh Pass, section 3); one hold miss left to the repair
        passes
 
-The second trim pass, the repair passes, the top's sign-off run, the
-hand-off views and the project's checks across both levels (flat timing,
-tile channels and pin pairs, the top's diodes and the strict antenna
-deck) had not ended when this record was written. The spread above is
-the ECO's own reading; flat timing has not yet judged it.
+   * - ``5_8_trim``, round 0
+     - 1
+     - +0.049 ns
+     - -0.033 ns
+     - hold at ``u_fbank1`` ``A_DIN[6]`` at the fast corner
+   * - ``5_8_trim``, round 1 (kept)
+     - 0
+     - +0.052 ns
+     - +0.051 ns
+     - one balance stage taken out, 31 cells new, resized or moved and
+       59 nets routed again; spread still 0.515 ns
+   * - ``5_9_repair`` and ``5_10_repair``, round 0 (kept, nothing to
+       repair)
+     - 0
+     - +0.073 ns
+     - +0.051 ns
+     - the kept database, extracted again by each pass
+
+The top's flow ended at 09:53 UTC, 2.5 hours after its start. The last two
+passes read the same database 21 ps better in setup than the trim's
+round that made it. Sign-off agrees with the later reading (section 8).
+
+7. Top Sign-Off
+===============
+
+The runs of sections 7 to 10 were made on the top's layout before the
+diode pass of section 11, which changed only 16 diodes and their nets.
+``make signoff-continue`` took the build on from the second trim pass,
+wrote the views of both levels, ran the tile's whole sign-off run again
+(SIGNOFF PASS, 29 checks, lock compared) and then the top's::
+
+   PASS  slack        57 of 57 items passed, 508 s
+   PASS  clocks       24 of 24 items passed, 666 s
+   PASS  mutants      2 of 2 items passed, 1057 s
+   PASS  drc          3 of 3 items passed, 1267 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       21 of 22 items passed, 0 s
+   SIGNOFF FAIL hesdin_bp (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Only ``record`` failed, on the count of excepted endpoints (2,544
+against 2,568 recorded from the seventh layout). A run with ``--record``
+on the same database wrote the top's figures to ``runs/signoff.csv``::
+
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hesdin_bp: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+A run with the release bars (``--release``) on the same database failed
+only on mutants. At a release the main bench alone counts, and it caught
+25 of the 30 drawn (83.3% against 85%); mutant 26 of the earlier draw was
+set aside by rule there and redrawn. The control draw passed::
+
+   FAIL  mutants      1 of 2 items passed, 1107 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 3 set aside)
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL hesdin_bp (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+Its survivors are mutants 8, 11, 24, 28 and 29, each explained in run
+record Top Seventh Pass, section 6.
+
+The figures of the rebuilt top are set beside the seventh layout's below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Seventh layout, earlier machine
+     - Current machine
+   * - Setup slack, slow (func and capture)
+     - +0.104 ns
+     - +0.074 ns
+   * - Hold slack, fast / slow / typical
+     - +0.009 / +0.039 / +0.102 ns
+     - +0.051 / +0.100 / +0.109 ns
+   * - Port skew at ``clk``, slow / typical / fast
+     - 0.331 / 0.272 / 0.228 ns
+     - 0.273 / 0.233 / 0.204 ns
+   * - Port skew at ``axil_clk``, slow
+     - 0.057 ns
+     - 0.022 ns
+   * - Mean ``clk`` arrival at port registers, slow / typical / fast
+     - 2.887 / 1.845 / 1.266 ns
+     - 2.840 / 1.821 / 1.252 ns
+   * - Clock slew, typical
+     - 135.67 ps
+     - 114.82 ps
+   * - Cell area
+     - 491,884 um2
+     - 492,163 um2
+   * - Wire length
+     - 4,104,610 um
+     - 4,098,728 um
+   * - Power, workload, typical
+     - 146.31 mW
+     - 146.66 mW
+   * - Static IR drop, VSS / VDD
+     - 0.064% / 0.056%
+     - 0.071% / 0.055%
+   * - DRC (590 main rules), LVS, routing, antenna
+     - pass
+     - pass
+   * - Mutants, all benches / main bench alone
+     - 27 of 30 / 24 of 30
+     - 27 of 30 / 24 of 30 (80%), 19 of 20 / 18 of 20 in control logic
+
+8. Flow Against Sign-Off
+========================
+
+Each ECO pass times its rounds on sign-off's own extraction of the
+database, in every mode at the slow and fast corners with the modes'
+constraints, and prints a summary of each class. The summary of the last
+pass was set beside the sign-off run of the same database by
+``scripts/eco_correlation.py`` (``make correlation``).
+
+Setup and hold agreed within 1 ps at the top and within 8 ps at the tile,
+with no miss at either side. No slew or capacitance pin was over a limit
+at either side. Port skew at ``clk`` agreed to the picosecond with the
+same worst register, but the registers counted differed: the ECO left out
+registers reached from a port only at an asynchronous reset, so it
+counted 309 at the tile where sign-off counts 482 (0.124 ns against
+0.152 ns), and at the top it counted one or two registers of each clock
+that sign-off does not (1,018 against 1,017 at ``clk`` in func mode). The ECO's port registers are now taken from the timed
+paths from and to the ports, leaving out paths under a ``set_max_delay``
+bound (commit 8c80299). The figure decides no round, so the databases
+do not change. A pass with no rounds (``ECO_ROUNDS=0``, which extracts,
+times and keeps the input) was run with the new script on copies of both
+final databases, and its summary agrees with sign-off in every class,
+mode and corner, register counts included (``runs/correlation_bp_tile.txt``,
+``runs/correlation_hesdin_bp.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Class (worst over modes)
+     - Flow's last report
+     - Sign-off
+     - Pins
+   * - Top setup, slow / fast
+     - +0.0729 / +2.1702 ns
+     - +0.0742 / +2.1692 ns
+     - no miss at either side
+   * - Top hold, slow / fast
+     - +0.1005 / +0.0513 ns
+     - +0.1005 / +0.0513 ns
+     - no miss at either side
+   * - Top slew and capacitance
+     - 0 pins over
+     - 0 pins over
+     - same (none)
+   * - Top port skew ``clk``, slow / fast
+     - 0.2726 / 0.2043 ns, 1,017 registers
+     - 0.2726 / 0.2043 ns, 1,017 registers
+     - same worst register
+   * - Tile setup, slow / fast
+     - +0.2689 / +1.6806 ns
+     - +0.2689 / +1.6803 ns
+     - no miss at either side
+   * - Tile hold, slow / fast
+     - +0.2184 / +0.0261 ns
+     - +0.2248 / +0.0313 ns
+     - no miss at either side
+   * - Tile port skew, slow / fast
+     - 0.1519 / 0.0688 ns, 482 registers
+     - 0.1519 / 0.0688 ns, 482 registers
+     - same worst register
+
+The largest difference, 8 ps, is tile hold in capture mode at the slow
+corner, where sign-off's figure includes removal at the reset pins.
+
+9. Own Checks
+=============
+
+``make -k own-checks`` ran on the final databases of the same build,
+started beside the top's sign-off run. A second start by ``make
+signoff-continue`` was stopped, since both wrote the same folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Tile utilization
+     - pass, 59.44%
+   * - Tile channels
+     - pass, 11.84 um between each pair of tiles
+   * - Tile pin pairs
+     - pass, 81 twin pairs, 243 tile-to-tile nets
+   * - Hold buffers
+     - pass, tile 0.48%, top 4.67% (1,408 ``sg13g2_dlygate4sd3_1``)
+   * - Input diodes (``port-diodes``)
+     - **fail**: tile 151 of 151; top 467 of 482 gates driven by tile
+       outputs, the 15 others with no diode on their net
+   * - Clock gates with test enable
+     - pass, 77 in the tile, 52 in the top, none inferred
+   * - Flat timing, every mode, slow and fast
+     - pass: setup +0.048 ns (slow, func and capture), hold +0.100 ns
+       slow and +0.051 ns fast; the reset path into the tiles in capture
+       +0.286 ns
+   * - Clock spread across top and tiles
+     - pass, 0.515 ns slow (2.754 to 3.269 ns), 0.325 ns fast
+   * - Strict antenna deck on the top's GDS
+     - **fail**: 2 gates at a ratio of 225.6, beyond the 220 that may
+       stand; none behind a tile input (29.9 minutes at two threads)
+   * - Four-state reset (Icarus)
+     - pass, 8 runs, 5,348 cycles, no unknown control output
+   * - Scan shift, tile and top
+     - pass, every chain of both levels: tile 1,268, 1,268, 1,268 and
+       1,266 flops; top 5,073, 5,073, 5,073, 5,065, 925 and three of 923
+   * - Idle to full-load power
+     - pass, 2.26% at the typical corner (standard cells 4.12 mW idle
+       against 182.26 mW under load)
+
+The 15 gates without a diode are buffers that the routed ECO added on
+nets that tile outputs drive: 13 drive buffers of the first drive pass
+(``eco_drive1_3`` to ``eco_drive1_15``), ``wire14455`` and
+``rebuffer13200``. The diodes at the tile boundary are placed before
+global routing, and the ECO gives its new gates none. The strict deck
+marks none of them.
+
+The two gates that the strict deck marks lie inside ``u_fbank6`` at
+x = 2,739.475 um, y = 1,480.9 and 1,482.7 um, under the bank's pin
+``A_ADDR[2]`` (2,739.245 to 2,739.505 um), whose net ``net9157`` comes
+from ``place9157``. Their ratio rises past 200 from Metal4 up. The
+seventh layout had three such SRAM gates between 200 and 220, which may
+stand, and 48 gates behind ``u_tile0``'s west inputs up to 1,709.7, which
+the tile's input diodes have now removed.
+
+Neither miss is seen by sign-off: its antenna check passes, and it reads
+no antenna area at the tile's inputs. Both need a further ECO step (a
+diode beside each gate that the ECO adds on a net from a tile, and at
+SRAM inputs whose driver joins only on a high metal), which has not been
+written or run.
+
+10. Hand-Off Views
+==================
+
+``make signoff-continue`` wrote every hand-off view from the final
+databases, and ``make handoff`` then ran on the same checkout in 14.3
+minutes. It wrote the views of both levels again without a flow stage and
+listed 29 files (``runs/handoff_manifest.txt``,
+``runs/hesdin_bp_tile_pin_pairs.txt``).
+The views' constraints time each level as its sign-off run does: the tile
+at +0.2689 ns setup and +0.0316 ns hold, the top at +0.0734 ns and
++0.0513 ns, with the crossings between ``clk`` and ``axil_clk`` at
++2.0655 ns setup and +0.0977 ns hold. The scan description holds the
+eight chains of the top with the tiles' chains in them (four of 5,065 to
+5,073 flops with four lockup latches each, four of 923 to 925).
+
+11. Diode Pass and Final Layout
+===============================
+
+The two misses of section 9 were taken up by a further ECO pass on the
+routed top (``5_11_diodes``, commit c96d77e). It puts an antenna diode
+beside each gate on a net from a tile output that carries no diode, and
+beside each SRAM pin named in ``flow/hesdin_bp/antenna_pins.txt``
+(``u_fbank6`` ``A_ADDR[2]``), then places and routes only those nets. The
+release checkout was moved to the commit with the pass and to commit
+23e22dc, and ``make -C flow top-views`` ran it on the kept database of
+the repair passes.
+
+.. code-block:: text
+
+   [INFO FLW-0990] round 0: 0 misses, worst setup and hold 0.0729 0.0513 ns
+   [INFO FLW-0942] round 1: 16 antenna diodes added
+   [INFO FLW-0986] round 1: 16 cells new, resized or moved, 0 removed, 16 nets to route
+   [INFO FLW-0990] round 1: 0 misses, worst setup and hold 0.0729 0.0513 ns
+   [INFO FLW-0989] ECO keeps round 1 of 1
+
+The pass closed 14 of the 15 gates without a diode. The last one,
+``eco_drive1_10`` on ``u_tile1``'s ``ac_addr[3]`` 4 um above the tile's
+edge, has its diode 6 um east of it, and the router joins that diode
+through Metal3 where the tile's pin joins the gate through Metal2, so
+``port-diodes`` still counts it. The strict deck read the same 225.6 at
+the same two gates of ``u_fbank6``. The top's route of that pin's net
+(``net9157``) runs on Metal2 and Metal3 only, 8.9 and 13.9 um, and its
+new diode joins it through Metal3, while the deck takes 136.6 of the
+ratio from Metal4. That Metal4 lies inside the SRAM's own layout, so a
+diode on the top's side does not reach it by that layer. The cause was
+not traced further; the SRAM's pin entry stays in the pass, where it
+changes nothing else.
+
+While the pass was prepared, ``make handoff`` had written the tile's GDS
+again: the flow's GDS merge depends on a phony target, so its finish
+stage merges at every call, and the new time stamps inside change the
+file's bytes. The top's sign-off then refuses the tile's GDS, since no
+run of the tile has judged it (``levels``, and LVS inside the tile), as a
+trial on a copy showed. Commit 23e22dc runs each level's finish stage only
+while its GDS is older than its DEF. The tile was signed off again on its
+GDS as it now stands, with the release bars, before the top's runs.
+
+The final runs on this layout are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run or check
+     - Result on the final layout
+   * - Tile, ``signoff run --release``
+     - SIGNOFF PASS, 29 checks, setup +0.269 ns, hold +0.031 ns
+   * - Top, whole ``signoff run``
+     - SIGNOFF PASS, 31 checks with ``record``: setup +0.074 ns, hold
+       +0.051 ns fast, +0.100 ns slow, +0.109 ns typical; port skew at
+       ``clk`` 0.273 ns slow; clock slew 114.8 ps; cell area 492,250 um2,
+       wire length 4,098,776 um, power 146.66 mW, IR drop 0.071% VSS and
+       0.055% VDD
+   * - Top, ``signoff run --release``
+     - SIGNOFF FAIL on mutants alone: 25 of 30 by the main bench (83.3%
+       against 85%); the control draw and every other check pass
+   * - Flow against sign-off
+     - the diode pass's last round agrees with the whole run in every
+       class, mode and corner within 1 ps, with the same pins and port
+       registers (``runs/correlation_hesdin_bp.txt``)
+   * - Flat timing, every mode, slow and fast
+     - pass, setup +0.048 ns, hold +0.100 ns slow and +0.051 ns fast,
+       spread 0.515 ns slow and 0.325 ns fast
+   * - Utilization, channels, pin pairs, hold buffers, clock gates
+     - pass, as in section 9
+   * - Input diodes (``port-diodes``)
+     - **fail**: tile 151 of 151; top 481 of 482
+   * - Strict antenna deck
+     - **fail**: the same 2 gates at 225.6 (34.5 minutes at two threads)
+   * - Four-state reset, scan shift
+     - pass, 8 runs; every chain of both levels
+   * - Idle to full-load power
+     - pass, 2.26% at the typical corner
+   * - ``make handoff``
+     - 29 files in about 15 minutes, no GDS written again by the finish
+       stages (``runs/handoff_manifest.txt``)
+
+The top's whole run and its release run went side by side at six jobs
+each, with the own checks in three groups and ``make handoff`` beside
+them, and each took about 27 minutes. A CI trial of commit 23e22dc on a clean
+checkout passed in 12.8 minutes beside the tile's release run.
+
+12. Open
+========
+
+* The two own-check misses of section 11 (one gate whose diode joins a
+  metal late, and the strict antenna deck at ``u_fbank6``), listed in
+  ``signoff/pending``.
+* The main bench alone catches 24 of 30 mutants at the top, against 26 at
+  a release (run record Top Seventh Pass, section 6).
+* The top's repeat build has not been made; only the tile's was.
+* The kit's extra DRC rules and density were not run at the top.
+* The flow's finish stage no longer writes a GDS again, but an ECO pass
+  that runs again still does, and each level must then be signed off
+  again before the top.

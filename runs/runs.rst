@@ -402,13 +402,103 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - SIGNOFF PASS (28 checks); 607,133 um2, 59.44%; own checks on the tile pass (run record Rebuild on the Current Machine)
    * - make signoff, current machine
      - hesdin_bp
-     - the same build's top flow on the rebuilt tile's views, through routing and the ECO's first two passes
-     - +0.086 after the first drive pass (-1.432 routed)
-     - not read
-     - +0.047 (-0.063 routed)
+     - the same build's top flow on the rebuilt tile's views, through routing, the ECO's drive, trim and repair passes, finish and views
+     - +0.073 on sign-off's extraction (-1.432 routed)
      - 0
+     - +0.051 fast (-0.063 routed)
+     - 0
+     - 0
+     - 0 misses after the second trim pass; 2.5 hours from synthesis to GDS at eight threads
+   * - top sign-off, current machine
+     - hesdin_bp
+     - whole sign-off run of the clean build's top (make signoff-continue)
+     - +0.074
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 30 checks passed, record failed on the count of excepted endpoints (2,544 against 2,568 of the seventh layout); 21 minutes at eight jobs
+   * - top --record, current machine
+     - hesdin_bp
+     - signoff run --record on the same database
+     - +0.074
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, 20 figures written to signoff.csv
+   * - top --release, current machine
+     - hesdin_bp
+     - signoff run --release on the same database
+     - +0.074
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - SIGNOFF FAIL, 30 checks passed, mutants failed: 25 of 30 by the main bench (83.3% against 85%); record passed
+   * - own checks, current machine
+     - both
+     - make -k own-checks on the clean build's final databases
+     - +0.048 flat
+     - 0
+     - +0.051 flat (fast)
+     - not run
+     - antenna only
+     - flat timing, spread 0.515 ns, utilization, channels, pin pairs, hold buffers, clock gates, reset X and scan shift pass; port-diodes fails (15 ECO buffers without a diode); strict antenna deck fails (2 gates at 225.6 in u_fbank6, 29.9 minutes)
+   * - report-only ECO pass, current machine
+     - both
+     - eco_timing.tcl with ECO_ROUNDS=0 on copies of both final databases, with the port registers of commit 8c80299
+     - tile +0.2689, top +0.0729
      - not read
-     - 0 misses on sign-off's extraction after the first drive pass; later passes and sign-off not ended when recorded
+     - tile +0.0261, top +0.0513 (fast)
+     - not run
+     - not run
+     - every class agrees with sign-off within 8 ps, with equal pin lists and port registers (correlation_bp_tile.txt, correlation_hesdin_bp.txt)
+   * - diode pass, current machine
+     - hesdin_bp
+     - ECO pass 5_11_diodes on the kept database of the repair passes, release checkout moved to commits c96d77e and 23e22dc
+     - +0.073 on sign-off's extraction
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 16 diodes added, 16 nets routed again, no timing change; port-diodes 481 of 482; strict antenna deck unchanged at 225.6
+   * - tile --release, current machine
+     - bp_tile
+     - signoff run --release on the tile's GDS as make handoff had written it again
+     - +0.269
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks (lock and record compared)
+   * - final top sign-off, current machine
+     - hesdin_bp
+     - whole sign-off run and a run with --release on the final layout, side by side at six jobs each
+     - +0.074
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - whole run SIGNOFF PASS, 31 checks (record compared); --release SIGNOFF FAIL on mutants alone, 25 of 30 by the main bench (83.3% against 85%)
+   * - final own checks, current machine
+     - both
+     - the project's layout and simulation checks on the final databases, in three groups side by side
+     - +0.048 flat
+     - 0
+     - +0.051 flat (fast)
+     - not run
+     - antenna only
+     - flat timing (spread 0.515 ns), utilization, channels, pin pairs, hold buffers, clock gates, reset X, scan shift and idle power (2.26%) pass; port-diodes fails on 1 of 482 top gates; strict antenna deck fails, 2 gates at 225.6
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 23e22dc, empty HOME, on the current machine
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 12.8 minutes, beside the tile's release run and the own checks
    * - tile --record and --release, current machine
      - bp_tile
      - the tile of the clean build of commit 61a6d04, signoff run --record, then signoff run --release with the specification's lock beside the checkout
@@ -482,10 +572,11 @@ seventh layout and its sign-off, and the six mutants that the main bench
 misses), ``flat_reset_path.rst`` (the reset path in flat timing and
 the tile's reset tree pass), ``antenna_tile_inputs.rst`` (the stricter
 antenna deck on the top and the tile's input diodes) and
-``current_machine.rst`` (the clean build on the current machine and the
-tile's repeat build).
+``current_machine.rst`` (the clean build on the current machine, both
+levels' sign-off, the correlation of the flow with sign-off, the own
+checks and the tile's repeat build).
 ``signoff.csv`` is written by ``signoff run
---record`` and holds the figures of the last such run of each level (the
-tile's repeated run, Top Fifth Pass, section 7, and the top's seventh
-layout, Top Seventh Pass, section 4), until a run of the current
-machine's build is recorded.
+--record`` and holds the figures of the clean build on the current
+machine at both levels (Rebuild on the Current Machine, sections 5 and
+7). ``correlation_bp_tile.txt`` and ``correlation_hesdin_bp.txt`` are
+written by ``scripts/eco_correlation.py``.
