@@ -48,9 +48,9 @@ in the release run's, against 26 at a release.
 
 RTL freeze is declared at commit ee1e2b4.
 
-**Release 1.0** is the commit that adds this line to the README. Its
-figures come from the clean build described above, whose last flow
-commit is 23e22dc; the release differs from that commit only in
+**Release 1.0** is commit 8df4117, whose README first states these
+results. Its figures come from the clean build described above, whose last
+flow commit is 23e22dc; the release differs from that commit only in
 documents and run records. `make signoff` and `make handoff` ran on that
 build. At the release bars, `bp_tile` gives SIGNOFF PASS and `hesdin_bp`
 SIGNOFF FAIL on mutants alone; the own checks' two misses and the open
