@@ -487,10 +487,8 @@ stand, and 48 gates behind ``u_tile0``'s west inputs up to 1,709.7, which
 the tile's input diodes have now removed.
 
 Neither miss is seen by sign-off: its antenna check passes, and it reads
-no antenna area at the tile's inputs. Both need a further ECO step (a
-diode beside each gate that the ECO adds on a net from a tile, and at
-SRAM inputs whose driver joins only on a high metal), which has not been
-written or run.
+no antenna area at the tile's inputs. Section 11 gives the ECO pass that
+followed for both.
 
 10. Hand-Off Views
 ==================
@@ -515,9 +513,10 @@ routed top (``5_11_diodes``, commit c96d77e). It puts an antenna diode
 beside each gate on a net from a tile output that carries no diode, and
 beside each SRAM pin named in ``flow/hesdin_bp/antenna_pins.txt``
 (``u_fbank6`` ``A_ADDR[2]``), then places and routes only those nets. The
-release checkout was moved to the commit with the pass and to commit
-23e22dc, and ``make -C flow top-views`` ran it on the kept database of
-the repair passes.
+release checkout was moved to commit c96d77e, where ``make -C flow
+top-views`` ran the pass on the kept database of the repair passes, and
+then to commit 23e22dc, where the same target only wrote the views
+again.
 
 .. code-block:: text
 
@@ -532,13 +531,13 @@ The pass closed 14 of the 15 gates without a diode. The last one,
 edge, has its diode 6 um east of it, and the router joins that diode
 through Metal3 where the tile's pin joins the gate through Metal2, so
 ``port-diodes`` still counts it. The strict deck read the same 225.6 at
-the same two gates of ``u_fbank6``. The top's route of that pin's net
-(``net9157``) runs on Metal2 and Metal3 only, 8.9 and 13.9 um, and its
-new diode joins it through Metal3, while the deck takes 136.6 of the
-ratio from Metal4. That Metal4 lies inside the SRAM's own layout, so a
-diode on the top's side does not reach it by that layer. The cause was
-not traced further; the SRAM's pin entry stays in the pass, where it
-changes nothing else.
+the same two gates of ``u_fbank6``. In the final DEF the top's route of
+that pin's net (``net9157``) is about 41 um of Metal2 from its driver to
+the pin, with a Metal3 branch of 13.9 um to the new diode, while the deck
+takes 136.6 of the ratio from Metal4. That Metal4 therefore lies in the
+SRAM's own layout, and the deck's report gives the gates no diode at that
+layer. Why it does not count the new diode was not traced; the SRAM's pin
+entry stays in the pass, where it changes nothing else.
 
 While the pass was prepared, ``make handoff`` had written the tile's GDS
 again: the flow's GDS merge depends on a phony target, so its finish

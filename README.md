@@ -151,9 +151,10 @@ Open, with the own checks' misses in `signoff/pending`:
 - Stricter antenna deck: two gates inside `u_fbank6`, under its pin
   `A_ADDR[2]`, read 225.6 against the 220 that may stand (limit 200),
   from 85.9 on Metal2 and 136.6 on Metal4. The top's route of that net
-  has no Metal4, and a diode that the diode pass put beside the pin left
-  the figure as it was, so the Metal4 share lies in the SRAM's own
-  layout. Sign-off's antenna check and the kit's deck pass.
+  has no Metal4, so the Metal4 share lies in the SRAM's own layout. A
+  diode that the diode pass put beside the pin, joined through Metal3,
+  left the figure as it was; why the deck does not count it was not
+  traced. Sign-off's antenna check and the kit's deck pass.
 - The top's main bench alone catches 24 of 30 mutants, against the 26
   that a release counts. The six it misses leave every output port
   unchanged in every cycle of all eleven runs, and their causes are read
