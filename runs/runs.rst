@@ -499,6 +499,15 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - not compared
      - pass in 12.8 minutes, beside the tile's release run and the own checks
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 20a7bee, empty HOME, on the current machine
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 10.9 minutes, exit 0, with no other run on the machine
    * - tile --record and --release, current machine
      - bp_tile
      - the tile of the clean build of commit 61a6d04, signoff run --record, then signoff run --release with the specification's lock beside the checkout

@@ -90,7 +90,7 @@ clean checkouts. `runs/runs.rst` lists every run.
 | Static IR drop | 1.5% per level | tile 0.039% VSS, 0.034% VDD; top 0.071% VSS, 0.055% VDD | tile and top sign-off, clean build |
 | Idle to full-load power | at most 15% | 2.26% at the typical corner, activity from the workload run's load and idle windows, final netlists and SPEF of both levels (2.25% on the seventh layout, 3.84% on the first-pass netlists) | own simulation check, clean build |
 | Scan shift through every chain | every chain | pass, 4 tile chains and 8 top chains on the final netlists | own simulation check, clean build |
-| CI time | about 20 minutes | 12.8 min at commit 23e22dc, 12.2 min at e1ff1fb and 13.3 min at 6b5540e, on the current machine beside flow and sign-off runs | CI trials |
+| CI time | about 20 minutes | 10.9 min at commit 20a7bee (the release line) with the machine otherwise idle, 12.8 min at 23e22dc, 12.2 min at e1ff1fb and 13.3 min at 6b5540e, on the current machine beside flow and sign-off runs | CI trials |
 
 ## Closed and open
 
