@@ -84,15 +84,24 @@ check-floorplan:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: ci-flow
+.PHONY: ci-flow unit-top
 
 # The function run and the flow share no files, so they run side by side,
 # and the function report prints when its run ends. The flow steps stay
 # in order because each reads the database of the one before. The top's
 # synthesis is held to four cores, like the tile's placement, to keep
-# twelve in all beside the function run.
+# twelve in all beside the function run. The unit benches of the top
+# follow the self-tests.
 ci: model-test
-	$(MAKE) -j 3 --output-sync=target function ci-flow antenna-strict-selftest
+	$(MAKE) -j 3 --output-sync=target function ci-flow antenna-strict-selftest unit-top
+
+# The top's smoke bench in Verilator and in Icarus with four states, the
+# accumulate pipeline's bench and the SRAM pin checker of the BIST run
+# (finding R6), with the two broken copies that the checker must catch
+UNIT_TOP := sim four_state accumulate bist_pins mutant_bist_guard mutant_bist_request
+
+unit-top:
+	$(MAKE) -C tests/unit/top $(UNIT_TOP)
 
 ci-flow:
 	$(MAKE) -j 1 TOP_CORES=4 tile-place early check-floorplan
