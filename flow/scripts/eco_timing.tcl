@@ -558,14 +558,23 @@ proc reset_tree_step {round} {
 # Antenna diodes for gates that the routed ECO adds. The diodes at the
 # tiles' boundary are placed before global routing
 # (top_pre_global_route.tcl), so a buffer that a later pass puts on a net
-# from a tile output has none. SRAM inputs named in ECO_DIODE_PINS get a
-# diode beside the pin: the kit's deck counts a driver that only a higher
-# metal joins, and the stricter form of it marks their gates inside the
-# SRAM (run record Rebuild on the Current Machine, section 9).
+# from a tile output has none. Each gate on such a net gets a diode in the
+# next row beyond it, seen from the tile's pin, with the diode's pin over
+# the gate's: the route comes in to the gate's pin from the tile's side,
+# and the diode joins it there on Metal2, the vertical metal, no later
+# than the tile's pin. A diode put at the gate or at the tile's pin lands
+# beside the gate in the same row, where the router joins it over Metal3
+# (run record Rebuild on the Current Machine, sections 11 and 13).
+# SRAM inputs named in ECO_DIODE_PINS get a diode beside the
+# pin: the kit's deck counts a driver that only a higher metal joins, and
+# the stricter form of it marks their gates inside the SRAM (same record,
+# sections 9 and 13).
 set ::diodes [expr {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES)}]
 proc diode_step {round} {
     global block
     set master [[ord::get_db] findMaster sg13g2_antennanp]
+    # x of the middle of the diode's pin in its cell
+    set diode_pin_x [[[$master findMTerm A] getBBox] xCenter]
     set added 0
     set index 0
     set places {}
@@ -587,8 +596,14 @@ proc diode_step {round} {
                 }
             }
             if {$protected} continue
+            set pin_y [[$iterm getBBox] yCenter]
             foreach gate $gates {
-                lappend places [list $net {*}[[$gate getInst] getLocation]]
+                set gate_inst [$gate getInst]
+                set gate_y [lindex [$gate_inst getLocation] 1]
+                set row_height [[$gate_inst getMaster] getHeight]
+                set step [expr {$pin_y < $gate_y ? $row_height : -$row_height}]
+                set x [expr {[[$gate getBBox] xCenter] - $diode_pin_x}]
+                lappend places [list $net $x [expr {$gate_y + $step}]]
             }
         }
     }
