@@ -22,16 +22,18 @@ Run                         What it is
 ==========================  ==============================================================
 Clean build                 ``make signoff`` on a clean checkout of commit 61a6d04,
                             continued at commits fbbe5d5 and 23e22dc, the last with the
-                            ECO's diode pass (Hesdin-BP Run Record: Rebuild on the
-                            Current Machine)
+                            ECO's diode pass, which ran again at commit d021e60
+                            (Hesdin-BP Run Record: Rebuild on the Current Machine)
 Top sign-off                the top's whole sign-off run on the final layout of that
-                            build, SIGNOFF PASS (same record, section 11)
+                            build, SIGNOFF PASS (same record, section 13)
 Tile sign-off               the tile's whole sign-off run with the release bars on that
                             build, SIGNOFF PASS (same record, section 11)
-Hand-off views              ``make handoff`` on those two final databases, with the
-                            scripts of section 1.2 (same record, section 11)
+Hand-off views              ``make handoff`` on the clean build, then ``make
+                            handoff-views`` on the two final databases, with the
+                            scripts of section 1.2 (same record, sections 11 and 13)
 Own checks                  flat timing, the strict antenna deck, scan shift and idle
-                            power on the same databases (same record, section 11)
+                            power on the same databases (same record, sections 11
+                            and 13)
 ==========================  ==============================================================
 
 1.1 Views
@@ -461,9 +463,9 @@ has no connection to these pins.
 10. Open Items
 ==============
 
-The items below are open. The first ones stand in the pending list of
-sign-off or in the project's open list, and the last four were found while
-the hand-off views were made.
+The items below are open. The first ones stand in the project's open
+list, and the last four were found while the hand-off views were made.
+The pending list of sign-off holds no row.
 
 .. list-table::
    :header-rows: 1
@@ -472,30 +474,24 @@ the hand-off views were made.
    * - Item
      - Figure
      - Run
-   * - Input diodes at the top
-     - 1 of 482 top gates driven by tile outputs has its diode joined one
-       metal later than the tile's pin (``eco_drive1_10``). The strict
-       antenna deck marks none of these gates.
-     - own checks
-   * - Strict antenna deck
-     - 2 gates inside ``u_fbank6`` under its pin ``A_ADDR[2]`` at a ratio
-       of 225.6, beyond the 220 that may stand against the limit of 200.
-       The Metal4 share (136.6) lies in the SRAM's own layout, and a diode
-       beside the pin left the figure as it was. No gate behind a tile
-       input is marked. Sign-off's antenna check passes.
-     - own checks
    * - DRC of the top
-     - the kit's main rules pass. The extra rules and density were not run.
-     - top sign-off
+     - the kit's main rules pass in sign-off, and the kit's runner gives no
+       marker in its 37 rule tables, off-grid, angle, pin and
+       forbidden-layer rules included. Its extra rules have no result
+       (unfinished after three hours). The block has no metal fill, and
+       the density rules fail on the top: Metal1 to Metal5 at 12.0% to
+       26.0% and Activ at 31.7% against minimums of 35%.
+     - top sign-off; the kit's DRC run on the top's GDS
    * - Antenna at the block's pins
      - the LEF carries no antenna areas (section 2.4)
      - hand-off views
    * - Mutants of the top
-     - 24 of 30 caught by the main bench, 27 of 30 with the clock-gate pin
-       bench, against 26 of 30 at a release
+     - 24 of 30 caught by the main bench in the whole run's draw and 25 of
+       30 in the release run's, 27 of 30 with the clock-gate pin bench,
+       against 26 of 30 at a release
      - top sign-off
    * - Checks outside sign-off
-     - the SRAM pin checks of the BIST rules run outside sign-off and CI.
+     - the SRAM pin checks of the BIST rules run in CI, not in sign-off.
        Scan capture has not been simulated.
      - project's open list
    * - Layout beyond the outline

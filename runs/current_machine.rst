@@ -593,16 +593,243 @@ each, with the own checks in three groups and ``make handoff`` beside
 them, and each took about 27 minutes. A CI trial of commit 23e22dc on a clean
 checkout passed in 12.8 minutes beside the tile's release run.
 
-12. Open
+12. Repeat Build of the Top
+===========================
+
+A second clone, first at commit c008191 (whose flow is that of commit
+23e22dc), took the tile of the clean build as it stands, copied with its
+time stamps, and ran ``make -C flow top-eco``: the top from synthesis
+through every ECO pass and the finish stage, at the pinned eight
+threads, beside other runs on the machine. It then moved to commit
+d021e60 and ran the diode pass of section 13 again on its own kept
+database, as the first build did. Its databases were compared byte for
+byte with the first build's at every stage, and the GDS files by
+KLayout's layout comparison (``LayoutDiff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Result
+     - Second build against the first
+   * - ``1_synth`` to ``4_cts`` (every floorplan, placement and tree step)
+     - identical
+   * - ``1_2_yosys.v``
+     - equal but for the path of the checkout in its source attributes
+   * - ``5_1_grt.odb``
+     - the files differ in their bytes; the DEF written from each is
+       identical
+   * - ``5_2_route``, ``5_3_fillcell`` and every round of every ECO pass
+       (``5_4_eco`` to ``5_11_diodes``)
+     - identical
+   * - ``6_final.odb``, ``6_final.def``, ``6_final.v`` at commit 23e22dc
+     - identical
+   * - ``6_final.spef``
+     - equal but for its date line
+   * - ``6_final.gds`` at commit 23e22dc
+     - the layouts equal; the files differ in their time stamps
+   * - the diode pass at commit d021e60 and its ``6_final``
+     - every round, ``5_route.odb``, ``6_final.odb``, DEF and netlist
+       identical; SPEF equal but for its date line; the GDS layouts
+       equal
+
+The top's flow from synthesis to the end of the ECO took about two and a
+half hours.
+
+13. Diode Pass Placed Beyond the Gate
+=====================================
+
+The two own-check misses of section 11 were traced and the diode pass
+was changed at both causes (commit d021e60). The pass then ran again on
+the kept database of the repair passes in the same build: its input,
+``5_11_diodes_input.odb``, was copied back to ``5_route.odb``, its stamp
+removed, and ``make -C flow top-eco`` ran the pass and the finish stage.
+
+**Strict deck.** The two gates at 225.6 lie 52 um inside ``u_fbank6``,
+above its pins, and were first taken for gates of ``A_ADDR[2]``, the pin
+nearest to them. A trace of the net at one of them on the final GDS
+(KLayout's netlist extraction on a window of 240 um with the deck's layers
+and connections) shows that they hang on ``A_ADDR[7]``, which the SRAM's
+own Metal2 takes from its pin to them. That net (``net10622``) runs from
+its driver, a repeater at x = 2,568 um, over Metal5 to ``u_fbank2`` and
+over Metal4, Metal3 and Metal4 again to ``u_fbank6`` and a buffer input
+beside it. The part that holds ``u_fbank6``'s pin reaches its driver only
+through Metal5, so while Metal4 is etched it carries about 280 um of
+Metal4 (56 um2 against 0.41 um2 of gate, the 136.6 of the report) and no
+diffusion. The kit's deck counts the driver anywhere on the finished net;
+the strict copy does not. The diode of section 11 sat on ``A_ADDR[2]``'s
+net, which explains why it changed nothing. ``flow/hesdin_bp/antenna_pins.txt``
+now names ``A_ADDR[7]`` of ``u_fbank6`` and of ``u_fbank2``, which share
+the net that the pass routes again.
+
+**Port diodes.** The pass had put each new diode at its gate's location,
+and detailed placement moved it along the gate's row, where the router
+joins the two over Metal3 (a hop of 5 um for ``eco_drive1_10``). The pass
+now puts the diode in the next row beyond the gate, seen from the tile's
+pin, with the diode's pin over the gate's pin, so that the route that
+comes in to the gate's pin goes on to the diode on Metal2.
+
+Two trials were made on the same input database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Diode for a gate fed by a tile output
+     - ``port-diodes`` on the top
+     - strict deck, top GDS
+   * - at the gate (section 11)
+     - 481 of 482
+     - 2 gates at 225.6 (diode on ``A_ADDR[2]``)
+   * - one for each net, at the tile's output pin
+     - 479 of 482: three gates of ``u_tile1``'s ``ac_addr`` joined over
+       Metal3, since the first row above the tile was full next to the
+       pins
+     - pass, no gate standing (33.6 minutes at two threads)
+   * - in the next row beyond the gate (kept)
+     - 482 of 482
+     - pass, no gate standing (33.4 minutes at two threads)
+
+The kept pass logs::
+
+   [INFO FLW-0990] round 0: 0 misses, worst setup and hold 0.0729 0.0513 ns, timed in 32 s
+   [INFO FLW-0942] round 1: 17 antenna diodes added
+   [INFO FLW-0986] round 1: 17 cells new, resized or moved, 0 removed, 16 nets to route
+   [INFO FLW-0990] round 1: 0 misses, worst setup and hold 0.0751 0.0513 ns, timed in 34 s
+   [INFO FLW-0989] ECO keeps round 1 of 1
+
+The final netlist (``6_final.v``) is byte for byte the one of section 11,
+since it leaves out the diodes; the layout, its DEF, SPEF and GDS differ.
+The runs on the new layout are below; the tile is the one of section 11,
+unchanged, with its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run or check
+     - Result on the layout of this section
+   * - Top, whole ``signoff run --record -j 6``
+     - SIGNOFF PASS, 30 checks (``record`` wrote its figures to
+       ``runs/signoff.csv`` and so compared nothing): setup +0.074 ns,
+       hold +0.051 ns fast, +0.100 ns slow, +0.109 ns typical; port skew
+       at ``clk`` 0.273 ns slow, 0.204 ns fast; mean ``clk`` insertion
+       2.840 ns slow; clock slew 114.8 ps; cell area 492,256 um2, wire
+       length 4,098,821 um, power 146.66 mW, IR drop 0.071%; mutants 27 of
+       30 with the second bench, 24 of 30 (80%) by the main bench alone;
+       LVS 11 of 11, DRC main rules, antenna, levels and goals pass
+   * - Top, ``signoff run --release -j 6``
+     - SIGNOFF FAIL on mutants alone, 30 checks passed: 25 of 30 by the
+       main bench (83.3% against 85%; survivors 8, 11, 24, 28 and 29, as in
+       section 11); ``record`` compared 22 of 22 figures with the whole
+       run's and passed; lock compared
+   * - Flow against sign-off (``make correlation``)
+     - every class, mode and corner within 8 ps, the same pin lists and
+       port registers (``runs/correlation_hesdin_bp.txt``)
+   * - Flat timing, every mode, slow and fast
+     - pass: setup +0.048 ns, hold +0.100 ns slow and +0.051 ns fast,
+       spread 0.515 ns slow and 0.324 ns fast
+   * - Utilization, channels, pin pairs, hold buffers, clock gates
+     - pass: 59.44%, 11.84 um, 324 pairs, hold buffers 0.48% and 4.67%,
+       77 and 52 gates
+   * - Input diodes (``port-diodes``)
+     - pass: tile 151 of 151, top 482 of 482
+   * - Strict antenna deck
+     - pass, no gate over the ratio of 200 (``antenna_strict: PASS, 0
+       gates standing``)
+   * - Idle to full-load power
+     - pass, 2.26% at the typical corner (idle 4.125 mW of standard cells
+       against 182.258 mW under load), activity from the workload run's
+       load and idle windows, on the unchanged netlists with the new SPEF
+   * - Scan shift, four-state reset
+     - not run again: the scan shift check reads ``6_final.v``, which is
+       unchanged, and the reset check reads the RTL (section 11)
+   * - ``make -C flow top-views``, then ``make handoff-views``
+     - every view written again from the final databases, 29 files
+       (``runs/handoff_manifest.txt``); the top's GDS, netlists for
+       sign-off's export and SPEF changed, the tile's views and the pin
+       pair report are unchanged
+
+14. Extra DRC Rules of the Kit
+==============================
+
+Sign-off's DRC of the top runs the kit's main rules with the off-grid,
+angle, pin and forbidden-layer rules left out, and without the extra
+rules or density (``extra_rules = false``). The kit's own runner,
+``run_drc.py``, was run on the top's GDS beside the other runs, once with
+every table and the extra rules and once for density alone.
+
+.. code-block:: text
+
+   run_drc.py --path=top_23e22dc.gds --topcell=hesdin_bp --run_dir=run --mp=2 --no_density
+   run_drc.py --path=top_d021e60.gds --topcell=hesdin_bp --run_dir=run --density_only --density_thr=2
+
+The first run read the GDS of section 11 (commit 23e22dc), started
+before the diode pass of section 13 was made; the second read the final
+GDS of section 13.
+
+* Rule tables: all 37 tables (activ to via1, with offgrid, angle, pin and
+  forbidden, and the sealring, pad, bump and MIM tables, which find none
+  of their layers) ran 592 rules in about 2.5 hours at two parts and
+  gave no marker.
+* Extra rules (``sg13g2_maximal.drc``): no result. The deck runs as one
+  process on one core; after three hours, with 8 GB resident, it had not
+  logged its first rule, and it was still running when this record was
+  written.
+* Density: fails, as a layout without metal fill must. The run took 25
+  minutes and gave 177 markers on 13 rules. The global densities are
+  below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - Density of the top
+     - Kit's range
+   * - Activ
+     - 31.67%
+     - 35% to 55%
+   * - GatPoly
+     - 19.56%
+     - at least 15%
+   * - Metal1
+     - 25.99%
+     - 35% to 60%
+   * - Metal2
+     - 12.01%
+     - 35% to 60%
+   * - Metal3
+     - 18.00%
+     - 35% to 60%
+   * - Metal4
+     - 14.36%
+     - 35% to 60%
+   * - Metal5
+     - 15.08%
+     - 35% to 60%
+   * - TopMetal1
+     - 11.61%
+     - 25% to 70%
+   * - TopMetal2
+     - 0% (left to the chip)
+     - 25% to 70%
+
+The window rules (``M2Fil.h`` to ``M5Fil.h``, 40 markers each, and
+``M1Fil.h``, 13) fail as well. Neither level inserts fill; the kit's
+filler script and a sign-off run again on the filled layouts would be
+needed, since fill changes the parasitics.
+
+15. Open
 ========
 
-* The two own-check misses of section 11 (one gate whose diode joins a
-  metal late, and the strict antenna deck at ``u_fbank6``), listed in
-  ``signoff/pending``.
-* The main bench alone catches 24 of 30 mutants at the top, against 26 at
-  a release (run record Top Seventh Pass, section 6).
-* The top's repeat build has not been made; only the tile's was.
-* The kit's extra DRC rules and density were not run at the top.
+* The main bench alone catches 24 of 30 mutants at the top in the whole
+  run's draw and 25 of 30 in the release run's, against 26 at a
+  release (run record Top Seventh Pass, section 6).
+* The kit's extra DRC rules have no result on the top: their run had not
+  finished after three hours (section 14).
+* Density fails on both levels' layouts without metal fill (section 14
+  gives the top's figures).
 * The flow's finish stage no longer writes a GDS again, but an ECO pass
   that runs again still does, and each level must then be signed off
   again before the top.

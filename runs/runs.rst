@@ -553,6 +553,78 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - not compared
      - pass in 13.3 minutes, beside two tile flow runs; the self-test's four cases gave the expected verdicts
+   * - diode pass trial, diode at the tile's pin
+     - hesdin_bp
+     - ECO pass 5_11_diodes again on the kept database of the repair passes, one diode for each tile output net at its pin, and diodes at A_ADDR[7] of u_fbank6 and u_fbank2 (trial, not kept)
+     - +0.075 on sign-off's extraction
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 17 diodes added, 16 nets routed again; port-diodes 479 of 482 (three gates joined over Metal3); strict antenna deck pass, no gate standing
+   * - diode pass, commit d021e60
+     - hesdin_bp
+     - ECO pass 5_11_diodes again on the kept database of the repair passes, diodes in the next row beyond each gate and at A_ADDR[7] of u_fbank6 and u_fbank2, then the finish stage
+     - +0.075 on sign-off's extraction
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 17 diodes added, 16 nets routed again; port-diodes 482 of 482; strict antenna deck pass, no gate standing
+   * - top sign-off, commit d021e60
+     - hesdin_bp
+     - whole sign-off run with --record, then a run with --release, on the layout of the diode pass at d021e60
+     - +0.074
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - whole run SIGNOFF PASS, 30 checks, record written; --release SIGNOFF FAIL on mutants alone, 25 of 30 by the main bench (83.3% against 85%), record compared and passed
+   * - own checks, commit d021e60
+     - both
+     - make layout-checks on the final databases (the strict antenna deck beside the other checks) and make idle-power
+     - +0.048 flat
+     - 0
+     - +0.051 flat (fast)
+     - not run
+     - 0
+     - every layout check passes: flat timing (spread 0.515 ns slow, 0.324 ns fast), utilization, channels, pin pairs, hold buffers, port-diodes 482 of 482, clock gates, strict antenna deck, correlation within 8 ps; idle to full-load power 2.26% (typical corner); scan shift not run again, on the same netlist as before
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit d021e60 (make ci with make unit-top), empty HOME, on the current machine
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 11 minutes, exit 0, beside the top's repeat build, two runs of the kit's DRC deck and the idle power check; the SRAM pin checker caught both broken copies
+   * - top repeat build
+     - hesdin_bp
+     - make -C flow top-eco in a second clone (commit c008191, flow of 23e22dc) on the clean build's tile, then the diode pass again at d021e60
+     - +0.075 on sign-off's extraction
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - identical to the first build at every stage (5_1_grt.odb differs in bytes, its DEF identical); 6_final.odb, DEF and netlist identical at both commits; GDS layouts equal
+   * - kit's DRC runner, all tables and extra rules
+     - hesdin_bp
+     - run_drc.py on the top's GDS of commit 23e22dc, two parts, density left out
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - 0 in 37 tables
+     - 592 rules of the tables, offgrid, angle, pin and forbidden included, give no marker; the extra rules (sg13g2_maximal.drc) had not finished after three hours and have no result
+   * - kit's DRC runner, density
+     - hesdin_bp
+     - run_drc.py --density_only on the top's final GDS (commit d021e60)
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - 177
+     - fails on 13 rules: no metal fill; Metal1 to Metal5 at 12.0% to 26.0% against a minimum of 35%
 
 2. Records
 ==========
@@ -583,9 +655,10 @@ the tile's reset tree pass), ``antenna_tile_inputs.rst`` (the stricter
 antenna deck on the top and the tile's input diodes) and
 ``current_machine.rst`` (the clean build on the current machine, both
 levels' sign-off, the correlation of the flow with sign-off, the own
-checks and the tile's repeat build).
+checks, the repeat builds of both levels, the diode pass and the kit's
+full DRC deck on the top).
 ``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the clean build on the current
 machine at both levels (Rebuild on the Current Machine, sections 5 and
-7). ``correlation_bp_tile.txt`` and ``correlation_hesdin_bp.txt`` are
+13). ``correlation_bp_tile.txt`` and ``correlation_hesdin_bp.txt`` are
 written by ``scripts/eco_correlation.py``.

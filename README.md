@@ -19,46 +19,52 @@ above them and the top's cells as a density map
 
 ## Status
 
-Both levels are **signed off** on a clean build. `make signoff` ran from a
-clean checkout of commit 61a6d04 with an empty build folder. The checkout
-was moved to commit fbbe5d5, which changes only the measurement of the
+Both levels are **signed off** on a clean build, and every one of the
+project's own checks passes on it. `make signoff` ran from a clean
+checkout of commit 61a6d04 with an empty build folder. The checkout was
+moved to commit fbbe5d5, which changes only the measurement of the
 tile's clock insertion, before the top's tree stage, and to commit
 23e22dc after the top's repair passes, for the ECO's diode pass and a
 finish stage that keeps a signed-off GDS as it is. The build went on with
-`make signoff-continue` and `make -C flow top-views` (run record Rebuild
-on the Current Machine). On its final databases:
+`make signoff-continue` and `make -C flow top-views`. The top's diode
+pass then ran again at commit d021e60, which puts the diodes where the
+router joins them early and at the SRAM pin that the stricter antenna
+deck had marked (run record Rebuild on the Current Machine, sections 11
+and 13). On the final databases:
 
 - the tile's whole sign-off run with the release bars (`signoff run
   --release`) ended SIGNOFF PASS with 29 checks, setup +0.269 ns and hold
-  +0.031 ns (`runs/bp_tile_signoff.txt`);
-- the top's whole sign-off run ended SIGNOFF PASS with 31 checks, setup
+  +0.031 ns (`runs/bp_tile_signoff.txt`); the tile did not change after
+  it;
+- the top's whole sign-off run ended SIGNOFF PASS with 30 checks, setup
   +0.074 ns and hold +0.051 ns (`runs/hesdin_bp_signoff.txt`); with the
   release bars it fails only the mutants, where the main bench alone
   catches 25 of 30 (83.3% against 85%);
 - flat timing across both levels passes in every mode and corner, with a
-  clock spread of 0.515 ns at the slow corner against 0.6 ns.
+  clock spread of 0.515 ns at the slow corner against 0.6 ns;
+- every gate that a tile output drives has its antenna diode joined no
+  later than the tile's pin (482 of 482), and the stricter antenna deck
+  passes on the top's GDS with no gate over its limit.
 
-Two of the project's own layout checks fail on the top and stand in
-`signoff/pending`: one gate that a tile drives has its antenna diode
-joined one metal later than the tile's pin, and the stricter antenna deck
-reads 225.6 against the 220 that may stand at two gates inside one SRAM,
-whose Metal4 share lies in the SRAM's own layout. The main bench alone
-catches 24 of 30 mutants at the top in the whole run's draw and 25 of 30
-in the release run's, against 26 at a release.
+Of the specification's bars, the one that is not met is the release's
+count of mutants by the main bench alone at the top: it catches 24 of 30
+in the whole run's draw and 25 of 30 in the release run's, against 26.
+The kit's density rules, which sign-off does not run, fail on the top,
+since neither level has metal fill (see Open).
 
 RTL freeze is declared at commit ee1e2b4.
 
-**Release 1.0** is commit 8df4117, whose README first states these
-results. Its figures come from the clean build described above, whose last
-flow commit is 23e22dc; the release differs from that commit only in
-documents and run records. `make signoff` and `make handoff` ran on that
-build. At the release bars, `bp_tile` gives SIGNOFF PASS and `hesdin_bp`
-SIGNOFF FAIL on mutants alone; the own checks' two misses and the open
-items below stand with it.
+**Release 1.0** is commit 8df4117, whose README first stated the results
+of the clean build up to commit 23e22dc. At the release bars, `bp_tile`
+gave SIGNOFF PASS and `hesdin_bp` SIGNOFF FAIL on mutants alone, with two
+misses of the own checks (one diode joined late, and two gates inside
+`u_fbank6` at 225.6 on the stricter deck). `make signoff` and `make
+handoff` ran on that build. Commit d021e60 and the records after it close
+those two misses on the same build; there has been no release since.
 
 The figures below come from the clean build named above, its sign-off
 runs and the project's own checks on its final databases (run record
-Rebuild on the Current Machine, sections 5 to 11), and from CI trials on
+Rebuild on the Current Machine, sections 5 to 13), and from CI trials on
 clean checkouts. `runs/runs.rst` lists every run.
 
 | Target | Specification | Measured | Run |
@@ -70,16 +76,16 @@ clean checkouts. `runs/runs.rst` lists every run.
 | Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 2.841 ns, the mean of the `clk` port registers (1.821 ns typical, 1.252 ns fast) | top sign-off, clean build |
 | Port skew at `clk` | 0.5 ns (1.2 ns in shift) | 0.273 ns slow, 0.233 ns typical, 0.204 ns fast, the same in shift; `axil_clk` 0.022 ns | top sign-off, clean build |
 | Clock slew | 150 ps at the typical corner | tile 73.4 ps, top 114.8 ps | tile and top sign-off, clean build |
-| Flow against sign-off | within 50 ps, same pins | setup and hold within 1 ps at the top and 8 ps at the tile, no slew or capacitance pin at either side; port skew, worst register and register count equal at both levels | top: the diode pass's last round against the whole run; tile: a report-only ECO pass on a copy of the final database (`runs/correlation_*.txt`) |
+| Flow against sign-off | within 50 ps, same pins | setup and hold within 8 ps at both levels, no slew or capacitance pin at either side; port skew, worst register and register count equal at both levels | top: the diode pass's last round against the whole run; tile: a report-only ECO pass on a copy of the final database (`runs/correlation_*.txt`) |
 | Tile utilization | 58% | 59.44% routed (56% to 60% accepted) | own check, clean build |
 | Tile channels | at most 12 um | 11.84 um | own check, clean build |
 | Tile pin pairs at equal offsets | every pair | pass, 324 pairs on Metal3 | own check and hand-off views, clean build |
 | Hold buffers | under 8% of cell area | tile 0.48%, top 4.67% | own check, clean build |
-| Antenna diodes at the tiles' boundary | a diode for every tile input and every top gate that a tile drives | tile 151 of 151; top 481 of 482 (**miss**: one diode joined through Metal3 where the tile's pin joins through Metal2) | own check, clean build |
-| Antenna, stricter deck on the top's GDS | ratio 200, up to 220 may stand | **miss**: 2 gates at 225.6 inside `u_fbank6`, whose Metal4 share lies in the SRAM's own layout; none behind a tile input (was up to 1,709.7) | own check, clean build |
+| Antenna diodes at the tiles' boundary | a diode for every tile input and every top gate that a tile drives | tile 151 of 151; top 482 of 482 (481 before the diode pass of commit d021e60) | own check, clean build |
+| Antenna, stricter deck on the top's GDS | ratio 200, up to 220 may stand | pass, no gate over 200 (before the diode pass of commit d021e60: 2 gates at 225.6 inside `u_fbank6` on its pin `A_ADDR[7]`; on the seventh layout up to 1,709.7) | own check, clean build |
 | Clock gates with test enable on `scan_en` | every gate | 77 in the tile, 52 in the top, none inferred | own check, clean build |
 | Global routing overflow | 0 | tile 0, top 0 | flow, clean build |
-| Routing, DRC, LVS, antenna (sign-off) | clean | tile clean (density not checked); top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; extra rules and density not run | tile and top sign-off, clean build |
+| Routing, DRC, LVS, antenna (sign-off) | clean | tile clean (density not checked); top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; the kit's runner: 37 rule tables clean, extra rules without a result after three hours, density fails without fill | tile and top sign-off, clean build; the kit's runner on the top |
 | Slew and capacitance | Liberty limits | pass at both levels in every mode and corner | tile and top sign-off, clean build |
 | Die area | 8,102,160 um2 (top), 1,033,500 um2 (tile) | both at their goals | tile and top sign-off, clean build |
 | Tile cells | 17,000 planned | 26,543 synthesized with REUSE_ENTRIES = 4, 30,600 placed with buffers and diodes | tile sign-off, clean build |
@@ -90,7 +96,7 @@ clean checkouts. `runs/runs.rst` lists every run.
 | Static IR drop | 1.5% per level | tile 0.039% VSS, 0.034% VDD; top 0.071% VSS, 0.055% VDD | tile and top sign-off, clean build |
 | Idle to full-load power | at most 15% | 2.26% at the typical corner, activity from the workload run's load and idle windows, final netlists and SPEF of both levels (2.25% on the seventh layout, 3.84% on the first-pass netlists) | own simulation check, clean build |
 | Scan shift through every chain | every chain | pass, 4 tile chains and 8 top chains on the final netlists | own simulation check, clean build |
-| CI time | about 20 minutes | 10.9 min at commit 20a7bee (the release line) with the machine otherwise idle, 12.8 min at 23e22dc, 12.2 min at e1ff1fb and 13.3 min at 6b5540e, on the current machine beside flow and sign-off runs | CI trials |
+| CI time | about 20 minutes | 11 min at commit d021e60 with the top's unit benches added, beside a flow run, two DRC runs and the idle power check; 10.9 min at commit 20a7bee (the release line) with the machine otherwise idle, 12.8 min at 23e22dc, 12.2 min at e1ff1fb and 13.3 min at 6b5540e, on the current machine beside flow and sign-off runs | CI trials |
 
 ## Closed and open
 
@@ -118,7 +124,9 @@ Closed:
   sign-off's extraction in every mode with its loop, drive passes, clock
   trim passes (`flow/scripts/clock_trim.tcl`) and repair passes
   (`flow/scripts/eco_timing.tcl`), routing without overflow or
-  violations. Every sign-off check passes on the clean build.
+  violations. Every sign-off check passes on the clean build, and a
+  second build of the top from the same commits gave the same databases
+  and equal GDS layouts.
 - The reset path into the tiles in capture mode, which flat timing missed
   by 1.294 ns on the earlier machine's signed-off tile, is met by the
   tile's reset tree pass in the clean build (+0.286 ns).
@@ -126,8 +134,16 @@ Closed:
   with the same pins, and the port skew with the same registers
   (`make correlation`).
 - The ECO's diode pass gives antenna diodes to the gates that the routed
-  ECO adds on nets from the tiles, and each level's finish stage now
-  leaves a signed-off GDS as it is.
+  ECO adds on nets from the tiles, each in the next row beyond its gate so
+  that the router joins it on Metal2, and to the SRAM pins of
+  `flow/hesdin_bp/antenna_pins.txt`; each level's finish stage leaves a
+  signed-off GDS as it is.
+- Antenna at the tiles' boundary and inside the SRAMs: every top gate
+  that a tile drives has its diode joined no later than the tile's pin
+  (482 of 482), and the stricter antenna deck passes on the top's GDS.
+  The two gates that it had marked inside `u_fbank6` hang on `A_ADDR[7]`,
+  whose net reached its driver only over Metal5 (run record Rebuild on the
+  Current Machine, section 13).
 - `make signoff` builds and signs off the tile before it builds the top;
   `make handoff` ran on the final databases of the clean build and wrote
   every hand-off view, 29 files (`runs/handoff_manifest.txt`,
@@ -138,38 +154,38 @@ Closed:
   pairs, hold buffers, input diodes, clock gates, flat timing with skew,
   the stricter antenna deck and the correlation report (`make
   layout-checks`); four-state reset, scan shift and idle power (`make
-  sim-checks`). The strict antenna check's self-test runs in CI.
+  sim-checks`). The strict antenna check's self-test runs in CI, and so
+  do the top's unit benches with the SRAM pin checks of finding R6
+  (`make unit-top`).
 
-Open, with the own checks' misses in `signoff/pending`:
+Open:
 
-- Input diodes at the top: one of the 482 top gates that tile outputs
-  drive, `eco_drive1_10`, has its diode joined through Metal3 where the
-  tile's pin joins the gate through Metal2. The ECO's diode pass
-  (`5_11_diodes`) gave diodes to the 15 buffers that the earlier passes
-  had added without one; the router chose the layer of this last join.
-  The stricter deck marks none of these gates.
-- Stricter antenna deck: two gates inside `u_fbank6`, under its pin
-  `A_ADDR[2]`, read 225.6 against the 220 that may stand (limit 200),
-  from 85.9 on Metal2 and 136.6 on Metal4. The top's route of that net
-  has no Metal4, so the Metal4 share lies in the SRAM's own layout. A
-  diode that the diode pass put beside the pin, joined through Metal3,
-  left the figure as it was; why the deck does not count it was not
-  traced. Sign-off's antenna check and the kit's deck pass.
-- The top's main bench alone catches 24 of 30 mutants, against the 26
-  that a release counts. The six it misses leave every output port
+- The top's main bench alone catches 24 of 30 mutants in the whole run's
+  draw and 25 of 30 in the release run's (survivors 8, 11, 24, 28 and
+  29), against the 26 that a release counts. The mutants it misses leave
+  every output port
   unchanged in every cycle of all eleven runs, and their causes are read
   from the RTL (run record Top Seventh Pass, section 6); the design check
   refuses a bind into the main bench (run record Bench, Mutants and
   Coverage, section 9).
-- DRC of the top runs the kit's main rules only (`extra_rules = false` in
-  `signoff/hesdin_bp.toml`, as a release does above 10,000 cells).
+- DRC of the top in sign-off runs the kit's main rules only
+  (`extra_rules = false` in `signoff/hesdin_bp.toml`, as a release does
+  above 10,000 cells). The kit's own runner on the top's GDS gives no
+  marker in its 37 rule tables (592 rules, off-grid, angle, pin and
+  forbidden-layer rules among them); its extra rules had not finished
+  after three hours and have no result.
+- Density: neither level has metal fill, and the kit's density rules fail
+  on the top (Metal1 to Metal5 at 12.0% to 26.0% against a minimum of
+  35%, Activ 31.7% against 35%). The tile's density was not run.
 - Results repeat on one machine at the pinned thread counts, not across
   machines (the tile's wire length differed by 2.2% on the earlier
-  machine). On the current machine the tile repeats exactly; a repeat of
-  the top has not been made.
-- The SRAM pin checks of finding R6 and the smoke benches run in
-  `tests/unit/top`, outside sign-off and CI. Scan capture has not been
-  simulated.
+  machine). On the current machine both levels repeat exactly: a second
+  build of each from the same commit gave the same databases at every
+  stage, byte for byte but for the top's global route database, whose DEF
+  is identical, and equal GDS layouts (run record Rebuild on the Current
+  Machine, sections 3 and 12).
+- The SRAM pin checks of finding R6 and the smoke benches run in CI, not
+  in sign-off. Scan capture has not been simulated.
 - The locked limits give cells = 34000 (tile) and 26000 (top), twice the
   plan's estimates; they are used as locked.
 
@@ -177,12 +193,13 @@ Open, with the own checks' misses in `signoff/pending`:
 
 The project needs the machine's tools: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
-read_slang, Verilator, Python 3 with NumPy, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and
+the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test command: the model self-test, then side by side the sign-off checks lock, design, bench, mutants and coverage, and the tile through placement, `signoff --early` on both levels and the floorplan check, and the self-test of the strict antenna check |
+| `make ci` | the CI test command: the model self-test, then side by side the sign-off checks lock, design, bench, mutants and coverage, and the tile through placement, `signoff --early` on both levels and the floorplan check, the self-test of the strict antenna check, and `make unit-top` |
+| `make unit-top` | the top's smoke bench in Verilator and in four-state Icarus, the accumulate pipeline's bench, and the SRAM pin checker of the BIST run with the two broken copies of the RTL that it must catch (`tests/unit/top`) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make place` | both levels through placement |
 | `make -C flow judge` | placement repair, a global routing trial and the placement pictures |
