@@ -479,8 +479,9 @@ The pending list of sign-off holds no row.
        marker in its 37 rule tables, off-grid, angle, pin and
        forbidden-layer rules included. Its extra rules have no result
        (unfinished after three hours). The block has no metal fill, and
-       the density rules fail on the top: Metal1 to Metal5 at 12.0% to
-       26.0% and Activ at 31.7% against minimums of 35%.
+       the density rules fail on the top (Metal1 to Metal5 at 12.0% to
+       26.0%, Activ at 31.7%) and on the tile (Metal2 to Metal4 at 9.3% to
+       15.3%, Activ at 34.2%), against minimums of 35%.
      - top sign-off; the kit's DRC run on the top's GDS
    * - Antenna at the block's pins
      - the LEF carries no antenna areas (section 2.4)

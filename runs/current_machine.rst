@@ -816,7 +816,10 @@ GDS of section 13.
      - 25% to 70%
 
 The window rules (``M2Fil.h`` to ``M5Fil.h``, 40 markers each, and
-``M1Fil.h``, 13) fail as well. Neither level inserts fill; the kit's
+``M1Fil.h``, 13) fail as well. The tile's final GDS, run the same way
+(3 minutes), fails density on 12 rules with 20 markers: Activ 34.15%,
+Metal1 29.17%, Metal2 9.34%, Metal3 15.27%, Metal4 12.46%, and no
+Metal5 or TopMetal1, which the tile leaves to the top. Neither level inserts fill; the kit's
 filler script and a sign-off run again on the filled layouts would be
 needed, since fill changes the parasitics.
 
@@ -828,8 +831,7 @@ needed, since fill changes the parasitics.
   release (run record Top Seventh Pass, section 6).
 * The kit's extra DRC rules have no result on the top: their run had not
   finished after three hours (section 14).
-* Density fails on both levels' layouts without metal fill (section 14
-  gives the top's figures).
+* Density fails on both levels' layouts without metal fill (section 14).
 * The flow's finish stage no longer writes a GDS again, but an ECO pass
   that runs again still does, and each level must then be signed off
   again before the top.

@@ -625,6 +625,24 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - 177
      - fails on 13 rules: no metal fill; Metal1 to Metal5 at 12.0% to 26.0% against a minimum of 35%
+   * - kit's DRC runner, density
+     - bp_tile
+     - run_drc.py --density_only on the tile's final GDS
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - 20
+     - fails on 12 rules: no metal fill; Metal2 to Metal4 at 9.3% to 15.3%, Activ 34.15% against a minimum of 35%
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 68207a4, empty HOME, on the current machine
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 9 minutes, exit 0, beside the kit's extra DRC rules and a density run
 
 2. Records
 ==========

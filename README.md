@@ -85,7 +85,7 @@ clean checkouts. `runs/runs.rst` lists every run.
 | Antenna, stricter deck on the top's GDS | ratio 200, up to 220 may stand | pass, no gate over 200 (before the diode pass of commit d021e60: 2 gates at 225.6 inside `u_fbank6` on its pin `A_ADDR[7]`; on the seventh layout up to 1,709.7) | own check, clean build |
 | Clock gates with test enable on `scan_en` | every gate | 77 in the tile, 52 in the top, none inferred | own check, clean build |
 | Global routing overflow | 0 | tile 0, top 0 | flow, clean build |
-| Routing, DRC, LVS, antenna (sign-off) | clean | tile clean (density not checked); top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; the kit's runner: 37 rule tables clean, extra rules without a result after three hours, density fails without fill | tile and top sign-off, clean build; the kit's runner on the top |
+| Routing, DRC, LVS, antenna (sign-off) | clean | tile clean (density fails without fill); top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; the kit's runner: 37 rule tables clean, extra rules without a result after three hours, density fails without fill | tile and top sign-off, clean build; the kit's runner on the top |
 | Slew and capacitance | Liberty limits | pass at both levels in every mode and corner | tile and top sign-off, clean build |
 | Die area | 8,102,160 um2 (top), 1,033,500 um2 (tile) | both at their goals | tile and top sign-off, clean build |
 | Tile cells | 17,000 planned | 26,543 synthesized with REUSE_ENTRIES = 4, 30,600 placed with buffers and diodes | tile sign-off, clean build |
@@ -96,7 +96,7 @@ clean checkouts. `runs/runs.rst` lists every run.
 | Static IR drop | 1.5% per level | tile 0.039% VSS, 0.034% VDD; top 0.071% VSS, 0.055% VDD | tile and top sign-off, clean build |
 | Idle to full-load power | at most 15% | 2.26% at the typical corner, activity from the workload run's load and idle windows, final netlists and SPEF of both levels (2.25% on the seventh layout, 3.84% on the first-pass netlists) | own simulation check, clean build |
 | Scan shift through every chain | every chain | pass, 4 tile chains and 8 top chains on the final netlists | own simulation check, clean build |
-| CI time | about 20 minutes | 11 min at commit d021e60 with the top's unit benches added, beside a flow run, two DRC runs and the idle power check; 10.9 min at commit 20a7bee (the release line) with the machine otherwise idle, 12.8 min at 23e22dc, 12.2 min at e1ff1fb and 13.3 min at 6b5540e, on the current machine beside flow and sign-off runs | CI trials |
+| CI time | about 20 minutes | 9 min at commit 68207a4 and 11 min at commit d021e60 with the top's unit benches added, beside a flow run, two DRC runs and the idle power check; 10.9 min at commit 20a7bee (the release line) with the machine otherwise idle, 12.8 min at 23e22dc, 12.2 min at e1ff1fb and 13.3 min at 6b5540e, on the current machine beside flow and sign-off runs | CI trials |
 
 ## Closed and open
 
@@ -176,7 +176,8 @@ Open:
   after three hours and have no result.
 - Density: neither level has metal fill, and the kit's density rules fail
   on the top (Metal1 to Metal5 at 12.0% to 26.0% against a minimum of
-  35%, Activ 31.7% against 35%). The tile's density was not run.
+  35%, Activ 31.7% against 35%) and on the tile (Metal2 to Metal4 at 9.3%
+  to 15.3%, Activ 34.2%).
 - Results repeat on one machine at the pinned thread counts, not across
   machines (the tile's wire length differed by 2.2% on the earlier
   machine). On the current machine both levels repeat exactly: a second
