@@ -828,7 +828,12 @@ needed, since fill changes the parasitics.
 
 * The main bench alone catches 24 of 30 mutants at the top in the whole
   run's draw and 25 of 30 in the release run's, against 26 at a
-  release (run record Top Seventh Pass, section 6).
+  release (run record Top Seventh Pass, section 6). To see whether a
+  check of the specified update rate could catch one, the release run's
+  workload run was repeated with each survivor on (``test=workload.sh
+  ... +signoff_mutant=N`` from the run's bench folder): all five passed
+  with the unmutated design's figures, 10,462 cycles and an update rate
+  of 3.132, so no such check catches them.
 * The kit's extra DRC rules have no result on the top: their run had not
   finished after three hours (section 14).
 * Density fails on both levels' layouts without metal fill (section 14).
