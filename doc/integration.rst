@@ -478,7 +478,7 @@ The pending list of sign-off holds no row.
      - the kit's main rules pass in sign-off, and the kit's runner gives no
        marker in its 37 rule tables, off-grid, angle, pin and
        forbidden-layer rules included. Its extra rules have no result
-       (unfinished after three hours). The block has no metal fill, and
+       (stopped unfinished after 3 hours 10 minutes). The block has no metal fill, and
        the density rules fail on the top (Metal1 to Metal5 at 12.0% to
        26.0%, Activ at 31.7%) and on the tile (Metal2 to Metal4 at 9.3% to
        15.3%, Activ at 34.2%), against minimums of 35%.

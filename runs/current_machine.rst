@@ -773,9 +773,15 @@ GDS of section 13.
   of their layers) ran 592 rules in about 2.5 hours at two parts and
   gave no marker.
 * Extra rules (``sg13g2_maximal.drc``): no result. The deck runs as one
-  process on one core; after three hours, with 8 GB resident, it had not
-  logged its first rule, and it was still running when this record was
-  written.
+  process on one core and logs nothing until it ends; after 3 hours 10
+  minutes, with 8 GB resident, it had not ended and was stopped. On the
+  first routed top, two of these decks had run for over eight hours
+  without finishing (``signoff/hesdin_bp.toml``).
+* The kit's runner then printed ``KLayout DRC Check Passed: No DRC
+  violations detected in the layout`` and exited 0, although the part
+  with the extra rules had failed with ``CalledProcessError`` and wrote
+  no report. Its last line is therefore no verdict on the extra rules;
+  the table results above are read from their 37 reports.
 * Density: fails, as a layout without metal fill must. The run took 25
   minutes and gave 177 markers on 13 rules. The global densities are
   below.
@@ -834,8 +840,8 @@ needed, since fill changes the parasitics.
   ... +signoff_mutant=N`` from the run's bench folder): all five passed
   with the unmutated design's figures, 10,462 cycles and an update rate
   of 3.132, so no such check catches them.
-* The kit's extra DRC rules have no result on the top: their run had not
-  finished after three hours (section 14).
+* The kit's extra DRC rules have no result on the top: their run was
+  stopped unfinished after 3 hours 10 minutes (section 14).
 * Density fails on both levels' layouts without metal fill (section 14).
 * The flow's finish stage no longer writes a GDS again, but an ECO pass
   that runs again still does, and each level must then be signed off

@@ -615,7 +615,7 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - not compared
      - 0 in 37 tables
-     - 592 rules of the tables, offgrid, angle, pin and forbidden included, give no marker; the extra rules (sg13g2_maximal.drc) had not finished after three hours and have no result
+     - 592 rules of the tables, offgrid, angle, pin and forbidden included, give no marker; the extra rules (sg13g2_maximal.drc) were stopped unfinished after 3 h 10 min and have no result; the runner's closing line then claimed a pass and its exit code was 0, which is not taken as one
    * - kit's DRC runner, density
      - hesdin_bp
      - run_drc.py --density_only on the top's final GDS (commit d021e60)

@@ -85,7 +85,7 @@ clean checkouts. `runs/runs.rst` lists every run.
 | Antenna, stricter deck on the top's GDS | ratio 200, up to 220 may stand | pass, no gate over 200 (before the diode pass of commit d021e60: 2 gates at 225.6 inside `u_fbank6` on its pin `A_ADDR[7]`; on the seventh layout up to 1,709.7) | own check, clean build |
 | Clock gates with test enable on `scan_en` | every gate | 77 in the tile, 52 in the top, none inferred | own check, clean build |
 | Global routing overflow | 0 | tile 0, top 0 | flow, clean build |
-| Routing, DRC, LVS, antenna (sign-off) | clean | tile clean (density fails without fill); top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; the kit's runner: 37 rule tables clean, extra rules without a result after three hours, density fails without fill | tile and top sign-off, clean build; the kit's runner on the top |
+| Routing, DRC, LVS, antenna (sign-off) | clean | tile clean (density fails without fill); top routing, LVS (11 of 11), antenna and the kit's main DRC rules (590 rules, no marker) pass; the kit's runner: 37 rule tables clean, extra rules stopped unfinished after 3 h 10 min, density fails without fill | tile and top sign-off, clean build; the kit's runner on the top |
 | Slew and capacitance | Liberty limits | pass at both levels in every mode and corner | tile and top sign-off, clean build |
 | Die area | 8,102,160 um2 (top), 1,033,500 um2 (tile) | both at their goals | tile and top sign-off, clean build |
 | Tile cells | 17,000 planned | 26,543 synthesized with REUSE_ENTRIES = 4, 30,600 placed with buffers and diodes | tile sign-off, clean build |
@@ -172,12 +172,16 @@ Open:
   (`extra_rules = false` in `signoff/hesdin_bp.toml`, as a release does
   above 10,000 cells). The kit's own runner on the top's GDS gives no
   marker in its 37 rule tables (592 rules, off-grid, angle, pin and
-  forbidden-layer rules among them); its extra rules had not finished
-  after three hours and have no result.
+  forbidden-layer rules among them); its extra rules were stopped
+  unfinished after 3 hours 10 minutes and have no result. The runner
+  then printed a pass and exited 0 although that part had failed, so its
+  closing line is not read as a verdict.
 - Density: neither level has metal fill, and the kit's density rules fail
   on the top (Metal1 to Metal5 at 12.0% to 26.0% against a minimum of
   35%, Activ 31.7% against 35%) and on the tile (Metal2 to Metal4 at 9.3%
-  to 15.3%, Activ 34.2%).
+  to 15.3%, Activ 34.2%). Sign-off checks density once fill is added to each level's
+  GDS in its top cell (`density = true` under `[decks]`); the flow has no
+  fill stage yet, and fill would need both levels signed off again.
 - Results repeat on one machine at the pinned thread counts, not across
   machines (the tile's wire length differed by 2.2% on the earlier
   machine). On the current machine both levels repeat exactly: a second
