@@ -72,8 +72,8 @@ clean checkouts. `runs/runs.rst` lists every run.
 | Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.269 ns, top +0.074 ns in func and capture; every mode and corner met | tile and top sign-off, clean build |
 | Hold, slow, typical and fast | >= 0 | tile +0.225 ns slow, +0.098 ns typical, +0.031 ns fast; top +0.100 ns slow, +0.109 ns typical, +0.051 ns fast | tile and top sign-off, clean build |
 | Flat timing across the levels | no negative slack | pass in every mode and corner: setup +0.048 ns slow, hold +0.100 ns slow and +0.051 ns fast; reset path into the tiles +0.286 ns in capture | own check, clean build |
-| Skew across top and tiles | 0.6 ns | 0.515 ns slow (2.754 to 3.269 ns), 0.325 ns fast | own check, clean build |
-| Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 2.841 ns, the mean of the `clk` port registers (1.821 ns typical, 1.252 ns fast) | top sign-off, clean build |
+| Skew across top and tiles | 0.6 ns | 0.515 ns slow (2.754 to 3.269 ns), 0.324 ns fast | own check, clean build |
+| Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 2.840 ns, the mean of the `clk` port registers (1.821 ns typical, 1.252 ns fast) | top sign-off, clean build |
 | Port skew at `clk` | 0.5 ns (1.2 ns in shift) | 0.273 ns slow, 0.233 ns typical, 0.204 ns fast, the same in shift; `axil_clk` 0.022 ns | top sign-off, clean build |
 | Clock slew | 150 ps at the typical corner | tile 73.4 ps, top 114.8 ps | tile and top sign-off, clean build |
 | Flow against sign-off | within 50 ps, same pins | setup and hold within 8 ps at both levels, no slew or capacitance pin at either side; port skew, worst register and register count equal at both levels | top: the diode pass's last round against the whole run; tile: a report-only ECO pass on a copy of the final database (`runs/correlation_*.txt`) |
