@@ -827,7 +827,12 @@ The window rules (``M2Fil.h`` to ``M5Fil.h``, 40 markers each, and
 Metal1 29.17%, Metal2 9.34%, Metal3 15.27%, Metal4 12.46%, and no
 Metal5 or TopMetal1, which the tile leaves to the top. Neither level inserts fill; the kit's
 filler script and a sign-off run again on the filled layouts would be
-needed, since fill changes the parasitics.
+needed, since fill changes the parasitics. As a first trial the kit's
+fill script (``libs.tech/klayout/tech/scripts/filler.py``, run with
+``klayout -n sg13g2 -zz`` on a copy of the tile's GDS) ran its Activ,
+GatPoly, Metal and TopMetal steps in 3.3 minutes and exited 0, but the
+GDS it wrote holds no shape on any fill datatype: in batch mode it adds
+nothing. A fill stage therefore needs a script of its own.
 
 15. Open
 ========
