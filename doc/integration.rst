@@ -406,10 +406,11 @@ The controller must keep these rules:
 * ``bist_men`` is 0 for two cycles before and two cycles after each change
   of ``bist_en``.
 * An access presented in cycle n reaches the SRAM pins in cycle n + 1.
-* The read-back latency is 5 cycles: read data appears on ``bist_dout`` five
-  cycles after the cycle in which the read's inputs are presented, and it
-  stays there until ``bist_sel`` names another SRAM or that SRAM is read
-  again.
+* Reads may follow each other in consecutive cycles, to any SRAM and port.
+  Each read's data appears on ``bist_dout`` five cycles after it is
+  presented and stays until the next read's data or a change of
+  ``bist_sel`` reaches ``bist_dout``, also five cycles after it is
+  presented.
 * While ``bist_en`` is on, both streams are held off and no functional SRAM
   access is issued.
 

@@ -144,9 +144,10 @@ in bits 15:0. Samples are signed 16-bit. ``fp_tlast`` is 1 on beat 262 only.
 
 A view whose ``fp_tlast`` comes early (on a beat before 262) or late (not on
 beat 262) is discarded. A late view ends at the next ``fp_tlast``, and the
-feeder takes the following beat as beat 0 of the next view. A discarded view
-sets IRQ_STATUS.FRAME, is counted in VIEW_COUNTS and counts toward the
-block's view count, so the source stays aligned with the block. Its samples
+feeder takes the following beat as beat 0 of the next view. A view is counted, and
+sets FRAME or GEOM, at the handshake of the ``fp_tlast`` beat that ends it.
+A discarded view sets IRQ_STATUS.FRAME, is counted in VIEW_COUNTS and counts
+toward the block's view count, so the source stays aligned with the block. Its samples
 never reach the tiles.
 
 A view with P02 or P22 nonzero is processed as if both were zero and sets
@@ -198,9 +199,11 @@ Index   Word
         in 15:0, other bits ignored by the tile
 ======  ==========================================================================
 
-The tile stores the words as the parameters of its next view. The sequencer
+The tile stores the words as the parameters of its next view. The words may
+come in any order, and the tile stores each by its index. The sequencer
 sends all eight words before the view's GO command and sends the next set
-only after that GO.
+only after that GO, and only while at most one view is outstanding, because
+a tile holds one set of next-view parameters.
 
 5.2 GO Command
 --------------
@@ -410,10 +413,12 @@ An access presented in cycle n thus reaches the macro's pins in cycle
 n + 1 and is taken by the macro at the end of that cycle.
 ``bist_dout`` is the selected port's DOUT, registered beside its SRAM,
 then gathered with the other banks of its column into a column register,
-and then selected and registered again. Read data appears on ``bist_dout``
-five cycles after the cycle in which the read's inputs are presented, and
-stays there until ``bist_sel`` names another SRAM or that SRAM is read
-again. BIST_MEN of every SRAM is forced to 0 in the cycle before and the
+and then selected and registered again. Reads may follow each other in
+consecutive cycles, to any SRAM and port. Each read's data appears on
+``bist_dout`` five cycles after the cycle in which the read's inputs are
+presented, and stays until the next read's data or a change of
+``bist_sel`` reaches ``bist_dout``, also five cycles after it is
+presented. BIST_MEN of every SRAM is forced to 0 in the cycle before and the
 cycle after each change of the registered ``bist_en``. The controller must
 therefore keep ``bist_men`` at 0 for two cycles before and two cycles after
 each change of ``bist_en``. ``bist_en`` may change only while the block is
@@ -469,7 +474,9 @@ core logic is in reset returns OKAY and has no effect.
 
 After the reset ends, no block is active, IRQ_STATUS is 0x10 and ``irq`` is 1
 only if IRQ_ENABLE.RESET is 1. A port may be used from the first cycle after
-the logic behind it leaves reset. The minimum reset length and the number of
+the logic behind it leaves reset. A START whose write handshake is at the
+first ``axil_clk`` edge after the ``clk`` edge at which the core logic leaves
+reset, or later, is accepted. The minimum reset length and the number of
 cycles each reset takes to enter and leave are given in Hesdin-BP
 Specification, section 8.3.
 

@@ -26,8 +26,10 @@ The design has two levels. The top level ``hesdin_bp`` contains four
 instances of the hardened tile ``bp_tile`` (``u_tile0`` to ``u_tile3``, west
 to east) and twelve two-port 256x32 SRAMs. Tile t covers block x from
 4(t mod 2) and block y from 4(t div 2). Its reuse buffer size is the tile
-parameter ``REUSE_ENTRIES`` (4 to 16, default 8), which is set after the
-first synthesis and never overridden at the top.
+parameter ``REUSE_ENTRIES``, which the requirements allow from 4 to 16. The
+tile is built with four entries, its default, and the top never overrides
+it, so the cell, layout and rate figures of this document are for four
+entries.
 
 The following sizes are first estimates, to be replaced by synthesis results.
 
@@ -177,8 +179,7 @@ acc                   signed 32              0                saturated
 The weight scale k exists because (1/W)^2 rounds to zero in Q8.16 at any
 usable depth. The product I*wt stays below 2^39, so C never overflows its 24
 bits. The rule W >= 128 keeps s at zero or above, so m is always Wq shifted
-right. With k = 11 the weight saturates only at W = 128 itself, where
-(2^11/128)^2 = 256 is just out of range.
+right. With k = 11 the weight never saturates. At W = 128 it is 2^24 - 2.
 
 4. Tile Pipeline
 ================
@@ -307,8 +308,7 @@ beats. The remaining 13,107 - 263 - 20 - 512 = 12,312 cycles give 384.75,
 about 385, cycles per view. A tile updates its 256 voxels of a view in 256
 cycles at peak, so it must keep 256 / 385 = 66.5% of its peak rate through
 column setup, arbitration losses and view changes. The feeder needs 263 of
-the 385 cycles, so the footprint stream does not limit the rate. The figure
-assumes a reuse buffer of eight entries.
+the 385 cycles, so the footprint stream does not limit the rate.
 
 8. Clocks and Resets
 ====================
