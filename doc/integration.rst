@@ -402,7 +402,9 @@ Port            Dir   Width  Use
 The controller must keep these rules:
 
 * ``bist_en`` changes only while the block is idle, with STATUS.BUSY and
-  STATUS.DRAINING both 0.
+  STATUS.DRAINING both 0. A START is refused once ``bist_en`` has been 1 at
+  the ``clk`` edge before the edge at which the START is decided, and the
+  block counts as busy from that edge (Hesdin-BP Interface, section 9.4).
 * ``bist_men`` is 0 for two cycles before and two cycles after each change
   of ``bist_en``.
 * An access presented in cycle n reaches the SRAM pins in cycle n + 1.

@@ -378,8 +378,10 @@ The core logic reset clears DONE, FRAME, GEOM and DEPTH and sets RESET.
 ---------
 
 A write to CTRL with bit 0 at 1 is accepted with OKAY only when the core
-logic is out of reset, BUSY is 0 and VIEWS is not 0. Otherwise it returns
-SLVERR and has no effect. A write with bit 0 at 0 does nothing and returns
+logic is out of reset, BUSY is 0, VIEWS is not 0 and BIST mode is off.
+Otherwise it returns SLVERR and has no effect. The write is decided at the
+``axil_clk`` edge after which ``axil_bvalid`` rises for it, and BIST mode
+counts as on when ``bist_en`` was 1 at the ``clk`` edge before that edge. A write with bit 0 at 0 does nothing and returns
 OKAY. An accepted START copies ORIGIN_XY, ORIGIN_Z, VIEWS and WSHIFT into the
 core, clears VIEW_COUNTS and the view count in STATUS, sets BUSY and makes
 the feeder ready for the block's first view. Later writes to those four
@@ -422,7 +424,10 @@ presented. BIST_MEN of every SRAM is forced to 0 in the cycle before and the
 cycle after each change of the registered ``bist_en``. The controller must
 therefore keep ``bist_men`` at 0 for two cycles before and two cycles after
 each change of ``bist_en``. ``bist_en`` may change only while the block is
-idle, with STATUS.BUSY and STATUS.DRAINING both 0.
+idle, with STATUS.BUSY and STATUS.DRAINING both 0. For this rule a block is
+busy from the ``axil_clk`` edge at which its START is decided (section 9.4).
+A rise of ``bist_en`` at an earlier ``clk`` edge therefore refuses the
+START, and a rise at that edge or later breaks the rule.
 
 12. Scan and Test Modes
 =======================
@@ -519,7 +524,8 @@ listed below.
        streams off. If ``bist_en`` changes during a block, that block's
        results are undefined.
    * - CTRL
-     - START while BUSY, or while the core logic is in reset
+     - START while BUSY, while the core logic is in reset or while BIST mode
+       is on (section 9.4)
      - SLVERR, no effect.
    * - ORIGIN_XY, ORIGIN_Z, VIEWS, WSHIFT
      - a write during a block
