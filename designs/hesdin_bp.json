@@ -14,7 +14,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=framing", "+test=edges", "+test=saturate", "+test=registers", "+test=resets", "+test=wake", "+test=boundary", "+test=bist", "+test=two_blocks"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=framing", "+test=edges", "+test=saturate", "+test=registers", "+test=resets", "+test=wake", "+test=boundary", "+test=bist", "+test=two_blocks", "+test=status_rules"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hesdin_model.py",

@@ -436,6 +436,10 @@ The modes are set by ``scan_en`` and ``test_mode`` as given in Hesdin-BP
 Specification, section 9.1. In ``shift`` every clock gate is open and the
 chains shift on ``clk`` and ``axil_clk`` at 40 ns. In ``test_mode`` the
 reset synchronizers pass ``rst_n`` and ``axil_rst_n`` straight through. The
+registers that drive a port or are read in the other domain (Hesdin-BP
+Specification, section 8.2) then clear at the first edge of their clock at
+which a reset port is low, and the other registers at once. ``irq`` thus
+falls at the first ``clk`` edge at which ``rst_n`` is low. The
 tile chains enter on ``scan_in[3:0]``, pass through ``u_tile0`` to
 ``u_tile3`` and leave on ``scan_out[3:0]``. The top's chains use
 ``scan_in[7:4]`` and ``scan_out[7:4]``.

@@ -336,16 +336,39 @@ Each reset port is active low and passes through its own two-stage
 synchronizer (``u_core_rst_sync`` on ``clk`` for ``rst_n``,
 ``u_axil_rst_sync`` on ``axil_clk`` for ``axil_rst_n``). Both stages sample
 the port with no asynchronous clear, so assertion and release both take
-effect on an edge of the domain's own clock. A register that drives the
-other domain therefore changes only on its own clock edge, where static
-timing covers it. In ``test_mode`` each synchronizer passes its port
-straight through.
+effect on an edge of the domain's own clock. In ``test_mode`` each
+synchronizer passes its port straight through.
 
-The core logic reset is a ``clk`` register that is asserted while either
-synchronizer output is asserted. It drives the tiles' ``rst_n``, which the
-tiles may use as an asynchronous clear because it changes only on ``clk``
-edges. The AXI4-Lite domain is reset only by ``axil_rst_n``. The effect of
-each reset is listed below.
+The core logic reset is a ``clk`` register (``core_rst_q``) that is asserted
+while either synchronizer output is asserted. It is the asynchronous clear
+of the core's registers and drives the tiles' ``rst_n``. The AXI4-Lite
+domain is reset only by ``axil_rst_n``.
+
+A register cleared asynchronously changes when the clear arrives through
+the reset tree, at no clock edge. The registers that drive a port or are
+read in the other domain therefore take the reset through D and have no
+asynchronous clear. They are listed below. Each domain's synchronous clear
+is asserted one edge of its clock ahead of the asynchronous one and
+released with it, so these registers enter and leave reset at the same
+edges as the rest of their domain. In ``test_mode`` the synchronous clears
+follow the reset ports, and these registers clear at the first edge of
+their clock at which a port is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Clear
+     - Registers
+   * - Core, from ``core_sync_n`` and ``axil_rst_sync_n`` ahead of
+       ``core_rst_q``
+     - ``fp_tready`` and the feeder's gate enable, ``dr_tvalid``, ``dr_tlast``
+       and every control register of the drain, ``irq`` and IRQ_STATUS, the
+       block state and the view counts
+   * - AXI4-Lite, from both stages of ``u_axil_rst_sync``
+     - every register of the register file
+
+The effect of each reset is listed below.
 
 .. list-table::
    :header-rows: 1

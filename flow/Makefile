@@ -147,14 +147,19 @@ tile-fill:
 # Each corner is written in a session of its own, so that the fast view
 # keeps the fast clock-to-output times. The constraints are read without
 # port drivers and with the scan controls free (see bp_tile.sdc). The
-# hand-off views come from the routed tile; the placed views let the
-# top's synthesis and placement run in CI.
+# final views, which the top's sign-off and the hand-off read, come from
+# sign-off's export of the final database and its extraction at each
+# corner's RC; the layout views that the top's flow reads come from the
+# flow's nominal extraction, and the placed views let the top's synthesis
+# and placement run in CI.
 # A view that comes out equal to the one in place is not copied, so that
 # the top's synthesis, which reads the tile's Liberty, does not start again.
+# $(1) database, $(2) level's flow call, $(3) view folder, $(4) sign-off
+# export or empty
 define WRITE_VIEWS
 	for corner in slow fast typ; do \
 	    rm -rf $(3)/staging; \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(3)/staging VIEW_SOURCE=$(1) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(3)/staging VIEW_SOURCE=$(1) VIEW_SIGNOFF=$(4) \
 	    SDC_NO_DRIVERS=1 SDC_SCAN_FREE=1 \
 	    $(2) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
 	        RUN_LOG_NAME_STEM=views_$(1)_$$corner || exit 1; \
@@ -165,19 +170,20 @@ define WRITE_VIEWS
 	rm -rf $(3)/staging
 endef
 tile-views: tile-eco
-	$(call WRITE_VIEWS,6_layout,$(TILE),$(TILE_LAYOUT_VIEWS))
-	$(call WRITE_VIEWS,6_final,$(TILE),$(TILE_VIEWS))
+	$(call WRITE_VIEWS,6_layout,$(TILE),$(TILE_LAYOUT_VIEWS),)
 	$(MAKE) tile-clock
+	$(call WRITE_VIEWS,6_final,$(TILE),$(TILE_VIEWS),$(TILE_CLOCK_SIGNOFF))
 
 # The tile's clock insertion from its pin at the slow corner, which the
 # top's clock balance and trim read (hesdin_bp/config.mk), measured on
-# sign-off's export and extraction of the final tile. The reset tree pass
-# leaves the clock tree as it is.
+# sign-off's export and extraction of the final tile, which the final
+# views read too. The reset tree pass leaves the clock tree as it is.
 TILE_CLOCK_SIGNOFF = $(PROJECT_DIR)/build/signoff/bp_tile_clock
 TILE_CLOCK_FILE    = $(TILE_LAYOUT_VIEWS)/clock_insertion.mk
 
 tile-clock:
-	test $(TILE_CLOCK_FILE) -nt $(TILE_DIR)/6_final.odb || { \
+	test $(TILE_CLOCK_FILE) -nt $(TILE_DIR)/6_final.odb && \
+	    test $(TILE_CLOCK_SIGNOFF)/parasitics/slow_1p08V_125C.spef -nt $(TILE_DIR)/6_final.odb || { \
 	    cd $(PROJECT_DIR) && \
 	    signoff run signoff/bp_tile.toml --only parasitics --out $(TILE_CLOCK_SIGNOFF) -j 2 \
 	        > $(BUILD_DIR)/bp_tile/clock_insertion.log 2>&1 && \
@@ -189,8 +195,8 @@ tile-clock:
 
 # In CI the placed tile is also the tile that the top's early sign-off reads
 tile-views-placed: tile-place
-	$(call WRITE_VIEWS,3_place,$(TILE),$(TILE_LAYOUT_VIEWS))
-	$(call WRITE_VIEWS,3_place,$(TILE),$(TILE_VIEWS))
+	$(call WRITE_VIEWS,3_place,$(TILE),$(TILE_LAYOUT_VIEWS),)
+	$(call WRITE_VIEWS,3_place,$(TILE),$(TILE_VIEWS),)
 
 # ----------------------------------------------------------------------
 # Top
@@ -267,11 +273,18 @@ top-fill:
 	    FILL_KEEPOUT="$(SRAM_MASTER)=Metal1,Metal2,Metal3,Metal4,Metal5 bp_tile=Metal1,Metal2,Metal3,Metal4")
 
 # The top's own hand-off views, one corner a session like the tile's,
-# with the same SDC settings
-TOP_VIEWS = $(BUILD_DIR)/hesdin_bp/views
+# with the same SDC settings, from sign-off's export of the final top. The
+# tiles in it are timed by their final views.
+TOP_VIEWS         = $(BUILD_DIR)/hesdin_bp/views
+TOP_VIEWS_SIGNOFF = $(PROJECT_DIR)/build/signoff/hesdin_bp_views
 
 top-views: top-eco
-	$(call WRITE_VIEWS,6_final,$(TOP),$(TOP_VIEWS))
+	test $(TOP_VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef -nt $(TOP_DIR)/6_final.odb || { \
+	    cd $(PROJECT_DIR) && \
+	    signoff run signoff/hesdin_bp.toml --only parasitics --out $(TOP_VIEWS_SIGNOFF) -j 2 \
+	        > $(BUILD_DIR)/hesdin_bp/views_export.log 2>&1; } || \
+	    { tail -n 20 $(BUILD_DIR)/hesdin_bp/views_export.log; exit 1; }
+	$(call WRITE_VIEWS,6_final,$(TOP) TILE_VIEWS=$(TILE_VIEWS),$(TOP_VIEWS),$(TOP_VIEWS_SIGNOFF))
 
 # Pictures of the final layouts for the run records
 routed-images:

@@ -285,10 +285,91 @@ foreach pin $pins {
 set skew [expr {$latest - $earliest}]
 
 # ----------------------------------------------------------------------
+# Paths through asynchronous clears
+# ----------------------------------------------------------------------
+
+# OpenSTA leaves the clear-to-output arcs of registers out unless
+# sta_preset_clear_arcs_enabled is set, so a path from a reset through an
+# asynchronous clear has no check of its own. With the arcs followed, such
+# paths that end at a port or at a register of the other clock are held to
+# their budgets. Those that end at a register of their own clock are given
+# for information: that register is held by the same reset, takes it
+# through D at the same edge, or has no reset and no defined value until
+# written.
+# Clear pins and data pins of the registers of one clock. A clear pin is
+# also a recovery endpoint, which the main checks time, so the data pins
+# leave it out.
+proc register_pins {clock kind} {
+    set kept {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered]] {
+        set name [get_property $pin lib_pin_name]
+        set clear [expr {$name in {RESET_B SET_B}}]
+        if {$kind eq "clear" ? $clear : !$clear && [get_property $pin direction] eq "input"
+                && $name ni {CLK GATE}} {
+            lappend kept $pin
+        }
+    }
+    if {[llength $kept] == 0} {
+        cannot_run "no $kind pins of the registers of $clock"
+    }
+    return $kept
+}
+set core_clears [register_pins clk clear]
+set axil_clears [register_pins axil_clk clear]
+set core_data   [register_pins clk data]
+set axil_data   [register_pins axil_clk data]
+set sta_preset_clear_arcs_enabled 1
+
+# Worst path among those that the options select: slack, endpoint and
+# startpoint, or "none" where no such path exists
+proc clear_worst {side args} {
+    set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -sort_by_slack]
+    set worst none
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {![string is double -strict $slack]} {
+            cannot_run "clear-arc path without a slack"
+        }
+        if {$worst eq "none" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $end endpoint]] \
+                           [get_full_name [get_property $end startpoint]]]
+        }
+    }
+    return $worst
+}
+
+# Each group is named by the clock of the cleared register and of the end
+set clear_groups [list \
+    ports         held [list -through [concat $core_clears $axil_clears] -to [all_outputs]] \
+    clk_to_axil   held [list -through $core_clears -to $axil_data] \
+    axil_to_clk   held [list -through $axil_clears -to $core_data] \
+    clk_to_clk    info [list -through $core_clears -to $core_data] \
+    axil_to_axil  info [list -through $axil_clears -to $axil_data]]
+set clear_lines  {}
+set clear_misses {}
+foreach {group use options} $clear_groups {
+    foreach side {max min} {
+        set worst [clear_worst $side {*}$options]
+        set check [dict get {max setup min hold} $side]
+        if {$worst eq "none"} {
+            lappend clear_lines [format "clear arcs   %-12s %-5s no path (%s)" $group $check $use]
+            continue
+        }
+        lassign $worst slack end start
+        lappend clear_lines [format "clear arcs   %-12s %-5s slack %8.3f ns at %s from %s (%s)" \
+                                 $group $check $slack $end $start $use]
+        if {$use eq "held" && $slack < 0} {
+            lappend clear_misses [format "clear-arc %s slack %.3f ns, %s to %s" $check $slack $group $end]
+        }
+    }
+}
+set sta_preset_clear_arcs_enabled 0
+
+# ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
 
-set misses {}
+set misses $clear_misses
 if {$setup_wns < 0} {
     lappend misses [format "setup slack %.3f ns" $setup_wns]
 }
@@ -310,6 +391,9 @@ puts [format "clock spread %.3f ns over %d register clock pins (%d in tiles), %.
           $skew [llength $pins] $in_tiles $earliest $earliest_pin $latest $latest_pin]
 dict for {level bounds} $range {
     puts [format "arrival %-5s %.3f to %.3f ns" $level {*}$bounds]
+}
+foreach line $clear_lines {
+    puts $line
 }
 foreach text $misses {
     puts "MISS $text"

@@ -52,6 +52,7 @@ module hesdin_bp_tb;
     localparam int DRAIN_GAP_LIMIT  = 4000;
     localparam int AXIL_TIMEOUT     = 400;
     localparam int IRQ_LATENCY      = 16;
+    localparam int STATUS_READS     = 10;
     localparam real RATE_TARGET     = 2.5;
 
     localparam int RESET_CORE      = 0;
@@ -74,6 +75,7 @@ module hesdin_bp_tb;
     localparam string CASE_BOUNDARY_FLAT = "boundary_flat";
     localparam string CASE_CONTENTION    = "contention";
     localparam string CASE_FAR_ORIGIN    = "far_origin";
+    localparam string CASE_ONE_BEAT      = "one_beat";
 
     typedef struct {
         string       name;
@@ -241,6 +243,36 @@ module hesdin_bp_tb;
 
     always @(posedge axil_clk)
         axil_settle <= axil_rst_n ? ((axil_settle < 1000) ? axil_settle + 1 : axil_settle) : 0;
+
+    // Register port handshakes, the rise of bvalid and the first clk edge
+    // that samples bist_en at 1, each numbered by the cycle count after it
+    longint unsigned aw_edge        = 0;
+    longint unsigned w_edge         = 0;
+    longint unsigned ar_edge        = 0;
+    longint unsigned r_edge         = 0;
+    longint unsigned bvalid_edge    = 0;
+    longint unsigned bist_rise_edge = 0;
+    logic            bvalid_before  = 1'b0;
+    logic            bist_before    = 1'b0;
+
+    always @(posedge check_clk) begin
+        if (axil_clk === 1'b0) begin
+            if (axil_awvalid && axil_awready === 1'b1)
+                aw_edge = cycle + 1;
+            if (axil_wvalid && axil_wready === 1'b1)
+                w_edge = cycle + 1;
+            if (axil_arvalid && axil_arready === 1'b1)
+                ar_edge = cycle + 1;
+            if (axil_rvalid === 1'b1 && axil_rready)
+                r_edge = cycle + 1;
+        end
+        if (axil_bvalid === 1'b1 && bvalid_before !== 1'b1)
+            bvalid_edge = cycle;
+        if (bist_en && !bist_before)
+            bist_rise_edge = cycle + 1;
+        bvalid_before = axil_bvalid;
+        bist_before   = bist_en;
+    end
 
     // Protocol checks pause from a reset's fall until the design is out of it
     logic stream_check_enable;
@@ -496,6 +528,36 @@ module hesdin_bp_tb;
         note($sformatf("case %0s: %0d views (%0d accepted, %0d discarded), %0d footprint beats, IRQ bits 0x%02h",
                        name, c.views, c.accepted, c.discarded, c.fp_beats, c.irq_bits));
         case_cache[name] = c;
+    endtask
+
+    // One view of a single beat with tlast, discarded, so the block drains
+    // zeros
+    task automatic get_one_beat_case(output case_t c);
+        if (case_cache.exists(CASE_ONE_BEAT)) begin
+            c = case_cache[CASE_ONE_BEAT];
+            return;
+        end
+        if (fp_used + 1 > FP_CAPACITY || dr_used + DRAIN_BEATS > DR_CAPACITY)
+            abort_run("case one_beat does not fit the bench's store");
+
+        c.name      = CASE_ONE_BEAT;
+        c.origin_xy = '0;
+        c.origin_z  = '0;
+        c.views     = 32'd1;
+        c.wshift    = '0;
+        c.irq_bits  = IRQ_FRAME | IRQ_DONE;
+        c.accepted  = 32'd0;
+        c.discarded = 32'd1;
+        c.fp_beats  = 1;
+        c.fp_base   = fp_used;
+        c.dr_base   = dr_used;
+
+        fp_memory[c.fp_base] = {3'b0, 1'b1, 64'h0123_4567_89AB_CDEF};
+        for (int i = 0; i < DRAIN_BEATS; i++)
+            dr_memory[c.dr_base + i] = '0;
+        fp_used = fp_used + 1;
+        dr_used = dr_used + DRAIN_BEATS;
+        case_cache[CASE_ONE_BEAT] = c;
     endtask
 
     // Expected IRQ_STATUS after a block that started from a cleared status
@@ -923,6 +985,7 @@ module hesdin_bp_tb;
 
     int          dr_ready_percent  = 100;
     bit          dr_hold           = 1'b0;
+    int          dr_hold_after     = -1;
     bit          drain_armed       = 1'b0;
     bit          drain_check_data  = 1'b0;
     int          drain_base        = 0;
@@ -986,7 +1049,7 @@ module hesdin_bp_tb;
     initial begin : drain_monitor
         forever begin
             @(negedge clk);
-            if (dr_hold)
+            if (dr_hold || (dr_hold_after >= 0 && drain_beats >= dr_hold_after))
                 dr_tready = 1'b0;
             else if (dr_ready_percent >= 100)
                 dr_tready = 1'b1;
@@ -1223,9 +1286,12 @@ module hesdin_bp_tb;
     // START write with an action a given number of clk falling edges after
     // the point where its handshake is decided. For a reset, offsets 0 and 1
     // fall in the two clk cycles of the handshake's axil_clk cycle, 2 and 3
-    // in the two of the next one, while the START crosses into clk.
+    // in the two of the next one, while the START crosses into clk. A rise
+    // of bist_en at offset k is first sampled k - 1 clk edges after the
+    // handshake's axil_clk edge.
     localparam int ACTION_STREAM = 0;
     localparam int ACTION_RESET  = 1;
+    localparam int ACTION_BIST   = 2;
 
     task automatic start_with_action(input  int         action,
                                      input  int         offset,
@@ -1259,6 +1325,8 @@ module hesdin_bp_tb;
                         repeat (offset) @(negedge clk);
                         if (action == ACTION_STREAM)
                             fp_start(c);
+                        else if (action == ACTION_BIST)
+                            bist_en = 1'b1;
                         else
                             reset_pulse(kind, MIN_RESET_CLK, 1'b0);
                     end
@@ -2015,9 +2083,10 @@ module hesdin_bp_tb;
             check_block_end(short_case, short_case.fp_beats, what);
         end
 
-        // In test_mode rst_n reaches the core without the synchronizer, so
-        // irq falls before the next clk edge and rises at the first edge
-        // after the release. Outside test_mode each takes three edges.
+        // In test_mode rst_n reaches the core without the synchronizer and
+        // irq is cleared through D, so irq falls at the first clk edge at
+        // which rst_n is low and rises at the first edge after the release.
+        // Outside test_mode each takes three edges.
         what = "resets test_mode";
         reset_pulse(RESET_CORE, MIN_RESET_CLK, 1'b0);
         wait_cycles(8);
@@ -2035,8 +2104,17 @@ module hesdin_bp_tb;
             reset_pulse(RESET_CORE, MIN_RESET_CLK, 1'b0);
         join_none
         @(posedge check_clk);
+        if (irq !== 1'b1)
+            fail($sformatf("%0s: irq %b before the first clk edge at which rst_n is low", what, irq));
+        @(posedge clk);
+        @(posedge check_clk);
         if (irq !== 1'b0)
-            fail($sformatf("%0s: irq %b before the first clk edge of the reset", what, irq));
+            fail($sformatf("%0s: irq %b after the first clk edge at which rst_n is low", what, irq));
+
+        // The register master starts at an axil_clk sample point, because a
+        // request made at a check_clk edge in the high phase of axil_clk
+        // races the protocol checker's sample
+        axil_tick();
         read_expect(REG_STATUS, STATUS_CORE_RESET, 32'hFFFF_FFFF, RESP_OKAY, {what, ": STATUS in core reset"});
         wait (reset_pulse_done);
         @(posedge clk);
@@ -2258,6 +2336,251 @@ module hesdin_bp_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Test: status_rules
+    // ----------------------------------------------------------------------
+
+    // The drain is stopped with one to five beats still to send, so that the
+    // last beat is seen in every stage of the drain's output path. BUSY is
+    // checked only where the beats left decide it, because the depth of that
+    // path is free: it is 0 once only beat 511 is left, and never rises again.
+    task automatic test_drain_status();
+        case_t           c;
+        int              waiting [5];
+        int              left;
+        int              frames_before;
+        int              early_reads;
+        int              late_reads;
+        logic [31:0]     status;
+        logic [31:0]     irq_status;
+        logic            busy_before;
+        longint unsigned last_edge;
+        longint unsigned read_ar   [STATUS_READS];
+        longint unsigned read_r    [STATUS_READS];
+        logic [31:0]     read_data [STATUS_READS];
+        string           what;
+
+        get_one_beat_case(c);
+        watchdog_cycles = cycle + 6 * block_limit(c);
+        waiting         = '{4, 1, 2, 3, 5};
+
+        foreach (waiting[i]) begin
+            left = waiting[i];
+            what = $sformatf("drain_status, %0d beats left", left);
+
+            // dr_tready low while idle, then high up to the stop
+            dr_hold = 1'b1;
+            prepare_block(c);
+            dr_hold_after = DRAIN_BEATS - left;
+            dr_hold       = 1'b0;
+            frames_before = drain_frames;
+            start_block(what);
+            fp_start(c);
+            wait_drain_beats(DRAIN_BEATS - left, block_limit(c), what);
+
+            // Stopped drain
+            wait_cycles(60);
+            if (dr_tvalid !== 1'b1 || drain_beats != DRAIN_BEATS - left)
+                fail($sformatf("%0s: dr_tvalid %b after %0d drain beats, expected 1 after %0d",
+                               what, dr_tvalid, drain_beats, DRAIN_BEATS - left));
+            read_value(REG_STATUS, status, what);
+            note($sformatf("%0s: STATUS 0x%08h with beats %0d to %0d waiting", what, status,
+                           DRAIN_BEATS - left, DRAIN_BEATS - 1));
+            if (status[31:16] !== 16'd1 || status[2:1] !== 2'b01)
+                fail($sformatf("%0s: STATUS 0x%08h with beats %0d to %0d waiting, expected views received 1, DRAINING 1, CORE_RESET 0",
+                               what, status, DRAIN_BEATS - left, DRAIN_BEATS - 1));
+            if (left == 1 && status[0] !== 1'b0)
+                fail($sformatf("%0s: STATUS 0x%08h, BUSY with only beat 511 waiting", what, status));
+            read_value(REG_IRQ_STATUS, irq_status, what);
+            if (irq_status[0] !== 1'b0 || irq !== 1'b0)
+                fail($sformatf("%0s: IRQ_STATUS 0x%02h and irq %b with beats still waiting, expected DONE 0",
+                               what, irq_status[4:0], irq));
+            busy_before = status[0];
+
+            // One beat at a time up to beat 511
+            while (dr_hold_after < DRAIN_BEATS - 1) begin
+                dr_hold_after = dr_hold_after + 1;
+                wait_drain_beats(dr_hold_after, 100, what);
+                wait_cycles(4);
+                read_value(REG_STATUS, status, what);
+                if (status[31:16] !== 16'd1 || status[2:1] !== 2'b01)
+                    fail($sformatf("%0s: STATUS 0x%08h after %0d drain beats, expected views received 1, DRAINING 1, CORE_RESET 0",
+                                   what, status, drain_beats));
+                if (status[0] === 1'b1 && (busy_before !== 1'b1 || dr_hold_after == DRAIN_BEATS - 1))
+                    fail($sformatf("%0s: STATUS 0x%08h after %0d drain beats, BUSY set again or with only beat 511 waiting",
+                                   what, status, drain_beats));
+                if (dr_tvalid !== 1'b1 || irq !== 1'b0)
+                    fail($sformatf("%0s: dr_tvalid %b irq %b after %0d drain beats, expected 1 and 0",
+                                   what, dr_tvalid, irq, drain_beats));
+                busy_before = status[0];
+            end
+
+            // Beat 511 among back-to-back STATUS reads. A read answered at or
+            // before its handshake edge sees DRAINING 1, and a read whose
+            // address follows that edge sees 0.
+            fork
+                begin
+                    for (int r = 0; r < STATUS_READS; r++) begin
+                        read_value(REG_STATUS, read_data[r], what);
+                        read_ar[r] = ar_edge;
+                        read_r[r]  = r_edge;
+                    end
+                end
+                begin
+                    wait_cycles(8 + left);
+                    dr_hold_after = DRAIN_BEATS;
+                    wait_block_done(c, what);
+                end
+            join
+
+            last_edge   = drain_last_cycle;
+            early_reads = 0;
+            late_reads  = 0;
+            for (int r = 0; r < STATUS_READS; r++) begin
+                if (read_r[r] <= last_edge) begin
+                    early_reads = early_reads + 1;
+                    if (read_data[r][1] !== 1'b1)
+                        fail($sformatf("%0s: STATUS 0x%08h answered at clk edge %0d, beat 511 taken at %0d, expected DRAINING 1",
+                                       what, read_data[r], read_r[r], last_edge));
+                end else if (read_ar[r] > last_edge) begin
+                    late_reads = late_reads + 1;
+                    if (read_data[r][1:0] !== 2'b00)
+                        fail($sformatf("%0s: STATUS 0x%08h addressed at clk edge %0d, beat 511 taken at %0d, expected BUSY 0, DRAINING 0",
+                                       what, read_data[r], read_ar[r], last_edge));
+                end
+            end
+            if (early_reads == 0 || late_reads == 0)
+                fail($sformatf("%0s: %0d STATUS reads before beat 511 and %0d after it, expected some of each",
+                               what, early_reads, late_reads));
+            note($sformatf("%0s: beat 511 taken at clk edge %0d, %0d STATUS reads answered before it, %0d addressed after it",
+                           what, last_edge, early_reads, late_reads));
+            if (drain_frames != frames_before + 1)
+                fail($sformatf("%0s: %0d drain frames, expected 1", what, drain_frames - frames_before));
+            check_block_end(c, c.fp_beats, what);
+        end
+        dr_hold_after = -1;
+    endtask
+
+    // START in BIST mode and around a rise of bist_en
+    task automatic test_bist_start();
+        case_t           c;
+        case_t           one_view;
+        bit              answered;
+        logic [1:0]      response;
+        logic [1:0]      expected;
+        int              ready_cycles;
+        longint unsigned handshake;
+        longint          latency;
+        string           what;
+
+        get_case(CASE_SMALL, c);
+        one_view           = c;
+        one_view.name      = "boundary, first view";
+        one_view.views     = 1;
+        one_view.accepted  = 1;
+        one_view.discarded = 0;
+        one_view.fp_beats  = VIEW_BEATS;
+        watchdog_cycles    = cycle + 3 * block_limit(one_view) + 20000;
+
+        // START in BIST mode is refused
+        what = "bist_start in BIST mode";
+        bist_enable(1'b1);
+        prepare_block(one_view);
+        drain_check_data = 1'b0;
+        write_expect(REG_CTRL, 32'h1, 4'hF, RESP_SLVERR, {what, ": START"});
+
+        // A whole view on offer, none of it taken
+        fp_start(one_view);
+        ready_cycles = 0;
+        repeat (300) begin
+            @(negedge clk);
+            if (fp_tready !== 1'b0)
+                ready_cycles = ready_cycles + 1;
+        end
+        if (ready_cycles != 0 || fp_accepted != 0)
+            fail($sformatf("%0s: fp_tready high in %0d cycles and %0d footprint beats taken after the refused START",
+                           what, ready_cycles, fp_accepted));
+        read_expect(REG_STATUS, 32'h0, 32'hFFFF_0007, RESP_OKAY, {what, ": STATUS after the refused START"});
+        read_expect(REG_VIEW_COUNTS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, {what, ": VIEW_COUNTS after the refused START"});
+
+        // BIST off, then the same block runs
+        what = "bist_start after BIST";
+        bist_enable(1'b0);
+        wait_cycles(20);
+        if (fp_accepted != 0)
+            fail($sformatf("%0s: %0d footprint beats taken before START", what, fp_accepted));
+        start_block(what);
+        read_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_CORE_RESET, RESP_OKAY, {what, ": BUSY after START"});
+        wait_block_done(one_view, what);
+        check_block_end(one_view, VIEW_BEATS, what);
+
+        // Edges from a CTRL write's handshake to the rise of its bvalid,
+        // which mark the edge that decides a START
+        write_expect(REG_CTRL, 32'h0, 4'hF, RESP_OKAY, "bist_start CTRL write 0");
+        handshake = (aw_edge > w_edge) ? aw_edge : w_edge;
+        latency   = longint'(bvalid_edge) - longint'(handshake);
+        note($sformatf("bist_start: CTRL handshake at clk edge %0d, bvalid after edge %0d", handshake, bvalid_edge));
+        if (latency < 2 || latency % 2 != 0)
+            abort_run($sformatf("bist_start: bvalid rose %0d clk edges after the CTRL handshake, expected a whole number of axil_clk cycles",
+                                latency));
+
+        // bist_en first sampled at 3, 2 or 1 clk edges before the deciding
+        // edge refuses the START. At that edge or one later the START is
+        // accepted and breaks the BIST rule, so only its response is checked
+        // and a reset clears the block.
+        for (int offset = -3; offset <= 1; offset++) begin
+            what     = $sformatf("bist_start bist_en at deciding edge %0d", offset);
+            expected = (offset < 0) ? RESP_SLVERR : RESP_OKAY;
+            if (offset >= 0)
+                start_writes = start_writes + 1;
+            start_with_action(ACTION_BIST, int'(latency) + offset + 1, RESET_CORE, one_view, what, answered, response);
+
+            handshake = (aw_edge > w_edge) ? aw_edge : w_edge;
+            if (longint'(bvalid_edge) - longint'(handshake) != latency)
+                fail($sformatf("%0s: bvalid rose after clk edge %0d, %0d edges after the handshake at %0d, expected %0d",
+                               what, bvalid_edge, longint'(bvalid_edge) - longint'(handshake), handshake, latency));
+            if (longint'(bist_rise_edge) - longint'(bvalid_edge) != offset)
+                fail($sformatf("%0s: bist_en first sampled at clk edge %0d, deciding edge %0d, expected offset %0d",
+                               what, bist_rise_edge, bvalid_edge, offset));
+            if (!answered || response !== expected)
+                fail($sformatf("%0s: START answered %0s, expected %0s", what,
+                               answered ? response_name(response) : "nothing", response_name(expected)));
+            note($sformatf("%0s: handshake at clk edge %0d, decided at %0d, bist_en first sampled at %0d, START answered %0s",
+                           what, handshake, bvalid_edge, bist_rise_edge, response_name(response)));
+
+            if (offset < 0) begin
+                read_expect(REG_STATUS, {16'd1, 16'h0}, 32'hFFFF_0007, RESP_OKAY, {what, ": STATUS after the refused START"});
+                read_expect(REG_VIEW_COUNTS, {16'd0, 16'd1}, 32'hFFFF_FFFF, RESP_OKAY,
+                            {what, ": VIEW_COUNTS after the refused START"});
+                bist_enable(1'b0);
+            end else begin
+                reset_pulse(RESET_CORE, MIN_RESET_CLK, 1'b0);
+                check_after_reset(RESET_CORE, what);
+                bist_enable(1'b0);
+            end
+        end
+
+        // Clean block afterwards
+        what = "bist_start block after the edge cases";
+        prepare_block(one_view);
+        drain_check_data = 1'b0;
+        start_block(what);
+        fp_start(one_view);
+        wait_block_done(one_view, what);
+        check_block_end(one_view, VIEW_BEATS, what);
+    endtask
+
+    // Both parts in one run. The reset between them clears the view counts
+    // of the last drain_status block, which bist_start expects at 0.
+    task automatic test_status_rules();
+        test_drain_status();
+
+        reset_pulse(RESET_BOTH, MIN_RESET_CLK, 1'b0);
+        check_after_reset(RESET_BOTH, "status_rules reset between the parts");
+
+        test_bist_start();
+    endtask
+
+    // ----------------------------------------------------------------------
     // Sequence
     // ----------------------------------------------------------------------
 
@@ -2327,6 +2650,7 @@ module hesdin_bp_tb;
             "boundary":     test_boundary();
             "bist":         test_bist();
             "two_blocks":   test_two_blocks();
+            "status_rules": test_status_rules();
             default:        abort_run($sformatf("unknown test %0s", test_name));
         endcase
 

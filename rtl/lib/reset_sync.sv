@@ -7,19 +7,25 @@ module reset_sync (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
-    output logic rst_n_out
+    output logic rst_n_out,
+    output logic clear_n_out
 );
 
     logic stage1_q;
     logic stage2_q;
 
-    // Both edges of the reset are taken on clk, so registers that feed the
-    // other clock domain only ever change on their own clock edge.
+    // Both edges of the reset are taken on clk, so the reset changes only
+    // on a clock edge
     always_ff @(posedge clk) begin
         stage1_q <= rst_n_in;
         stage2_q <= stage1_q;
     end
 
     assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+
+    // Synchronous clear for registers that take the reset through D. It
+    // leads rst_n_out by one edge and releases with it, so those registers
+    // clear and run at the same edges as the ones cleared by rst_n_out.
+    assign clear_n_out = test_mode ? rst_n_in : stage1_q && stage2_q;
 
 endmodule

@@ -5,7 +5,7 @@
 
 module axil_registers (
     input  logic        axil_clk,
-    input  logic        rst_n,
+    input  logic        clear_n,
     input  logic        scan_en,
 
     // AXI4-Lite
@@ -29,6 +29,7 @@ module axil_registers (
 
     // core state, read directly on the related clock
     input  logic        core_reset,
+    input  logic        bist_mode,
     input  logic        busy,
     input  logic        draining,
     input  logic        feeder_active,
@@ -104,7 +105,7 @@ module axil_registers (
     logic write_register;
 
     assign start_request = w_strb_q[0] && w_data_q[0];
-    assign start_accept  = !core_reset && !busy && view_count != '0;
+    assign start_accept  = !core_reset && !busy && !bist_mode && view_count != '0;
 
     always_comb begin
         write_register = 1'b0;
@@ -123,8 +124,10 @@ module axil_registers (
         endcase
     end
 
-    always_ff @(posedge axil_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Every register of the file drives a port or the core, so each is
+    // cleared through D, and none changes between axil_clk edges
+    always_ff @(posedge axil_clk) begin
+        if (!clear_n) begin
             aw_full_q    <= 1'b0;
             aw_word_q    <= '0;
             w_full_q     <= 1'b0;
@@ -200,46 +203,46 @@ module axil_registers (
     for (genvar i = 0; i < 5; i++) begin : g_register_gate
         clock_gate u_cg_register (
             .clk     (axil_clk),
-            .enable  (register_write[i] || !rst_n),
+            .enable  (register_write[i] || !clear_n),
             .scan_en (scan_en),
             .gclk    (register_clk[i])
         );
     end
 
-    always_ff @(posedge register_clk[0] or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge register_clk[0]) begin
+        if (!clear_n) begin
             origin_xy_q <= '0;
         end else begin
             origin_xy_q <= merge_bytes(origin_xy_q, w_data_q, w_strb_q);
         end
     end
 
-    always_ff @(posedge register_clk[1] or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge register_clk[1]) begin
+        if (!clear_n) begin
             origin_z_q <= '0;
         end else begin
             origin_z_q <= 16'(merge_bytes({16'd0, origin_z_q}, w_data_q, w_strb_q));
         end
     end
 
-    always_ff @(posedge register_clk[2] or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge register_clk[2]) begin
+        if (!clear_n) begin
             views_q <= '0;
         end else begin
             views_q <= 16'(merge_bytes({16'd0, views_q}, w_data_q, w_strb_q));
         end
     end
 
-    always_ff @(posedge register_clk[3] or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge register_clk[3]) begin
+        if (!clear_n) begin
             wshift_q <= '0;
         end else if (w_strb_q[0]) begin
             wshift_q <= w_data_q[4:0];
         end
     end
 
-    always_ff @(posedge register_clk[4] or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge register_clk[4]) begin
+        if (!clear_n) begin
             irq_enable_q <= '0;
         end else if (w_strb_q[0]) begin
             irq_enable_q <= w_data_q[4:0];
@@ -295,8 +298,8 @@ module axil_registers (
         endcase
     end
 
-    always_ff @(posedge axil_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge axil_clk) begin
+        if (!clear_n) begin
             ar_full_q <= 1'b0;
             ar_word_q <= '0;
             rvalid_q  <= 1'b0;

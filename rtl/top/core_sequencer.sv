@@ -6,6 +6,7 @@
 module core_sequencer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        clear_n,
     input  logic        scan_en,
 
     // register file
@@ -127,8 +128,10 @@ module core_sequencer (
     assign accepted_next   = accepted_q + 16'd1;
     assign discarded_next  = discarded_q + 16'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The counts and the block state are read on axil_clk, so they are
+    // cleared through D
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             views_left_q    <= '0;
             received_q      <= '0;
             accepted_q      <= '0;
@@ -315,8 +318,8 @@ module core_sequencer (
                      && !sending_q
                      && !accumulate_busy;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             state_q <= STATE_IDLE;
         end else begin
             case (state_q)

@@ -5,7 +5,7 @@
 
 module drain_engine (
     input  logic        clk,
-    input  logic        rst_n,
+    input  logic        clear_n,
     input  logic        bist_hold,
 
     // sequencer
@@ -59,8 +59,12 @@ module drain_engine (
                     && !bist_hold
                     && (reserved_q < 3'(SLOTS) || pop);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Every control register of the drain is cleared through D, because it
+    // drives the drain stream or STATUS.DRAINING, which is read on
+    // axil_clk. The drain gate is open in reset, and it is closed only
+    // while these registers hold their reset values.
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             read_valid_q <= 1'b0;
             read_beat_q  <= '0;
             reserved_q   <= '0;
@@ -87,8 +91,8 @@ module drain_engine (
     logic       stage2_zero_q;
     logic [63:0] push_data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             stage1_valid_q <= 1'b0;
             stage2_valid_q <= 1'b0;
         end else begin
@@ -152,8 +156,8 @@ module drain_engine (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             entry_valid_q <= '0;
             entry_last_q  <= '0;
             tvalid_q      <= 1'b0;

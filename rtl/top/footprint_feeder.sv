@@ -7,6 +7,7 @@ module footprint_feeder (
     input  logic        clk,
     input  logic        feeder_clk,
     input  logic        rst_n,
+    input  logic        clear_n,
     input  logic        scan_en,
     input  logic        bist_hold,
 
@@ -79,9 +80,10 @@ module footprint_feeder (
                       || |write_pending;
 
     // The gate is open during reset so that the framing flops are cleared
-    // by a running clock.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // by a running clock. Both flops are cleared through D, because
+    // fp_tready is a port.
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             enable_q <= 1'b1;
             tready_q <= 1'b0;
         end else begin

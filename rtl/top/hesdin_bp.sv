@@ -67,30 +67,44 @@ module hesdin_bp (
 
     logic core_sync_n;
     logic axil_rst_sync_n;
+    logic axil_clear_n;
+    logic core_rst_d;
     logic core_rst_q;
     logic core_rst_n;
+    logic core_clear_n;
 
     reset_sync u_core_rst_sync (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (core_sync_n)
+        .clk         (clk),
+        .rst_n_in    (rst_n),
+        .test_mode   (test_mode),
+        .rst_n_out   (core_sync_n),
+        .clear_n_out ()
     );
 
     reset_sync u_axil_rst_sync (
-        .clk       (axil_clk),
-        .rst_n_in  (axil_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (axil_rst_sync_n)
+        .clk         (axil_clk),
+        .rst_n_in    (axil_rst_n),
+        .test_mode   (test_mode),
+        .rst_n_out   (axil_rst_sync_n),
+        .clear_n_out (axil_clear_n)
     );
 
     // Either reset holds the core. In test mode the ports drive the clear
     // directly, because a scan flop on the clear net would toggle it in shift.
+    assign core_rst_d = core_sync_n && axil_rst_sync_n;
+
     always_ff @(posedge clk) begin
-        core_rst_q <= core_sync_n && axil_rst_sync_n;
+        core_rst_q <= core_rst_d;
     end
 
-    assign core_rst_n = test_mode ? core_sync_n && axil_rst_sync_n : core_rst_q;
+    assign core_rst_n = test_mode ? core_rst_d : core_rst_q;
+
+    // Registers that drive a port or are read on axil_clk take the reset
+    // through D, because a clear-to-output arc from the reset tree would
+    // reach the port or the other domain at no clock edge. The clear leads
+    // core_rst_q by one edge and releases with it, so those registers enter
+    // and leave reset at the same edges as the rest of the core.
+    assign core_clear_n = core_rst_d && (test_mode || core_rst_q);
 
     // ------------------------------------------------------------------
     // Root clock gates
@@ -192,6 +206,7 @@ module hesdin_bp (
 
     logic        busy;
     logic        draining;
+    logic        status_draining;
     logic        block_active;
     logic        receiving;
     logic [15:0] views_received;
@@ -210,7 +225,7 @@ module hesdin_bp (
 
     axil_registers u_axil_registers (
         .axil_clk        (axil_clk),
-        .rst_n           (axil_rst_sync_n),
+        .clear_n         (axil_clear_n),
         .scan_en         (scan_en),
         .axil_awvalid    (axil_awvalid),
         .axil_awready    (axil_awready),
@@ -230,8 +245,9 @@ module hesdin_bp (
         .axil_rdata      (axil_rdata),
         .axil_rresp      (axil_rresp),
         .core_reset      (!core_rst_q),
+        .bist_mode       (bist_hold),
         .busy            (busy),
-        .draining        (draining),
+        .draining        (status_draining),
         .feeder_active   (receiving),
         .views_received  (views_received),
         .views_accepted  (views_accepted),
@@ -261,7 +277,7 @@ module hesdin_bp (
 
     interrupt_status u_interrupt_status (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .clear_n      (core_clear_n),
         .done_set     (drain_done),
         .frame_set    (frame_error),
         .geometry_set (geometry_error),
@@ -304,6 +320,7 @@ module hesdin_bp (
     core_sequencer u_core_sequencer (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .clear_n         (core_clear_n),
         .scan_en         (scan_en),
         .start_toggle    (start_toggle),
         .origin_x        (origin_x),
@@ -375,6 +392,7 @@ module hesdin_bp (
         .clk             (clk),
         .feeder_clk      (feeder_clk),
         .rst_n           (core_rst_n),
+        .clear_n         (core_clear_n),
         .scan_en         (scan_en),
         .bist_hold       (bist_hold),
         .fp_tvalid       (fp_tvalid),
@@ -685,7 +703,7 @@ module hesdin_bp (
 
     drain_engine u_drain_engine (
         .clk            (drain_clk),
-        .rst_n          (core_rst_n),
+        .clear_n        (core_clear_n),
         .bist_hold      (bist_hold),
         .drain_request  (drain_request),
         .zero_block     (zero_block),
@@ -701,6 +719,10 @@ module hesdin_bp (
         .dr_tdata       (dr_tdata),
         .dr_tlast       (dr_tlast)
     );
+
+    // The sequencer leaves its drain state at the last bank read, while up
+    // to four beats still wait in the drain's pipeline and output queue
+    assign status_draining = draining || drain_busy;
 
     // ------------------------------------------------------------------
     // Memory BIST

@@ -5,7 +5,7 @@
 
 module interrupt_status (
     input  logic       clk,
-    input  logic       rst_n,
+    input  logic       clear_n,
 
     // events
     input  logic       done_set,
@@ -41,8 +41,9 @@ module interrupt_status (
 
     assign set = {1'b0, depth_set, geometry_set, frame_set, done_set};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Cleared through D: irq is a port and IRQ_STATUS is read on axil_clk
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             status_q <= RESET_VALUE;
             irq_q    <= 1'b0;
         end else begin
