@@ -81,15 +81,17 @@ the tile's final GDS and the kit's SRAM GDS, and
 twelve SRAM cells, each with layout.
 
 The LEF and Liberty views are written by the flow (``make -C flow
-tile-views`` and ``top-views``, ``flow/scripts/write_views.tcl``) from the
-final database, one corner in each OpenROAD session, so that the fast view
-keeps the fast clock-to-output times. The constraints are read there
-without any driving cell on the inputs, clocks included, and with
-``scan_en`` and ``test_mode`` free, so that one view holds the functional
-and the scan arcs. The clocks are propagated with a source latency of 0,
-so each arc includes the block's own clock tree. The parasitics of these
-sessions are the flow's single extraction at nominal RC, used at every
-corner (section 10). The LEF is ``write_abstract_lef -bloat_occupied_layers``.
+tile-views`` and ``top-views``, ``flow/scripts/write_views.tcl``) from
+sign-off's export of the final database, one corner in each OpenROAD
+session, so that the fast view keeps the fast clock-to-output times. Each
+corner's view reads sign-off's extraction at that corner's RC: max RC for
+``slow``, nominal for ``typ`` and min RC for ``fast``, as sign-off times the
+level. The constraints are read there without any driving cell on the
+inputs, clocks included, and with ``scan_en`` and ``test_mode`` free, so
+that one view holds the functional and the scan arcs. The clocks are
+propagated with a source latency of 0, so each arc includes the block's
+own clock tree. The top's views time its tiles by the tile's final views.
+The LEF is ``write_abstract_lef -bloat_occupied_layers``.
 
 The netlists and SPEF come from sign-off's own export and extraction of
 each final database (``signoff run ... --only parasitics``), with the kit's
@@ -377,6 +379,12 @@ one edge to each figure. A port may be used from the first cycle after the
 logic behind it leaves reset. In ``test_mode`` both synchronizers pass their
 pins straight through (section 8).
 
+Every register that drives an output port, and every register that the
+other clock domain samples, takes the reset through D, so an output changes
+only after a clock edge of its domain, also while a reset is asserted
+(Hesdin-BP Specification, section 8.2). In ``test_mode`` these registers
+clear at the first edge of their clock at which a reset pin is low.
+
 7. Memory BIST Hook-Up
 ======================
 
@@ -482,7 +490,7 @@ has no connection to these pins.
 ==============
 
 The items below are open. The first ones stand in the project's open
-list, and the last four were found while the hand-off views were made.
+list, and the last three were found while the hand-off views were made.
 The pending list of sign-off (``signoff/pending``) holds the top's
 mutant miss under a key of the project's own and the density rules of
 layers that a level does not own.
@@ -530,10 +538,6 @@ layers that a level does not own.
      - the top's LEF lists 234 Metal1 rail ends at the west and east edges
        under each of VDD and VSS besides the TopMetal1 straps
      - hand-off trial of the third layout
-   * - Parasitics of the Liberty views
-     - every corner's view is built with the flow's nominal-RC SPEF, not
-       the max and min RC of sign-off
-     - hand-off views
    * - Reference register of the SDC
      - the hand-off SDC names one reference register for both corners,
        while sign-off picks one per corner, so port slacks differ by a few

@@ -368,6 +368,18 @@ their clock at which a port is low.
    * - AXI4-Lite, from both stages of ``u_axil_rst_sync``
      - every register of the register file
 
+Sign-off's timing times recovery and removal at the clear pins but not the
+clear-to-output arcs. The project's flat timing follows those arcs and
+holds every path through an asynchronous clear that ends at a port or at a
+register of the other clock, in each mode at the slow and fast corners. On
+the placed top of this RTL, with the placer's parasitic estimate, no such
+path exists in any mode at the slow corner (Hesdin-BP Run Record: Reset
+Clear Through D). The routed layout of this RTL has not been timed yet.
+Paths through a clear that end at a register of the same clock are listed
+for information, because such a register is held by the same reset, takes
+it through D at the same edge, or has no reset and no defined value until
+it is written.
+
 The effect of each reset is listed below.
 
 .. list-table::

@@ -1,0 +1,129 @@
+==============================================
+Hesdin-BP Run Record: Reset Clear Through D
+==============================================
+
+1. Scope
+========
+
+This record covers one change of the top's RTL, its flow and its checks,
+made for a new layout of the top: STATUS.DRAINING held to the drain's last
+beat, START refused while BIST mode is on, the reset taken through D by
+every register that drives a port or is read in the other clock domain,
+and Liberty views built on sign-off's extraction at each corner's RC. The
+tile's RTL is unchanged. Runs were made with the machine's ``signoff``
+1.6d, OpenROAD 26Q2 and Verilator 5.046.
+
+2. Clear-to-Output Paths Before the Change
+==========================================
+
+The reset synchronizers take both edges of each reset on a clock edge, but
+``core_rst_q`` is the asynchronous clear of about 1,770 core and tile
+register bits, and ``axil_rst_sync_n`` that of the register file. Each of
+those registers changes when the clear arrives through the reset tree,
+not at a clock edge. OpenSTA follows the clear-to-output arc only with
+``sta_preset_clear_arcs_enabled`` set, which neither sign-off's sessions
+nor flat timing set, so these paths had no check.
+
+A scratch OpenSTA session on the placed top (commit 89a9ef9, the flow's
+placement with the placer's parasitic estimate, ideal clocks, slow corner,
+constraints of the func mode) timed them with the arcs followed. Port
+budgets count from the mean clock arrival, so ideal clocks change little
+in them::
+
+   irq (output)          3.47 required   5.27 arrival   -1.80 (VIOLATED)
+   dr_tlast (output)     3.88            5.43           -1.55 (VIOLATED)
+   dr_tvalid (output)    3.88            4.87           -0.99 (VIOLATED)
+   fp_tready (output)    4.28            3.96           +0.32 (MET)
+
+The worst of them runs from ``core_rst_q`` through the test-mode select
+and four buffers of the reset tree (1.69 ns), the clear-to-output arc of
+``u_interrupt_status.irq`` (0.97 ns) and four buffers to the port
+(2.06 ns). The read data register
+of the register file, on ``axil_clk``, met from ``core_rst_q`` through
+``u_core_sequencer.views_left_q`` by +1.50 ns. The register file's own
+outputs met from ``axil_rst_sync_n`` by +3.62 ns or more. In capture the
+clears come from the reset ports, after an input delay of half a period,
+and the same paths missed by up to 5.82 ns at the ports and 2.53 ns at the
+read data register.
+
+3. The Change
+=============
+
+The registers below take the reset through D and have no asynchronous
+clear. The core's synchronous clear is ``core_rst_d && (test_mode ||
+core_rst_q)``, where ``core_rst_d`` is the input of ``core_rst_q``; the
+register file's is both stages of ``u_axil_rst_sync``. Each is asserted one
+clock edge ahead of the asynchronous clear and released with it, so the
+registers clear and leave reset at the same edges as the rest of their
+domain. In ``test_mode`` both follow the reset ports.
+
+=================================  ==============================================
+Module                             Registers
+=================================  ==============================================
+``footprint_feeder``               ``tready_q``, ``enable_q``
+``drain_engine``                   every control register
+``interrupt_status``               ``status_q``, ``irq_q``
+``core_sequencer``                 ``state_q``, the view counts, ``any_accepted_q``,
+                                   ``first_pending_q``
+``axil_registers``                 every register
+=================================  ==============================================
+
+The drain runs on its gated clock. Its gate enable is set by the core's
+asynchronous reset, and the gate is closed only while every drain register
+holds its reset value, so the clear through D is never missed.
+Synthesis of the top went from 15,237 to 15,471 cells and from 3,568,273
+to 3,569,601 um2 (macros included).
+
+The same commit takes STATUS.DRAINING from the sequencer's drain state or
+the drain engine's busy flag, and refuses START while the registered
+``bist_en`` is 1.
+
+4. Flat Timing With the Clear Arcs
+==================================
+
+``scripts/flat_timing.tcl`` now follows the clear arcs after its main
+checks and holds every path through a clear pin that ends at an output
+port or at a data pin of a register of the other clock (groups ``ports``,
+``clk_to_axil`` and ``axil_to_clk``). Paths through a clear that end at a
+register of the same clock are printed for information. The run below
+used the placed top's netlist and the placed tile's netlist with no SPEF,
+so its main figures are meaningless (no clock tree) and only the clear-arc
+lines count.
+
+On the top synthesized from the RTL before the change (bad input), slow
+corner::
+
+   func     clear arcs   ports        hold  slack   -9.320 ns at irq from core_rst_q
+            clear arcs   clk_to_axil  setup slack   -9.066 ns at axil_rdata[3]/D from core_rst_q
+   capture  clear arcs   ports        setup slack  -13.530 ns at irq from rst_n
+            clear arcs   clk_to_axil  setup slack  -11.992 ns at axil_rdata[3]/D from rst_n
+
+Each gave a MISS line and exit 1. On the placed top of the changed RTL
+every held group gives ``no path`` in func, shift and capture. The
+information groups give, in func, +2.098 ns at ``fp_tready``'s D from
+``core_rst_q``, and in capture -2.533 ns at an accumulator write data
+register (``a_din``, no reset) from ``rst_n``.
+
+5. Bench
+========
+
+``+test=status_rules`` runs two tests written from the interface. The
+first stops the drain with 1 to 5 beats left and reads STATUS: the RTL
+before the change read 0x00010000 with four beats waiting (23 errors). The
+second raises ``bist_en`` at -3 to +1 ``clk`` edges from the edge that
+decides a START: before the change every START was answered OKAY. With the
+change the run passes (SLVERR at -3 to -1, OKAY at 0 and +1). On the RTL
+before the change the run gave 56 errors in all. The test_mode part of
+``+test=resets`` now expects ``irq`` at 1 before the first ``clk`` edge at
+which ``rst_n`` is low and at 0 after it (Interface 12); its earlier check
+fails on the changed RTL, and the new one fails on the RTL before it. The
+bench now has 12 runs, the most that sign-off's design check allows.
+``signoff run signoff/hesdin_bp.toml --only design,bench``: design 14 of
+14, bench 16 of 16.
+
+6. Not Run Yet
+==============
+
+The routed layout of the changed RTL, its sign-off runs, flat timing with
+sign-off's extraction, and the views at sign-off's corner RC have no
+result in this record yet.

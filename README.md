@@ -59,29 +59,37 @@ Two builds stand behind the figures below, and each row names its own.
 
 Release 1.0 is commit 8df4117 (both levels without fill; at the release
 bars the tile passed and the top failed on the main bench's mutants
-alone). Release 1.1 is not made yet. Its stage is in place: each level
-fills its own layers after its last ECO or diode pass (Hesdin-BP
-Specification, section 11.1), the tile passes its sign-off release run
-with fill, and the density of its own layers meets the kit's rules. Still
-open before release 1.1: the top's fill on a routed top with its whole
-and release runs, its density and its timing with the fill grounded; the
-kit's extra DRC rules on the filled top (`make drc-extra-top`, not run:
-no filled top GDS yet); and one clean `make signoff` of one commit behind
-every figure. That build, of commit 08fe89c, was started on 2026-12-27 at
-05:32 UTC and had not ended when this README was written. At the release
-bars the top's main bench catches 25 of 30 mutants against 26, a listed
-miss in `signoff/pending` with its survivors and the attempts made. The
-rules of the kit's density deck on layers that a level does not own
-(TopMetal2 at the top; Metal5, TopMetal1 and TopMetal2 at the tile) are
-pending rows of the density variants. Scan capture is not simulated, and
-results repeat on this machine, not shown across machines. `make signoff`
-takes about eight hours here, from the parts that were timed: the tile's
-flow took 3 h 48 min in build A (01:17 to 05:05 UTC), its detailed routing
-with antenna repair the longest step (1 h 52 min), and the top's flow
-about two and a half hours in the earlier build; the checks after the
-top's sign-off now run side by side (five jobs), where they ran one
-after another before.
-RTL freeze is commit ee1e2b4.
+alone). Release 1.1 is not made.
+
+Commit f6aafa3 changes the top's RTL: STATUS.DRAINING stays 1 until the
+drain's last beat is taken, START is refused while BIST mode is on, and
+every register that drives a port or is read in the other clock domain
+takes the reset through D (Hesdin-BP Specification, section 8.2; run
+record Reset Clear Through D). The tile's RTL is unchanged. Flat timing now
+follows the clear-to-output arcs and holds every path through an
+asynchronous clear that ends at a port or in the other domain; on the
+placed top of the new RTL no such path exists, and on the placed top of
+the RTL before it the check fails. The final Liberty views of both levels
+are now built on sign-off's extraction at each corner's RC. **The figures
+in the table above are of the layouts of the RTL before f6aafa3.** The new
+layout of the top, its sign-off runs, flat timing on it and the views at
+corner RC have no result yet.
+
+Still open from the earlier layouts: the top's fill on a routed top with
+its whole and release runs, its density and its timing with the fill
+grounded; the kit's extra DRC rules on the filled top (`make
+drc-extra-top`); and one clean `make signoff` of one commit behind every
+figure. At the release bars the top's main bench caught 25 of 30 mutants
+against 26, a listed miss in `signoff/pending` with its survivors and the
+attempts made. The rules of the kit's density deck on layers that a level
+does not own (TopMetal2 at the top; Metal5, TopMetal1 and TopMetal2 at the
+tile) are pending rows of the density variants. Scan capture is not
+simulated, and results repeat on this machine, not shown across machines.
+`make signoff` takes about eight hours here, from the parts that were
+timed: the tile's flow took 3 h 48 min in build A on a loaded machine, its
+detailed routing the longest step, and the top's flow about two and a
+half hours in the earlier build.
+The RTL was frozen at commit ee1e2b4 and changed again at f6aafa3.
 
 ## Use
 
