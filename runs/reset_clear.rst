@@ -50,8 +50,8 @@ read data register.
 =============
 
 The registers below take the reset through D and have no asynchronous
-clear. The core's synchronous clear is ``core_rst_d && (test_mode ||
-core_rst_q)``, where ``core_rst_d`` is the input of ``core_rst_q``; the
+clear. The core's synchronous clear is ``core_rst_d && core_rst_q`` outside
+``test_mode``, where ``core_rst_d`` is the input of ``core_rst_q``; the
 register file's is both stages of ``u_axil_rst_sync``. Each is asserted one
 clock edge ahead of the asynchronous clear and released with it, so the
 registers clear and leave reset at the same edges as the rest of their
@@ -67,6 +67,31 @@ Module                             Registers
                                    ``first_pending_q``
 ``axil_registers``                 every register
 =================================  ==============================================
+
+In ``test_mode`` the core's asynchronous clear and its synchronous clear
+are both taken straight from the reset ports (``rst_n && axil_rst_n``), not
+through the synchronizers' bypass. With the bypass the first synthesis of
+the change kept the bypass as a separate ``mux2_1`` on the capture path
+from ``rst_n`` to the tiles' reset pins, which the placement repair left
+0.400 ns worse than before the change. The placement judge
+(``make -C flow top-judge``, slow corner, the flow's scan-free timing) gave
+the figures below.
+
+=========================================  =============  ==============  =============
+Run                                        Repair WNS     Repair TNS      After global
+                                                                          route WNS, TNS
+=========================================  =============  ==============  =============
+Before the change (89a9ef9)                -1.723 ns      -59.54 ns       -1.508, -84.39
+Change with the bypass in the clear path   -2.123 ns      -124.66 ns      -2.270, -241.06
+Change with the clear from the ports       -1.669 ns      -232.89 ns      -2.044, -299.86
+=========================================  =============  ==============  =============
+
+In all three the worst endpoint is the capture path from ``rst_n`` to
+``u_tile3``'s reset pin, which the later stages of the flow and the tile's
+reset tree pass close. The larger TNS of the last run comes from the
+scan-enable tree (``SCE`` pins, -1.03 ns) and the feeder's sample registers
+(-1.35 ns) of a different placement. Whether the flow closes them is known
+only from the routed layout.
 
 The drain runs on its gated clock. Its gate enable is set by the core's
 asynchronous reset, and the gate is closed only while every drain register

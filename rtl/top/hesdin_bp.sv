@@ -70,6 +70,7 @@ module hesdin_bp (
     logic axil_clear_n;
     logic core_rst_d;
     logic core_rst_q;
+    logic core_test_n;
     logic core_rst_n;
     logic core_clear_n;
 
@@ -90,21 +91,25 @@ module hesdin_bp (
     );
 
     // Either reset holds the core. In test mode the ports drive the clear
-    // directly, because a scan flop on the clear net would toggle it in shift.
-    assign core_rst_d = core_sync_n && axil_rst_sync_n;
+    // directly, because a scan flop on the clear net would toggle it in
+    // shift. The test-mode term is taken from the ports themselves, not
+    // through the synchronizers' bypass, to keep the capture path from
+    // rst_n to the clear pins of the tiles short.
+    assign core_rst_d  = core_sync_n && axil_rst_sync_n;
+    assign core_test_n = rst_n && axil_rst_n;
 
     always_ff @(posedge clk) begin
         core_rst_q <= core_rst_d;
     end
 
-    assign core_rst_n = test_mode ? core_rst_d : core_rst_q;
+    assign core_rst_n = test_mode ? core_test_n : core_rst_q;
 
     // Registers that drive a port or are read on axil_clk take the reset
     // through D, because a clear-to-output arc from the reset tree would
     // reach the port or the other domain at no clock edge. The clear leads
     // core_rst_q by one edge and releases with it, so those registers enter
     // and leave reset at the same edges as the rest of the core.
-    assign core_clear_n = core_rst_d && (test_mode || core_rst_q);
+    assign core_clear_n = test_mode ? core_test_n : core_rst_d && core_rst_q;
 
     // ------------------------------------------------------------------
     // Root clock gates
