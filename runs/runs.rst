@@ -707,6 +707,43 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - pass in 24.7 minutes, exit 0, beside two flow runs (a top and a tile) and two sign-off runs of the tile; the commits after it change only records and documents
 
+   * - placement judge, top before the reset clear through D
+     - hesdin_bp
+     - placement repair, global route (commit 89a9ef9)
+     - -1.723 (-1.508 after global route)
+     - -59.54 (-84.39)
+     - not run
+     - 0
+     - not run
+     - 15,237 cells after synthesis
+   * - placement judge, clear through D with the test bypass in the clear path
+     - hesdin_bp
+     - placement repair, global route (commit f6aafa3)
+     - -2.123 (-2.270)
+     - -124.66 (-241.06)
+     - not run
+     - 0
+     - not run
+     - 15,471 cells after synthesis
+   * - placement judge, clear through D, test-mode clear from the ports
+     - hesdin_bp
+     - placement repair, global route (commit a1e6cb9)
+     - -1.669 (-2.044)
+     - -232.89 (-299.86)
+     - not run
+     - 0
+     - not run
+     - 15,518 cells after synthesis
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 42a604f, empty HOME
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 9 min 57 s beside a tile flow and a placement run; mutants 27 of 30 with both benches, 24 of 30 by the main bench
+
 2. Records
 ==========
 
@@ -739,7 +776,10 @@ levels' sign-off, the correlation of the flow with sign-off, the own
 checks, the repeat builds of both levels, the diode pass and the kit's
 full DRC deck on the top, and the README's earlier status) and
 ``fill_stage.rst`` (the fill stage, the tile's fill and sign-off with it,
-and the top's fill trial).
+and the top's fill trial) and ``reset_clear.rst`` (the reset through D of
+the registers that drive a port or the other domain, STATUS.DRAINING, START
+in BIST mode, the clear arcs in flat timing and the views at sign-off's
+corner RC).
 ``signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the clean build on the current
 machine at both levels (Rebuild on the Current Machine, sections 5 and
