@@ -146,7 +146,43 @@ bench now has 12 runs, the most that sign-off's design check allows.
 ``signoff run signoff/hesdin_bp.toml --only design,bench``: design 14 of
 14, bench 16 of 16.
 
-6. Not Run Yet
+6. Build of the New Layout
+==========================
+
+The new layout is built in a clean checkout with an empty build folder.
+The tile's flow ran from commit 89a9ef9 (its RTL, constraints and flow
+settings are those of the later commits) at four threads, from 11:38 to
+13:03 UTC; its detailed routing took 41 min. The checkout was then moved
+to commit bf952a0 and continued with ``make signoff-continue``: the
+tile's views again, the tile's whole sign-off run beside the top's flow at
+eight threads, then the top's sign-off run and the checks after it.
+
+7. Views at Sign-Off's Corner RC
+================================
+
+The tile's final views were written twice from the same final tile (the
+build of section 6): by the flow's nominal extraction, as before, and by
+sign-off's export and its extraction at each corner's RC, as now. The
+values of every table of the two were compared entry by entry (new minus
+old). The typical views are byte-equal.
+
+============  ================================  ================================
+Entries       Slow view (max RC)                Fast view (min RC)
+============  ================================  ================================
+Delays        +12.9 to +161.3 ps, mean +63.0    -65.2 to -6.2 ps, mean -26.2
+Setup         -17.5 to +282.2 ps, mean -2.6     -93.3 to +9.0 ps, mean +2.3
+Hold          -143.5 to +17.5 ps, mean +3.7     -9.0 to +53.2 ps, mean -2.6
+Transitions   0 to +3.8 ps                      -1.5 to 0 ps
+Pin cap       0 to +11.9 fF                     -11.9 to 0 fF
+============  ================================  ================================
+
+Views on the nominal extraction were thus up to 161 ps optimistic for
+setup at the slow corner and up to 65 ps for hold at the fast corner,
+against the block's least hold margin of 51 ps. The top's sign-off times
+the tiles by these views, and the top's ECO passes judge each round with
+them.
+
+8. Not Run Yet
 ==============
 
 The routed layout of the changed RTL, its sign-off runs, flat timing with
