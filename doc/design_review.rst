@@ -187,16 +187,24 @@ and the other names are found through section 2.
        static timing of the related clocks does not cover them.
      - serious
      - Both synchronizer stages sample the port without an asynchronous
-       clear, so assertion and release take effect on the domain's own edges
-       (Hesdin-BP Specification, section 8.2).
+       clear, so assertion and release take effect on the domain's own
+       edges. The registers that drive a port or the other domain take the
+       reset through D, so no asynchronous clear reaches them (Hesdin-BP
+       Specification, section 8.2).
      - Full. ``+test=resets`` applies each reset in each of the four
        ``clk`` cycles of a START crossing between the clocks and runs a
        block after it. The sign-off check ``crossings`` holds each reset
        to the synchronizer scheme in func, with the test bypass listed
-       for shift and capture.
+       for shift and capture. Flat timing (``make flat-timing``) follows
+       the clear-to-output arcs and holds every path through an
+       asynchronous clear that ends at a port or at a register of the
+       other clock, in each mode at the slow and fast corners.
      - Bench pass (Bench, Mutants and Coverage, section 4). ``crossings``
        pass, 6 of 6, in the top's whole sign-off run (First Full Pass,
-       section 7).
+       section 7). Clear-arc paths to a port or the other domain: none on
+       the placed top of the current RTL, and on the RTL before it the check
+       failed (Reset Clear Through D, section 4). The routed layout of the
+       current RTL has not been timed yet.
    * - S2
      - The weight (1/W)^2 rounds to zero in Q8.16 at the workload's depth of
        about 2,400 voxels, so every contribution is zero.
