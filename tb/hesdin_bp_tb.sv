@@ -49,6 +49,7 @@ module hesdin_bp_tb;
     localparam int BROADCAST_RESETS = 16;
     localparam int DRAIN_RESETS     = 8;
     localparam int DRAIN_RESET_LEAD = 7;
+    localparam int EDGE_RESETS      = 8;
     localparam int DRAIN_GAP_LIMIT  = 4000;
     localparam int AXIL_TIMEOUT     = 400;
     localparam int IRQ_LATENCY      = 16;
@@ -1378,6 +1379,153 @@ module hesdin_bp_tb;
                        what, reset_name(kind), offset, answered ? response_name(response) : "(ended by the reset)"));
     endtask
 
+    // Called at a clk falling edge, half a clk cycle from the nearest edge
+    // of either clock, so the port change never meets a first stage's setup
+    // and hold window. The core takes the change at the third clk edge for rst_n, and
+    // for axil_rst_n at the clk edge after the second axil_clk edge. The
+    // ports {fp_tready, dr_tvalid, irq} hold their values up to that edge.
+    // On a release, irq is first loaded at the edge after it.
+    task automatic reset_port_edges(input  int              kind,
+                                    input  logic            level,
+                                    input  logic [2:0]      ports_before,
+                                    input  logic [2:0]      ports_after,
+                                    input  string           what,
+                                    output longint unsigned effect_edge);
+        logic [2:0] seen;
+        logic [2:0] expected;
+        int         effect;
+        int         change;
+        string      port_event;
+
+        if (kind == RESET_CORE)
+            effect = 3;
+        else
+            effect = (axil_clk === 1'b1) ? 5 : 4;
+        change      = level ? effect + 1 : effect;
+        effect_edge = cycle + longint'(effect);
+        port_event  = $sformatf("%0s %0s", reset_name(kind), level ? "rising" : "falling");
+
+        seen = {fp_tready, dr_tvalid, irq};
+        if (seen !== ports_before)
+            fail($sformatf("%0s: fp_tready %b dr_tvalid %b irq %b before %0s, expected %b %b %b",
+                           what, seen[2], seen[1], seen[0], port_event,
+                           ports_before[2], ports_before[1], ports_before[0]));
+
+        if (kind == RESET_CORE)
+            rst_n = level;
+        else
+            axil_rst_n = level;
+
+        for (int count = 1; count <= change + 1; count++) begin
+            @(posedge clk);
+            @(posedge check_clk);
+            seen     = {fp_tready, dr_tvalid, irq};
+            expected = (count < change) ? ports_before : ports_after;
+            if (seen !== expected)
+                fail($sformatf("%0s: fp_tready %b dr_tvalid %b irq %b after clk edge %0d of %0s, expected %b %b %b (change at edge %0d)",
+                               what, seen[2], seen[1], seen[0], count, port_event,
+                               expected[2], expected[1], expected[0], change));
+        end
+    endtask
+
+    // One reset port alone, asserted with axil_clk at axil_level and
+    // released in the other phase, while the footprint stream flows or a
+    // drain is held by dr_tready. RESET is pending and enabled, so irq is 1
+    // up to the reset.
+    //
+    // During rst_n the register port keeps answering, and STATUS is read
+    // back to back across both changes: a read answered by the edge at
+    // which the core takes a change shows the state before it, and a read
+    // addressed after that edge shows the state after it.
+    task automatic reset_edge_trial(input int    kind,
+                                    input bit    draining,
+                                    input logic  axil_level,
+                                    input case_t c,
+                                    input string what);
+        longint unsigned assert_edge  = 0;
+        longint unsigned release_edge = 0;
+        longint unsigned read_ar   [STATUS_READS];
+        longint unsigned read_r    [STATUS_READS];
+        logic [31:0]     read_data [STATUS_READS];
+        int              early_reads = 0;
+        int              held_reads  = 0;
+        int              late_reads  = 0;
+
+        program_case(c);
+        write_expect(REG_IRQ_ENABLE, IRQ_RESET, 4'hF, RESP_OKAY, {what, ": IRQ_ENABLE"});
+        expect_irq_level(1'b1, IRQ_LATENCY, {what, ": irq with RESET pending"});
+        arm_drain(c, 1'b0);
+        dr_hold = draining;
+        start_block(what);
+        fp_start(c);
+        if (draining)
+            wait_drain_valid(block_limit(c), what);
+        else
+            wait_fp_beats(40, block_limit(c), what);
+
+        fork
+            begin
+                if (kind == RESET_CORE) begin
+                    for (int r = 0; r < STATUS_READS; r++) begin
+                        read_value(REG_STATUS, read_data[r], what);
+                        read_ar[r] = ar_edge;
+                        read_r[r]  = r_edge;
+                    end
+                end
+            end
+            begin
+                // Reads answered before the fall
+                if (kind == RESET_CORE)
+                    wait_cycles(8);
+                while (axil_clk !== axil_level)
+                    @(negedge clk);
+                reset_port_edges(kind, 1'b0, draining ? 3'b011 : 3'b101, 3'b000, what, assert_edge);
+                if (kind != RESET_CORE)
+                    clear_shadow();
+                fp_abort         = 1'b1;
+                drain_check_data = 1'b0;
+
+                wait_cycles(2 * MIN_RESET_CLK);
+                while (axil_clk !== !axil_level)
+                    @(negedge clk);
+                reset_port_edges(kind, 1'b1, 3'b000, {2'b00, kind == RESET_CORE}, what, release_edge);
+                dr_hold = 1'b0;
+            end
+        join
+
+        if (kind == RESET_CORE) begin
+            for (int r = 0; r < STATUS_READS; r++) begin
+                if (read_r[r] <= assert_edge) begin
+                    early_reads = early_reads + 1;
+                    if (read_data[r][2] !== 1'b0)
+                        fail($sformatf("%0s: STATUS 0x%08h answered at clk edge %0d, rst_n taken at %0d, expected CORE_RESET 0",
+                                       what, read_data[r], read_r[r], assert_edge));
+                end else if (read_ar[r] > assert_edge && read_r[r] <= release_edge) begin
+                    held_reads = held_reads + 1;
+                    if (read_data[r] !== STATUS_CORE_RESET)
+                        fail($sformatf("%0s: STATUS 0x%08h at clk edges %0d to %0d in core reset (%0d to %0d), expected 0x%08h",
+                                       what, read_data[r], read_ar[r], read_r[r], assert_edge, release_edge,
+                                       STATUS_CORE_RESET));
+                end else if (read_ar[r] > release_edge) begin
+                    late_reads = late_reads + 1;
+                    if (read_data[r][2:0] !== 3'b000)
+                        fail($sformatf("%0s: STATUS 0x%08h addressed at clk edge %0d, release taken at %0d, expected BUSY, DRAINING and CORE_RESET 0",
+                                       what, read_data[r], read_ar[r], release_edge));
+                end
+            end
+            if (early_reads == 0 || held_reads == 0 || late_reads == 0)
+                fail($sformatf("%0s: %0d STATUS reads before the reset, %0d inside it and %0d after it, expected some of each",
+                               what, early_reads, held_reads, late_reads));
+        end
+
+        drain_armed = 1'b0;
+        read_expect(REG_IRQ_STATUS, IRQ_RESET, IRQ_ALL, RESP_OKAY, {what, ": IRQ_STATUS after the reset"});
+        note($sformatf("%0s: core took the fall at clk edge %0d and the rise at %0d, %0d footprint beats in%0s",
+                       what, assert_edge, release_edge, fp_accepted,
+                       (kind == RESET_CORE) ? $sformatf(", STATUS reads %0d before, %0d inside, %0d after",
+                                                        early_reads, held_reads, late_reads) : ""));
+    endtask
+
     // ----------------------------------------------------------------------
     // BIST access
     // ----------------------------------------------------------------------
@@ -1902,7 +2050,7 @@ module hesdin_bp_tb;
 
         get_case(CASE_SMALL, short_case);
         get_case(CASE_WORKLOAD, long_case);
-        watchdog_cycles = (22 + BROADCAST_RESETS + 4 * DRAIN_RESETS + 6) * block_limit(short_case)
+        watchdog_cycles = (22 + BROADCAST_RESETS + 4 * DRAIN_RESETS + EDGE_RESETS + 7) * block_limit(short_case)
                         + 2 * block_limit(long_case);
 
         // rst_n alone during view 3, with the register port used during the
@@ -1979,6 +2127,25 @@ module hesdin_bp_tb;
         check_after_reset(RESET_AXIL, what);
         prepare_block(short_case);
         start_block(what);
+        wait_block_done(short_case, what);
+        check_block_end(short_case, short_case.fp_beats, what);
+
+        // Each reset port alone, changed in either axil_clk phase, with the
+        // core-side ports followed edge by edge. The first reset leaves RESET
+        // pending for the first trial, and each trial's reset for the next.
+        what = "resets edges";
+        reset_pulse(RESET_CORE, MIN_RESET_CLK, 1'b0);
+        for (int trial = 0; trial < EDGE_RESETS; trial++) begin
+            kind = (trial < EDGE_RESETS / 2) ? RESET_CORE : RESET_AXIL;
+            what = $sformatf("resets edges %0s, %0s, axil_clk %0d at the fall", reset_name(kind),
+                             (trial / 2) % 2 ? "drain held" : "footprint flowing", trial % 2);
+            reset_edge_trial(kind, 1'((trial / 2) % 2), 1'(trial % 2), short_case, what);
+        end
+        what = "resets edges, next block";
+        check_after_reset(RESET_AXIL, what);
+        prepare_block(short_case);
+        start_block(what);
+        fp_start(short_case);
         wait_block_done(short_case, what);
         check_block_end(short_case, short_case.fp_beats, what);
 
