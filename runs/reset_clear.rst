@@ -182,7 +182,58 @@ against the block's least hold margin of 51 ps. The top's sign-off times
 the tiles by these views, and the top's ECO passes judge each round with
 them.
 
-8. Not Run Yet
+8. The Top's First Layout of the New RTL
+========================================
+
+The tile's whole sign-off run (``signoff run signoff/bp_tile.toml -j 4``)
+ended SIGNOFF PASS with 29 checks, record 21 of 21, setup +0.268871 ns and
+hold +0.031335 ns, equal to the tile's earlier release run: the tile's
+layout is the earlier one.
+
+The top's flow reached its ECO passes at 13:47 UTC (detailed routing 13
+min at eight threads). Each ECO round is timed on sign-off's extraction
+with the flow's scan-free constraints:
+
+=======================  ======  ===========  ===========
+Pass and round           Misses  Setup        Hold
+=======================  ======  ===========  ===========
+``5_4_eco``, round 0     751     -2.1115 ns   -0.2015 ns
+``5_4_eco``, round 1     310     -1.3703 ns   +0.0118 ns
+``5_4_eco``, round 2     272     -0.5737 ns   +0.0309 ns
+``5_5_drive``, round 1   273     -0.6699 ns   +0.0315 ns
+``5_6_drive``, round 1   265     -0.6162 ns   +0.0315 ns
+=======================  ======  ===========  ===========
+
+The earlier layout had 67 misses at -0.370 ns after ``5_4_eco`` and none
+after the first drive pass (run record Rebuild on the Current Machine,
+section 6). Flat timing on the export of the trim pass's round 0 (func,
+slow, the project's constraints) gave setup -0.527 ns and 246 failing
+endpoints: 231 at the drain's data registers ``entry_data_q`` and 4 at its
+``entry_valid_q`` and ``entry_last_q``, all from ``dr_tready``, and 8 at
+an accumulator's write data; hold +0.103 ns; clock spread 0.899 ns before
+the trim passes. Its clear-arc groups gave no path to a port or to the
+other domain in func and capture.
+
+The drain's control registers moved. After placement ``entry_valid_q[2]``
+stood at x = 2,986 um before the change and at x = 2,093 um after it, 2.2
+mm from the drain ports at x = 4,355 um, while the data registers stayed
+near x = 3,100 um. Two probes placed the changed RTL with one of its new
+connections taken out: without ``drain_busy`` in STATUS.DRAINING the
+register stood at x = 2,763 um, and with the drain's clear tied off at
+x = 3,029 um. A third probe gave the drain a copy of ``core_rst_q`` of its
+own; the copy stood beside ``core_rst_q`` at the west edge and the register
+at x = 2,160 um. The synchronous clear, whose east-most loads are the
+drain's registers, and the new STATUS.DRAINING net both draw the queue's
+control toward the west. On the routed top ``dr_tready`` then reaches the
+queue through 1.9 mm of buffered wire and a chain of 18 small buffers
+(about 2 ns) that its hold check does not need (+0.650 ns at the fast
+corner).
+
+A fence for the drain's output queue at the east edge beside F3, next to
+the drain ports, is the next step (``flow/scripts/top_regions.tcl``); it is
+judged at placement below.
+
+9. Not Run Yet
 ==============
 
 The routed layout of the changed RTL, its sign-off runs, flat timing with

@@ -61,19 +61,27 @@ Release 1.0 is commit 8df4117 (both levels without fill; at the release
 bars the tile passed and the top failed on the main bench's mutants
 alone). Release 1.1 is not made.
 
-Commit f6aafa3 changes the top's RTL: STATUS.DRAINING stays 1 until the
-drain's last beat is taken, START is refused while BIST mode is on, and
-every register that drives a port or is read in the other clock domain
-takes the reset through D (Hesdin-BP Specification, section 8.2; run
-record Reset Clear Through D). The tile's RTL is unchanged. Flat timing now
-follows the clear-to-output arcs and holds every path through an
-asynchronous clear that ends at a port or in the other domain; on the
-placed top of the new RTL no such path exists, and on the placed top of
-the RTL before it the check fails. The final Liberty views of both levels
-are now built on sign-off's extraction at each corner's RC. **The figures
-in the table above are of the layouts of the RTL before f6aafa3.** The new
-layout of the top, its sign-off runs, flat timing on it and the views at
-corner RC have no result yet.
+Commits f6aafa3 and a1e6cb9 change the top's RTL: STATUS.DRAINING stays
+1 until the drain's last beat is taken, START is refused while BIST mode
+is on, and every register that drives a port or is read in the other
+clock domain takes the reset through D (Hesdin-BP Specification, section
+8.2; run record Reset Clear Through D). The tile's RTL is unchanged. Flat
+timing now follows the clear-to-output arcs and holds every path through
+an asynchronous clear that ends at a port or in the other domain. The
+final Liberty views of both levels are built on sign-off's extraction at
+each corner's RC. **The figures in the table above are of the layouts of
+the RTL before f6aafa3, and the new RTL is not signed off.**
+
+The new layout (clean build of commit 89a9ef9 for the tile, continued at
+bf952a0): the tile came out as before and its whole sign-off run gives
+SIGNOFF PASS (29 checks, setup +0.269 ns, hold +0.031 ns). The top's first
+layout of the new RTL missed timing in its ECO passes (265 misses, setup
+-0.616 ns after the drive passes), nearly all from `dr_tready` to the
+drain's output queue, whose control registers the placer drew 2 mm west
+of the drain ports; on that layout no clear-arc path reaches a port or the
+other domain. A fence for the queue at the east edge is the next step. The
+top's sign-off runs, flat timing and the hand-off views of the new RTL
+have no result.
 
 Still open from the earlier layouts: the top's fill on a routed top with
 its whole and release runs, its density and its timing with the fill
@@ -85,10 +93,10 @@ attempts made. The rules of the kit's density deck on layers that a level
 does not own (TopMetal2 at the top; Metal5, TopMetal1 and TopMetal2 at the
 tile) are pending rows of the density variants. Scan capture is not
 simulated, and results repeat on this machine, not shown across machines.
-`make signoff` takes about eight hours here, from the parts that were
-timed: the tile's flow took 3 h 48 min in build A on a loaded machine, its
-detailed routing the longest step, and the top's flow about two and a
-half hours in the earlier build.
+`make signoff` takes five to eight hours here: the tile's flow took 1 h 25
+min in the build of 89a9ef9 with the machine nearly idle and 3 h 48 min in
+build A on a loaded one, and the top's flow about two and a half hours in
+the earlier build.
 The RTL was frozen at commit ee1e2b4 and changed again at f6aafa3.
 
 ## Use
