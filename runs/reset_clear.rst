@@ -204,6 +204,20 @@ Pass and round           Misses  Setup        Hold
 ``5_6_drive``, round 1   265     -0.6162 ns   +0.0315 ns
 =======================  ======  ===========  ===========
 
+The first trim pass (``5_7_trim``) then stopped in its first round, at
+14:34 UTC, after its clock trim and two drivers sized up::
+
+   [INFO FLW-0991] round 1: 2 drivers sized up and 0 buffers added on slow routed nets, 0 nets over a limit
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco_timing.tcl, 818 EST-0104
+
+Before it, reading round 0's SPEF warned of clock balance buffers that
+the trim had taken out (STA-1648, instance not found). The pass estimates
+every net again after the trim, but the drive step's clock buffering, the
+next step, ran into the estimator's state once more. The earlier layout's
+trim kept its first round, so this path had not been taken before. The
+build stopped there, and the top's fill, views and sign-off did not run.
+
 The earlier layout had 67 misses at -0.370 ns after ``5_4_eco`` and none
 after the first drive pass (run record Rebuild on the Current Machine,
 section 6). Flat timing on the export of the trim pass's round 0 (func,

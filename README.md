@@ -79,9 +79,11 @@ layout of the new RTL missed timing in its ECO passes (265 misses, setup
 -0.616 ns after the drive passes), nearly all from `dr_tready` to the
 drain's output queue, whose control registers the placer drew 2 mm west
 of the drain ports; on that layout no clear-arc path reaches a port or the
-other domain. A fence for the queue at the east edge is the next step. The
-top's sign-off runs, flat timing and the hand-off views of the new RTL
-have no result.
+other domain. Its first trim pass then stopped on an OpenROAD error
+(EST-0104), so the build ended before the top's fill, views and sign-off.
+A fence for the queue at the east edge, and the trim pass's error, are the
+next steps. The top's sign-off runs, flat timing on a routed top and the
+hand-off views of the new RTL have no result.
 
 Still open from the earlier layouts: the top's fill on a routed top with
 its whole and release runs, its density and its timing with the fill
