@@ -244,8 +244,17 @@ queue through 1.9 mm of buffered wire and a chain of 18 small buffers
 corner).
 
 A fence for the drain's output queue at the east edge beside F3, next to
-the drain ports, is the next step (``flow/scripts/top_regions.tcl``); it is
-judged at placement below.
+the drain ports, was tried at placement on a scratch copy: the queue's
+registers with their private logic (1,667 cells, 25,035 um2) in 203.8 x
+303.7 um east of F3 from y = 990 um, 40% full. The timing-driven global
+placer stopped on it, as and with the bank fences it had stopped on the
+scan enable net before that net was held from its buffering::
+
+   [CRITICAL RSZ-2008] buffering pin _19574_/Y: wire step options empty
+
+``_19574_`` drives one of the queue's select nets (65 loads). An inclusive
+region gave the same. The fence is not in the flow; holding the queue's
+nets from that buffering, as the scan enable is held, is the next trial.
 
 9. Not Run Yet
 ==============
