@@ -744,6 +744,34 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - pass in 9 min 57 s beside a tile flow and a placement run; mutants 27 of 30 with both benches, 24 of 30 by the main bench
 
+   * - tile sign-off, new build
+     - bp_tile
+     - whole run, clean build of commit 89a9ef9 continued at bf952a0
+     - +0.269
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, record 21 of 21 (the earlier layout)
+   * - top, first layout of the new RTL
+     - hesdin_bp
+     - ECO passes; stopped in the first trim pass (EST-0104)
+     - -0.616 (ECO's scan-free timing); -0.527 flat, func
+     - -68.94 flat, func
+     - +0.0315 (ECO); +0.103 flat
+     - 0
+     - not run
+     - 265 misses, 246 failing endpoints in flat timing, 231 of them at the drain queue from dr_tready
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 649f548, empty HOME
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 12 min 43 s beside two placement runs; mutants 27 of 30 with both benches, 25 of 30 by the main bench
+
 2. Records
 ==========
 
