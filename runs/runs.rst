@@ -760,7 +760,7 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - -68.94 flat, func
      - +0.0315 (ECO); +0.103 flat
      - 0
-     - not run
+     - 1 (router, after detailed routing)
      - 265 misses, 246 failing endpoints in flat timing, 231 of them at the drain queue from dr_tready
    * - CI trial
      - both
