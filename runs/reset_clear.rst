@@ -253,8 +253,10 @@ scan enable net before that net was held from its buffering::
    [CRITICAL RSZ-2008] buffering pin _19574_/Y: wire step options empty
 
 ``_19574_`` drives one of the queue's select nets (65 loads). An inclusive
-region gave the same. The fence is not in the flow; holding the queue's
-nets from that buffering, as the scan enable is held, is the next trial.
+region gave the same, and so did the fence kept 30 um from the die edge.
+With every net driven from the queue held from that buffering, as the
+scan enable is held, it stopped on ``_18434_``, the gate that takes
+``dr_tready`` into the queue. The fence is not in the flow.
 
 9. Not Run Yet
 ==============
