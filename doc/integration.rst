@@ -502,6 +502,13 @@ layers that a level does not own.
    * - Item
      - Figure
      - Run
+   * - Layout of the current RTL
+     - the tile is unchanged and signs off. The top's first layout of the
+       current RTL missed setup by 0.616 ns in its ECO passes (the drain's
+       output queue placed 2 mm from the drain ports) and its clock trim
+       pass stopped on an OpenROAD error, so the top's views, SPEF and GDS
+       of the current RTL do not exist yet
+     - run record Reset Clear Through D
    * - Fill of the top
      - the fill stage is in the flow (Hesdin-BP Specification, section
        11.1), and the tile passes its release run with it, its own layers
