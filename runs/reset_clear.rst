@@ -256,7 +256,29 @@ scan enable net before that net was held from its buffering::
 region gave the same, and so did the fence kept 30 um from the die edge.
 With every net driven from the queue held from that buffering, as the
 scan enable is held, it stopped on ``_18434_``, the gate that takes
-``dr_tready`` into the queue. The fence is not in the flow.
+``dr_tready`` into the queue. A fence of the queue's 34 control cells
+alone passed the placer: they stood at x = 4,153 um and the data registers
+moved east to x = 3,415 to 3,441 um. The fence is not in the flow.
+
+The placed tops were then timed in func with the project's constraints
+and the flow's estimate (scratch sessions on ``3_6_place_repaired.odb``,
+slow corner):
+
+=============================================  ===============  ==========
+Placement                                      Worst from       func TNS
+                                               ``dr_tready``
+=============================================  ===============  ==========
+Before the change (89a9ef9)                    -0.19 ns         -5.33 ns
+Change (a1e6cb9)                               -0.84 ns         -125.66 ns
+Change with the 34 control cells fenced        -0.81 ns         -120.88 ns
+=============================================  ===============  ==========
+
+So the queue's place is not the whole cause. Before the change the
+placement repair buffered the ``dr_tready`` net to the queue's selects
+with ``buf_16`` and ``buf_4`` levels; after it, with a chain of eight
+``buf_2`` and ``buf_1`` levels of fanout 6 to 8, 3.5 ns from the input
+buffer to the last level. Why the repair builds this tree is not known
+yet.
 
 9. Not Run Yet
 ==============
