@@ -273,12 +273,14 @@ Change (a1e6cb9)                               -0.84 ns         -125.66 ns
 Change with the 34 control cells fenced        -0.81 ns         -120.88 ns
 =============================================  ===============  ==========
 
-So the queue's place is not the whole cause. Before the change the
-placement repair buffered the ``dr_tready`` net to the queue's selects
-with ``buf_16`` and ``buf_4`` levels; after it, with a chain of eight
-``buf_2`` and ``buf_1`` levels of fanout 6 to 8, 3.5 ns from the input
-buffer to the last level. Why the repair builds this tree is not known
-yet.
+So the queue's place is not the whole cause. The logic from
+``dr_tready`` through ``pop`` and the queue's load terms to the data
+registers' selects is the same RTL as before the change, but its buffering
+differs in each placement: with the control fenced, the placement repair
+built a chain of eight ``buf_2`` and ``buf_1`` levels of fanout 6 to 8
+(3.65 ns from the input buffer to the last level); unfenced, three
+``buf_16`` levels, then the load logic and three more buffer levels. What
+makes the new placements lose 0.6 ns here is not known yet.
 
 9. Not Run Yet
 ==============
