@@ -1854,6 +1854,7 @@ module hesdin_bp_tb;
     task automatic test_registers();
         case_t       c;
         logic [7:0]  rw_list  [5];
+        logic [31:0] saved    [5];
         logic [7:0]  unmapped [6];
         logic [7:0]  address;
         logic [31:0] pattern;
@@ -1942,6 +1943,23 @@ module hesdin_bp_tb;
         axil_w_delay  = 0;
         axil_b_delay  = 0;
         axil_r_delay  = 0;
+
+        // W ahead of AW after a write to each RW register in turn
+        // Bit 4 stays clear so that IRQ_ENABLE never enables the pending RESET interrupt.
+        foreach (rw_list[i])
+            saved[i] = shadow[rw_list[i][7:2]];
+        foreach (rw_list[i]) begin
+            address = rw_list[(i + 1) % $size(rw_list)];
+            pattern = $urandom & ~IRQ_RESET;
+            write_expect(rw_list[i], pattern, 4'hF, RESP_OKAY, "write before W ahead of AW");
+            axil_aw_delay = 2;
+            write_expect(address, ~pattern & ~IRQ_RESET, 4'hF, RESP_OKAY, "W ahead of AW");
+            axil_aw_delay = 0;
+            check_rw_registers($sformatf("W to 0x%02h ahead of AW after a write to 0x%02h", address, rw_list[i]));
+        end
+        foreach (rw_list[i])
+            write_expect(rw_list[i], saved[i], 4'hF, RESP_OKAY, "restore after W ahead of AW");
+        check_rw_registers("restored after W ahead of AW");
 
         // Read and write handshaked together, then on one address
         axil_align();
