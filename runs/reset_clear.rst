@@ -143,6 +143,18 @@ before the change the run gave 56 errors in all. The test_mode part of
 which ``rst_n`` is low and at 0 after it (Interface 12); its earlier check
 fails on the changed RTL, and the new one fails on the RTL before it. The
 bench now has 12 runs, the most that sign-off's design check allows.
+
+The CI runs of the changed RTL drew new mutants. Two checks were added for
+survivors of the main bench. ``+test=resets`` now checks the edge at which
+each reset takes effect at ``fp_tready``, ``dr_tvalid`` and ``irq`` (eight
+trials, each port changed on a falling ``clk`` edge), which catches the
+axil reset synchronizer's bypass stuck on (14 errors). ``+test=registers``
+now sends W ahead of AW after a write to each RW register in turn and reads
+every RW register back, which catches ORIGIN_XY's write condition stuck at
+1 (4 errors). Two survivors, ``u_tile3``'s west broadcast register and
+bank 0's ``read_issued_q`` without reset, showed no effect at the ports:
+every GO follows all eight parameter words, and a stale ``read_issued_q``
+opens the read-data gate for one edge whose capture no return uses.
 ``signoff run signoff/hesdin_bp.toml --only design,bench``: design 14 of
 14, bench 16 of 16.
 
