@@ -772,6 +772,16 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - pass in 12 min 43 s beside two placement runs; mutants 27 of 30 with both benches, 25 of 30 by the main bench
 
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 393af2f, empty HOME
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 11 min 13 s; mutants 28 of 30 with both benches (survivors 24 and 28), 25 of 30 by the main bench, control 19 of 20 (survivor 105)
+
 2. Records
 ==========
 
