@@ -1428,6 +1428,35 @@ module hesdin_bp_tb;
         end
     endtask
 
+    // The register file's ready outputs across a change of axil_rst_n,
+    // with the register port idle. Called at the same clk falling edge as
+    // reset_port_edges. The clear is the synchronizer's output, so the
+    // ready outputs fall and rise at the third axil_clk edge.
+    localparam int AXIL_RESET_EDGE = 3;
+
+    task automatic axil_ready_edges(input logic level, input string what);
+        logic [2:0] seen;
+        logic [2:0] expected;
+        logic [2:0] before;
+        string      port_event;
+
+        before     = level ? 3'b000 : 3'b111;
+        port_event = $sformatf("axil_rst_n %0s", level ? "rising" : "falling");
+        seen = {axil_awready, axil_wready, axil_arready};
+        if (seen !== before)
+            fail($sformatf("%0s: awready %b wready %b arready %b before %0s, expected %b",
+                           what, seen[2], seen[1], seen[0], port_event, before));
+        for (int count = 1; count <= AXIL_RESET_EDGE + 1; count++) begin
+            @(posedge axil_clk);
+            @(posedge check_clk);
+            seen     = {axil_awready, axil_wready, axil_arready};
+            expected = (count < AXIL_RESET_EDGE) ? before : ~before;
+            if (seen !== expected)
+                fail($sformatf("%0s: awready %b wready %b arready %b after axil_clk edge %0d of %0s, expected %b (change at edge %0d)",
+                               what, seen[2], seen[1], seen[0], count, port_event, expected, AXIL_RESET_EDGE));
+        end
+    endtask
+
     // One reset port alone, asserted with axil_clk at axil_level and
     // released in the other phase, while the footprint stream flows or a
     // drain is held by dr_tready. RESET is pending and enabled, so irq is 1
@@ -1479,7 +1508,11 @@ module hesdin_bp_tb;
                     wait_cycles(8);
                 while (axil_clk !== axil_level)
                     @(negedge clk);
-                reset_port_edges(kind, 1'b0, draining ? 3'b011 : 3'b101, 3'b000, what, assert_edge);
+                fork
+                    reset_port_edges(kind, 1'b0, draining ? 3'b011 : 3'b101, 3'b000, what, assert_edge);
+                    if (kind == RESET_AXIL)
+                        axil_ready_edges(1'b0, what);
+                join
                 if (kind != RESET_CORE)
                     clear_shadow();
                 fp_abort         = 1'b1;
@@ -1488,7 +1521,11 @@ module hesdin_bp_tb;
                 wait_cycles(2 * MIN_RESET_CLK);
                 while (axil_clk !== !axil_level)
                     @(negedge clk);
-                reset_port_edges(kind, 1'b1, 3'b000, {2'b00, kind == RESET_CORE}, what, release_edge);
+                fork
+                    reset_port_edges(kind, 1'b1, 3'b000, {2'b00, kind == RESET_CORE}, what, release_edge);
+                    if (kind == RESET_AXIL)
+                        axil_ready_edges(1'b1, what);
+                join
                 dr_hold = 1'b0;
             end
         join

@@ -7,8 +7,7 @@ module reset_sync (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
-    output logic rst_n_out,
-    output logic clear_n_out
+    output logic rst_n_out
 );
 
     logic stage1_q;
@@ -22,10 +21,5 @@ module reset_sync (
     end
 
     assign rst_n_out = test_mode ? rst_n_in : stage2_q;
-
-    // Synchronous clear for registers that take the reset through D. It
-    // leads rst_n_out by one edge and releases with it, so those registers
-    // clear and run at the same edges as the ones cleared by rst_n_out.
-    assign clear_n_out = test_mode ? rst_n_in : stage1_q && stage2_q;
 
 endmodule

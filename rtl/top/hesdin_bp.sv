@@ -67,7 +67,6 @@ module hesdin_bp (
 
     logic core_sync_n;
     logic axil_rst_sync_n;
-    logic axil_clear_n;
     logic core_rst_d;
     logic core_rst_q;
     logic core_test_n;
@@ -78,16 +77,18 @@ module hesdin_bp (
         .clk         (clk),
         .rst_n_in    (rst_n),
         .test_mode   (test_mode),
-        .rst_n_out   (core_sync_n),
-        .clear_n_out ()
+        .rst_n_out   (core_sync_n)
     );
 
+    // The register file takes this output as its synchronous clear, so it
+    // enters reset one axil_clk edge after the output falls. A clear from
+    // the first stage would be earlier but leaves that stage feeding more
+    // than the second one.
     reset_sync u_axil_rst_sync (
         .clk         (axil_clk),
         .rst_n_in    (axil_rst_n),
         .test_mode   (test_mode),
-        .rst_n_out   (axil_rst_sync_n),
-        .clear_n_out (axil_clear_n)
+        .rst_n_out   (axil_rst_sync_n)
     );
 
     // Either reset holds the core. In test mode the ports drive the clear
@@ -230,7 +231,7 @@ module hesdin_bp (
 
     axil_registers u_axil_registers (
         .axil_clk        (axil_clk),
-        .clear_n         (axil_clear_n),
+        .clear_n         (axil_rst_sync_n),
         .scan_en         (scan_en),
         .axil_awvalid    (axil_awvalid),
         .axil_awready    (axil_awready),
