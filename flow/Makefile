@@ -243,6 +243,15 @@ define TOP_ECO_PASS
 	    touch $(TOP_DIR)/$(1).done; }
 endef
 
+# The port diode check's misses on the database before diodes pass $(1),
+# which $(2) left (exit 1 is a miss, 2 a check that cannot run)
+define DIODE_GATES
+	test $(TOP_DIR)/$(1).done -nt $(TOP_DIR)/$(2).done || { \
+	    openroad -python -exit -no_splash -threads 2 $(PROJECT_DIR)/scripts/check_port_diodes.py \
+	        --list $(TOP_DIR)/$(1)_gates.txt $(TILE_DIR)/6_final.odb $(TOP_DIR)/5_route.odb \
+	        > $(TOP_DIR)/$(1)_gates.log 2>&1; test $$? -le 1; } || { tail -n 5 $(TOP_DIR)/$(1)_gates.log; exit 1; }
+endef
+
 top-eco: top-final
 	$(call TOP_ECO_PASS,5_4_eco,$(TOP_DIR)/5_3_fillcell.odb,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF) ECO_ROUNDS=2)
 	$(call TOP_ECO_PASS,5_5_drive,$(TOP_DIR)/5_4_eco.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_drive ECO_ROUNDS=1 \
@@ -267,10 +276,20 @@ top-eco: top-final
 	$(call TOP_ECO_PASS,5_10_drive,$(TOP_DIR)/5_10_repair.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_drive3 ECO_ROUNDS=1 \
 	    ECO_START=5_route.odb ECO_STEM=5_10_drive ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_SETUP_REPAIR=0)
 	# Antenna diodes for the gates that the passes above added on nets from
-	# the tiles, and at the SRAM inputs of flow/hesdin_bp/antenna_pins.txt
+	# the tiles, for the gates that the port diode check finds joined to
+	# their diode later than to the tile's output, and at the SRAM inputs
+	# of flow/hesdin_bp/antenna_pins.txt. A second pass takes the gates
+	# that the check still finds after the first.
+	$(call DIODE_GATES,5_11_diodes,5_10_drive)
 	$(call TOP_ECO_PASS,5_11_diodes,$(TOP_DIR)/5_10_drive.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_diodes ECO_ROUNDS=1 \
 	    ECO_START=5_route.odb ECO_STEM=5_11_diodes ECO_DIODES=1 ECO_DIODE_PINS=$(PROJECT_DIR)/flow/hesdin_bp/antenna_pins.txt \
-	    ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
+	    ECO_DIODE_GATES=$(TOP_DIR)/5_11_diodes_gates.txt ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
+	$(call DIODE_GATES,5_11_diodes2,5_11_diodes)
+	test $(TOP_DIR)/5_11_diodes2.done -nt $(TOP_DIR)/5_11_diodes.done || \
+	    grep -q -v '^#' $(TOP_DIR)/5_11_diodes2_gates.txt || touch $(TOP_DIR)/5_11_diodes2.done
+	$(call TOP_ECO_PASS,5_11_diodes2,$(TOP_DIR)/5_11_diodes.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_diodes2 ECO_ROUNDS=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_11_diodes2 ECO_DIODES=1 \
+	    ECO_DIODE_GATES=$(TOP_DIR)/5_11_diodes2_gates.txt ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
 	$(MAKE) top-fill
 
 # The keep-out list holds commas, so it goes to the fill stage in a
@@ -278,7 +297,7 @@ top-eco: top-final
 TOP_FILL_KEEPOUT = $(SRAM_MASTER)=Metal1,Metal2,Metal3,Metal4,Metal5 bp_tile=Metal1,Metal2,Metal3,Metal4
 
 top-fill:
-	$(call FILL_STAGE,$(TOP),$(TOP_DIR),hesdin_bp,$(TOP_FILL),$(TOP_DIR)/5_11_diodes.done,\
+	$(call FILL_STAGE,$(TOP),$(TOP_DIR),hesdin_bp,$(TOP_FILL),$(TOP_DIR)/5_11_diodes2.done,\
 	    FILL_KEEPOUT="$(TOP_FILL_KEEPOUT)")
 
 # The top's own hand-off views, one corner a session like the tile's,

@@ -16,6 +16,7 @@ LISTED = 40
 parser = argparse.ArgumentParser()
 parser.add_argument("tile_odb")
 parser.add_argument("top_odb", nargs="?")
+parser.add_argument("--list", help="file for the top gates that miss, one 'instance pin' a line")
 args = parser.parse_args()
 
 
@@ -352,6 +353,12 @@ if args.top_odb:
     print(f"top    {args.top_odb}: {gates} gate inputs driven by tiles, {gates - len(top_misses)} "
           f"with a diode joined no later than the tile's output")
     report(top_misses)
+    if args.list:
+        with open(args.list, "w") as handle:
+            handle.write(f"# Top gates whose diode joins later than the tile's output, from {args.top_odb}\n")
+            handle.write("# Written by scripts/check_port_diodes.py\n")
+            for name, _, _ in top_misses:
+                handle.write(" ".join(name.rsplit("/", 1)) + "\n")
 
 # ----------------------------------------------------------------------
 # Verdict

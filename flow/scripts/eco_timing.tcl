@@ -263,8 +263,15 @@ proc drive_stronger {master} {
     return $best
 }
 
-# Nets with a pin over a slew or capacitance limit in any scene
+# Nets with a pin over a slew or capacitance limit in any scene, and
+# macro outputs over nine tenths of their capacitance limit. The metal
+# fill comes after the last pass and adds coupling to every long net: on
+# the top's second layout of the current RTL an SRAM's B_DOUT[27] net,
+# under the SRAM's 64 fF in the last pass, read 64.99 fF at sign-off's
+# slow corner with the fill in.
+set ::macro_cap_share 0.9
 proc drive_limit_nets {} {
+    global block
     set nets [dict create]
     set index 0
     foreach scene [sta::scenes] {
@@ -279,6 +286,33 @@ proc drive_limit_nets {} {
         }
         incr index
     }
+
+    set near 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[dict exists $nets [$net getName]]} continue
+            set sta_net [get_nets -of_objects [drive_pin $iterm]]
+            foreach scene [sta::scenes] {
+                sta::redirect_string_begin
+                report_check_types -max_capacitance -net $sta_net -scenes $scene -digits 6 -no_line_splits
+                set text [sta::redirect_string_end]
+                # A pin with no limit (a tile output) gives no report
+                if {[string trim $text] eq ""} continue
+                if {![regexp {\n\S+\s+(\S+)\s+(\S+)\s+\S+\s+\((MET|VIOLATED)\)} $text -> limit value]} {
+                    utl::error FLW 936 "unparsed capacitance check of [$net getName] in scene $scene: $text"
+                }
+                if {$value > $::macro_cap_share * $limit} {
+                    dict set nets [$net getName] 1
+                    incr near
+                    break
+                }
+            }
+        }
+    }
+    utl::info FLW 937 "[dict size $nets] nets over a limit, $near of them macro outputs over [expr {round($::macro_cap_share * 100)}]% of their capacitance limit"
     return $nets
 }
 
@@ -602,11 +636,26 @@ proc reset_tree_step {round} {
 # than the tile's pin. A diode put at the gate or at the tile's pin lands
 # beside the gate in the same row, where the router joins it over Metal3
 # (run record Rebuild on the Current Machine, sections 11 and 13).
+# Gates named in ECO_DIODE_GATES get one the same way, although their net
+# has a diode: the list is the port diode check's misses on the pass's
+# input, where a diode stands away from its gate and the router joined it
+# over Metal3 (flow/Makefile, top-eco).
 # SRAM inputs named in ECO_DIODE_PINS get a diode beside the
 # pin: the kit's deck counts a driver that only a higher metal joins, and
 # the stricter form of it marks their gates inside the SRAM (same record,
 # sections 9 and 13).
 set ::diodes [expr {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES)}]
+proc gate_diode_place {gate tile_pin diode_pin_x} {
+    set net [$gate getNet]
+    set pin_y [[$tile_pin getBBox] yCenter]
+    set gate_inst [$gate getInst]
+    set gate_y [lindex [$gate_inst getLocation] 1]
+    set row_height [[$gate_inst getMaster] getHeight]
+    set step [expr {$pin_y < $gate_y ? $row_height : -$row_height}]
+    set x [expr {[[$gate getBBox] xCenter] - $diode_pin_x}]
+    return [list $net $x [expr {$gate_y + $step}]]
+}
+
 proc diode_step {round} {
     global block
     set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -615,6 +664,7 @@ proc diode_step {round} {
     set added 0
     set index 0
     set places {}
+    set placed_gates [dict create]
 
     # Gates on nets from tile outputs that carry no diode
     foreach inst [$block getInsts] {
@@ -633,16 +683,44 @@ proc diode_step {round} {
                 }
             }
             if {$protected} continue
-            set pin_y [[$iterm getBBox] yCenter]
             foreach gate $gates {
-                set gate_inst [$gate getInst]
-                set gate_y [lindex [$gate_inst getLocation] 1]
-                set row_height [[$gate_inst getMaster] getHeight]
-                set step [expr {$pin_y < $gate_y ? $row_height : -$row_height}]
-                set x [expr {[[$gate getBBox] xCenter] - $diode_pin_x}]
-                lappend places [list $net $x [expr {$gate_y + $step}]]
+                lappend places [gate_diode_place $gate $iterm $diode_pin_x]
+                dict set placed_gates $gate 1
             }
         }
+    }
+
+    # Named gates, each beside its tile output
+    if {[info exists ::env(ECO_DIODE_GATES)]} {
+        set handle [open $::env(ECO_DIODE_GATES)]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^\s*(#|$)} $line]} continue
+            if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> inst_name pin_name]} {
+                utl::error FLW 932 "unparsed line in $::env(ECO_DIODE_GATES): $line"
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                utl::error FLW 933 "no instance $inst_name for a gate diode"
+            }
+            set gate [$inst findITerm $pin_name]
+            if {$gate eq "NULL" || [$gate getNet] eq "NULL"} {
+                utl::error FLW 934 "no connected pin $inst_name/$pin_name for a gate diode"
+            }
+            set tile_pin NULL
+            foreach other [[$gate getNet] getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "bp_tile"} {
+                    set tile_pin $other
+                }
+            }
+            if {$tile_pin eq "NULL"} {
+                utl::error FLW 935 "$inst_name/$pin_name is not on a net from a tile output"
+            }
+            # A gate of the first group is listed too, and gets one diode
+            if {[dict exists $placed_gates $gate]} continue
+            lappend places [gate_diode_place $gate $tile_pin $diode_pin_x]
+            dict set placed_gates $gate 1
+        }
+        close $handle
     }
 
     # Named SRAM inputs

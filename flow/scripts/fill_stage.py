@@ -19,7 +19,8 @@
 # plain fill cells stay. The metal fill follows the platform's fill rules
 # with the layers and outline spacing of FILL_LAYERS and
 # FILL_OUTLINE_SPACE (flow/scripts/fill_rules.py), kept off the layers
-# that FILL_KEEPOUT names over the macros (the tiles and SRAMs at the top).
+# that FILL_KEEPOUT names over the macros (the tiles and SRAMs at the top)
+# and off the port pins.
 #
 # Settings (environment):
 #   RESULTS_DIR, PLATFORM_DIR       the flow's
@@ -338,6 +339,22 @@ for entry in os.environ.get("FILL_KEEPOUT", "").split():
                                                  box.xMax() + space, box.yMax() + space))
     print(f"fill_stage: fill kept off {layer_names} over {len(instances)} instances of {master_name}")
 
+# density_fill keeps out of routed wires but not of the port pins, and
+# at the top it left Metal3 fill on three AXI4-Lite address pins at the
+# die's west edge, so fill is also taken out around every pin shape
+pins = 0
+for bterm in block.getBTerms():
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            layer = box.getTechLayer()
+            if layer is None or layer.getName() not in rules_layers:
+                continue
+            space = int(round(rules_layers[layer.getName()]["non-opc"]["space_to_non_fill"] * dbu))
+            keepout.setdefault(layer.getName(), []).append((box.xMin() - space, box.yMin() - space,
+                                                            box.xMax() + space, box.yMax() + space))
+            pins += 1
+print(f"fill_stage: fill kept off {pins} port pin shapes")
+
 design.evalTclString(f"density_fill -rules {os.environ['FILL_RULES']}")
 
 taken_out = 0
@@ -352,7 +369,7 @@ if keepout:
                 odb.dbFill_destroy(fill)
                 taken_out += 1
                 break
-    print(f"fill_stage: {taken_out} fill shapes taken out over the kept-out instances")
+    print(f"fill_stage: {taken_out} fill shapes taken out over the kept-out instances and around the pins")
 
 fills = {}
 for fill in block.getFills():
