@@ -359,12 +359,15 @@ domain is reset only by ``axil_rst_n``.
 A register cleared asynchronously changes when the clear arrives through
 the reset tree, at no clock edge. The registers that drive a port or are
 read in the other domain therefore take the reset through D and have no
-asynchronous clear. They are listed below. Each domain's synchronous clear
-is asserted one edge of its clock ahead of the asynchronous one and
-released with it, so these registers enter and leave reset at the same
-edges as the rest of their domain. In ``test_mode`` the synchronous clears
-follow the reset ports, and these registers clear at the first edge of
-their clock at which a port is low.
+asynchronous clear. They are listed below. The core's synchronous clear
+is asserted one ``clk`` edge ahead of ``core_rst_q`` and released with it,
+so the core registers that take it enter and leave reset at the same edges
+as the rest of the core. The AXI4-Lite domain has no asynchronous clear.
+Its registers take the output of ``u_axil_rst_sync`` as their synchronous
+clear, because a synchronizer's first stage must feed its second stage and
+nothing else. In ``test_mode`` the synchronous clears follow the reset
+ports, and these registers clear at the first edge of their clock at which
+a port is low.
 
 .. list-table::
    :header-rows: 1
@@ -377,13 +380,8 @@ their clock at which a port is low.
      - ``fp_tready`` and the feeder's gate enable, ``dr_tvalid``, ``dr_tlast``
        and every control register of the drain, ``irq`` and IRQ_STATUS, the
        block state and the view counts
-   * - AXI4-Lite, from both stages of ``u_axil_rst_sync``
+   * - AXI4-Lite, from ``axil_rst_sync_n``
      - every register of the register file
-
-The AXI4-Lite clear from both stages breaks the synchronizer rule of
-sign-off's crossings check, that stage 1 feeds one flip-flop of its own
-clock and nothing else; the top's whole sign-off run of this RTL fails on
-it (Hesdin-BP Run Record: Reset Clear Through D, section 12).
 
 Sign-off's timing times recovery and removal at the clear pins but not the
 clear-to-output arcs. The project's flat timing follows those arcs and
@@ -432,21 +430,33 @@ Interface, section 13.
 ----------------
 
 Both clocks must run during a reset. Counting rising edges of a domain's
-clock after its reset port changes, each reset takes effect as follows.
+clock after its reset port changes, each reset takes effect as follows. On
+assertion, the registers take their reset values at the edge given and the
+ports show them from it. On release, the registers are last held at the
+edge given and run from the next one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
    * - Event
-     - Edge at which it takes effect, on assertion and on release
+     - Assertion
+     - Release
    * - AXI4-Lite domain, after ``axil_rst_n``
+     - third ``axil_clk`` edge
      - second ``axil_clk`` edge
    * - Core logic, after ``rst_n``
      - third ``clk`` edge
+     - third ``clk`` edge
    * - Core logic, after ``axil_rst_n``
-     - first ``clk`` edge after the AXI4-Lite domain, at most the fifth
-       ``clk`` edge
+     - first ``clk`` edge after the second ``axil_clk`` edge, at most the
+       fifth ``clk`` edge
+     - first ``clk`` edge after the second ``axil_clk`` edge, at most the
+       fifth ``clk`` edge
+
+So ``axil_awready``, ``axil_wready`` and ``axil_arready`` of an idle register
+port fall at the third ``axil_clk`` edge after ``axil_rst_n`` falls and rise
+at the third edge after it rises.
 
 A port that changes within the first stage's setup and hold window can add
 one edge of its clock to each figure. Core logic leaves reset only when both

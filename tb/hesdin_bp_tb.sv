@@ -1430,31 +1430,35 @@ module hesdin_bp_tb;
 
     // The register file's ready outputs across a change of axil_rst_n,
     // with the register port idle. Called at the same clk falling edge as
-    // reset_port_edges. The clear is the synchronizer's output, so the
-    // ready outputs fall and rise at the third axil_clk edge.
+    // reset_port_edges, which returns earlier. The clear is the
+    // synchronizer's output, so the ready outputs fall and rise at the
+    // third axil_clk edge.
     localparam int AXIL_RESET_EDGE = 3;
 
     task automatic axil_ready_edges(input logic level, input string what);
         logic [2:0] seen;
         logic [2:0] expected;
-        logic [2:0] before;
+        logic [2:0] ready_before;
         string      port_event;
 
-        before     = level ? 3'b000 : 3'b111;
-        port_event = $sformatf("axil_rst_n %0s", level ? "rising" : "falling");
+        ready_before = level ? 3'b000 : 3'b111;
+        port_event   = $sformatf("axil_rst_n %0s", level ? "rising" : "falling");
         seen = {axil_awready, axil_wready, axil_arready};
-        if (seen !== before)
+        if (seen !== ready_before)
             fail($sformatf("%0s: awready %b wready %b arready %b before %0s, expected %b",
-                           what, seen[2], seen[1], seen[0], port_event, before));
+                           what, seen[2], seen[1], seen[0], port_event, ready_before));
         for (int count = 1; count <= AXIL_RESET_EDGE + 1; count++) begin
             @(posedge axil_clk);
             @(posedge check_clk);
             seen     = {axil_awready, axil_wready, axil_arready};
-            expected = (count < AXIL_RESET_EDGE) ? before : ~before;
+            expected = (count < AXIL_RESET_EDGE) ? ready_before : ~ready_before;
             if (seen !== expected)
                 fail($sformatf("%0s: awready %b wready %b arready %b after axil_clk edge %0d of %0s, expected %b (change at edge %0d)",
                                what, seen[2], seen[1], seen[0], count, port_event, expected, AXIL_RESET_EDGE));
         end
+
+        // Register transfers that follow start at the usual point
+        axil_tick();
     endtask
 
     // One reset port alone, asserted with axil_clk at axil_level and

@@ -91,10 +91,10 @@ module reset_quiet_checker (
         if (armed && core_in_reset && irq !== 1'b0)
             report($sformatf("irq %b while the core is in reset", irq));
 
-        // AXI4-Lite side in reset from the second axil_clk edge after the
+        // AXI4-Lite side in reset from the third axil_clk edge after the
         // fall to the second edge after the rise
         if (armed && axil_clk === 1'b1) begin
-            if (axil_edges_low >= 2 || (axil_edges_low == 0 && axil_edges_high < 2 && axil_last_low >= 2)) begin
+            if (axil_edges_low >= 3 || (axil_edges_low == 0 && axil_edges_high < 2 && axil_last_low >= 2)) begin
                 if ({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== 5'b0)
                     report($sformatf("AXI4-Lite in reset (%0d edges low, %0d high after %0d low): awready %b wready %b arready %b bvalid %b rvalid %b", axil_edges_low, axil_edges_high, axil_last_low,
                                      axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
