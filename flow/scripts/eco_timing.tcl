@@ -224,9 +224,10 @@ proc snapshot {} {
 # banks, so a net that crosses a bank row looked repaired and was not.
 # Here each driver is judged on the extracted parasitics: on a net over
 # a slew or capacitance limit in any scene, or on a failing setup path
-# with a slow edge, a cell is sized up to the strongest of its kind and a
-# gate, macro pin or port gets a buffer at its output. The cells are held
-# from the repair that follows.
+# with a slow edge, a cell is sized up to the strongest of its kind, and
+# a macro pin, a port and a gate with an edge over 0.8 ns or no stronger
+# size get a buffer at their output. The cells are held from the repair
+# that follows.
 proc drive_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -372,8 +373,11 @@ proc drive_step {round} {
                 incr resized
             }
             lappend held [$inst getName]
+            # A gate already at its strongest size gets the buffer too: on
+            # the top's third layout a sg13g2_nand2_2 from dr_tready drove
+            # 132 fF at 0.65 ns of slew on the last setup misses
             set buffer [expr {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
-                              && ($slew >= 0.8 || ($over && $stronger eq {}))}]
+                              && ($slew >= 0.8 || $stronger eq {})}]
         }
         if {$buffer} {
             set new [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins \
