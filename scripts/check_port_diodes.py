@@ -355,7 +355,7 @@ if args.top_odb:
     report(top_misses)
     if args.list:
         with open(args.list, "w") as handle:
-            handle.write(f"# Top gates whose diode joins later than the tile's output, from {args.top_odb}\n")
+            handle.write(f"# Top gates with no diode joined as early as the tile's output, from {args.top_odb}\n")
             handle.write("# Written by scripts/check_port_diodes.py\n")
             for name, _, _ in top_misses:
                 handle.write(" ".join(name.rsplit("/", 1)) + "\n")

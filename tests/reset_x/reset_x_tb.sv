@@ -10,7 +10,7 @@ module reset_x_tb;
     localparam real CLK_PERIOD_NS   = 7.5;
     localparam real RESET_LENGTH_NS = 60.0;
     localparam int  CORE_EDGES      = 5;
-    localparam int  AXIL_EDGES      = 2;
+    localparam int  AXIL_EDGES      = 3;
     localparam int  SETTLE_CYCLES   = 160;
     localparam int  PRINT_LIMIT     = 5;
 
