@@ -278,12 +278,14 @@ top-eco: top-final
 	# Antenna diodes for the gates that the passes above added on nets from
 	# the tiles, for the gates that the port diode check finds joined to
 	# their diode later than to the tile's output, and at the SRAM inputs
-	# of flow/hesdin_bp/antenna_pins.txt. A second pass takes the gates
-	# that the check still finds after the first.
+	# of flow/hesdin_bp/antenna_pins.txt. Its drive step buffers the macro
+	# outputs near a slew or capacitance limit (eco_timing.tcl), which the
+	# fill that follows would push over. A second pass takes the gates that
+	# the check still finds after the first.
 	$(call DIODE_GATES,5_11_diodes,5_10_drive)
 	$(call TOP_ECO_PASS,5_11_diodes,$(TOP_DIR)/5_10_drive.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_diodes ECO_ROUNDS=1 \
 	    ECO_START=5_route.odb ECO_STEM=5_11_diodes ECO_DIODES=1 ECO_DIODE_PINS=$(PROJECT_DIR)/flow/hesdin_bp/antenna_pins.txt \
-	    ECO_DIODE_GATES=$(TOP_DIR)/5_11_diodes_gates.txt ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
+	    ECO_DIODE_GATES=$(TOP_DIR)/5_11_diodes_gates.txt ECO_DRIVE=1 ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
 	$(call DIODE_GATES,5_11_diodes2,5_11_diodes)
 	test $(TOP_DIR)/5_11_diodes2.done -nt $(TOP_DIR)/5_11_diodes.done || \
 	    grep -q -v '^#' $(TOP_DIR)/5_11_diodes2_gates.txt || touch $(TOP_DIR)/5_11_diodes2.done

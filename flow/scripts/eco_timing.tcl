@@ -265,12 +265,13 @@ proc drive_stronger {master} {
 }
 
 # Nets with a pin over a slew or capacitance limit in any scene, and
-# macro outputs over nine tenths of their capacitance limit. The metal
-# fill comes after the last pass and adds coupling to every long net: on
-# the top's second layout of the current RTL an SRAM's B_DOUT[27] net,
+# macro outputs (SRAM and tile pins) with a pin over nine tenths of its
+# limit. The metal fill comes after the last pass and adds coupling to
+# every long net: on the top's second layout an SRAM's B_DOUT[27] net,
 # under the SRAM's 64 fF in the last pass, read 64.99 fF at sign-off's
-# slow corner with the fill in.
-set ::macro_cap_share 0.9
+# slow corner with the fill in, and on the third a tile output's net
+# read 2.53 ns of slew at a register's D pin against its 2.507 ns.
+set ::macro_limit_share 0.9
 proc drive_limit_nets {} {
     global block
     set nets [dict create]
@@ -297,23 +298,27 @@ proc drive_limit_nets {} {
             if {[dict exists $nets [$net getName]]} continue
             set sta_net [get_nets -of_objects [drive_pin $iterm]]
             foreach scene [sta::scenes] {
-                sta::redirect_string_begin
-                report_check_types -max_capacitance -net $sta_net -scenes $scene -digits 6 -no_line_splits
-                set text [sta::redirect_string_end]
-                # A pin with no limit (a tile output) gives no report
-                if {[string trim $text] eq ""} continue
-                if {![regexp {\n\S+\s+(\S+)\s+(\S+)\s+\S+\s+\((MET|VIOLATED)\)} $text -> limit value]} {
-                    utl::error FLW 936 "unparsed capacitance check of [$net getName] in scene $scene: $text"
+                foreach kind {capacitance slew} {
+                    sta::redirect_string_begin
+                    report_check_types -max_$kind -net $sta_net -scenes $scene -digits 6 -no_line_splits
+                    set text [sta::redirect_string_end]
+                    # A net with no limit on its pins (a tile output's
+                    # capacitance) gives no report
+                    if {[string trim $text] eq ""} continue
+                    if {![regexp {\n\S+\s+(\S+)\s+(\S+)\s+\S+\s+\((MET|VIOLATED)\)} $text -> limit value]} {
+                        utl::error FLW 936 "unparsed $kind check of [$net getName] in scene $scene: $text"
+                    }
+                    if {$value > $::macro_limit_share * $limit} {
+                        dict set nets [$net getName] 1
+                        incr near
+                        break
+                    }
                 }
-                if {$value > $::macro_cap_share * $limit} {
-                    dict set nets [$net getName] 1
-                    incr near
-                    break
-                }
+                if {[dict exists $nets [$net getName]]} break
             }
         }
     }
-    utl::info FLW 937 "[dict size $nets] nets over a limit, $near of them macro outputs over [expr {round($::macro_cap_share * 100)}]% of their capacitance limit"
+    utl::info FLW 937 "[dict size $nets] nets over a limit, $near of them macro outputs over [expr {round($::macro_limit_share * 100)}]% of a slew or capacitance limit"
     return $nets
 }
 
