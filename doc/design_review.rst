@@ -200,15 +200,12 @@ and the other names are found through section 2.
        asynchronous clear that ends at a port or at a register of the
        other clock, in each mode at the slow and fast corners.
      - Bench pass (Bench, Mutants and Coverage, section 4). ``crossings``
-       passed, 6 of 6, in the top's whole sign-off run of the RTL before
-       f6aafa3 (First Full Pass, section 7), and fails, 5 of 6, on the
-       current RTL: the register file's clear taps stage 1 of the
-       AXI4-Lite reset synchronizer (Reset Clear Through D, section 12). Clear-arc paths to a port or the other domain: none on
-       the placed top of the current RTL, on its first routed layout and,
-       in all three modes at both corners, on its second routed layout
-       after the trim passes; on the RTL before it the check failed
-       (Reset Clear Through D, sections 4, 8 and 11). No layout of the
-       current RTL is final yet.
+       passes, 6 of 6, in the top's whole sign-off run of the current RTL
+       on its third layout, with the register file's clear taken from the
+       AXI4-Lite synchronizer's output (Reset Clear Through D, sections 13
+       and 15). Clear-arc paths to a port or the other domain: none in any
+       mode at either corner on that layout's final databases (section
+       15); on the RTL before f6aafa3 the check failed (section 4).
    * - S2
      - The weight (1/W)^2 rounds to zero in Q8.16 at the workload's depth of
        about 2,400 voxels, so every contribution is zero.

@@ -366,13 +366,17 @@ only when both synchronizers have released. The edges at which each reset
 takes effect, counted in rising edges of the domain's clock after the pin
 changes, are listed below.
 
-======================================  ==========================================
-Event                                   Edge, on assertion and on release
-======================================  ==========================================
-AXI4-Lite domain, after ``axil_rst_n``  second ``axil_clk`` edge
-Core logic, after ``rst_n``             third ``clk`` edge
-Core logic, after ``axil_rst_n``        at most the fifth ``clk`` edge
-======================================  ==========================================
+======================================  ===============================  ===============================
+Event                                   Assertion                        Release
+======================================  ===============================  ===============================
+AXI4-Lite domain, after ``axil_rst_n``  third ``axil_clk`` edge          second ``axil_clk`` edge
+Core logic, after ``rst_n``             third ``clk`` edge               third ``clk`` edge
+Core logic, after ``axil_rst_n``        at most the fifth ``clk`` edge   at most the fifth ``clk`` edge
+======================================  ===============================  ===============================
+
+On assertion the registers take their reset values at the edge listed. On
+release they are last held at that edge and run from the next one, so the
+register port's ready outputs fall and rise at the third ``axil_clk`` edge.
 
 A pin that changes within the synchronizer's setup and hold window can add
 one edge to each figure. A port may be used from the first cycle after the
@@ -503,24 +507,22 @@ layers that a level does not own.
      - Figure
      - Run
    * - Layout of the current RTL
-     - the tile is unchanged and signs off. The top's second layout of
-       the current RTL meets timing in every mode and corner, but its
-       whole sign-off run fails: the register file's clear taps stage 1
-       of the AXI4-Lite reset synchronizer (crossings), Metal3 fill
-       touches three AXI4-Lite port pins (routing, DRC), ``B_DOUT[27]``
-       of F1 drives 64.99 fF against 64 fF (electrical), and the record
-       holds the earlier layout's endpoint counts. The top's views,
-       SPEF and GDS of the current RTL are not signed off
-     - run record Reset Clear Through D, sections 11 and 12
+     - the tile is unchanged and signs off. The top's third layout of the
+       current RTL gives SIGNOFF PASS in its whole run (31 checks, setup
+       +0.026 ns, hold +0.051 ns), and its views, SPEF and GDS are the
+       hand-off. Of the project's own checks, flat timing misses by
+       0.063 ns at the slow corner in func and capture, on a scan data
+       path from ``scan_in[1]`` into tile 0 that those modes do not use;
+       it is a pending row
+     - run record Reset Clear Through D, sections 14 and 15
    * - Fill of the top
      - the fill stage is in the flow (Hesdin-BP Specification, section
        11.1), and the tile passes its release run with it, its own layers
        at 37.5% to 41.6% (Hesdin-BP Run Record: Fill Stage). The top's
-       fill has run once on a routed top, the second layout of the current
-       RTL: LVS passed with it, but its Metal3 fill shorts three port pins
-       on the west edge and breaks one M3Fil.c spacing, and the top's
-       density and its timing with the fill grounded have no result yet.
-     - run records Fill Stage; Reset Clear Through D, section 12
+       third layout is filled (388,333 shapes, kept off the port pins) and
+       passes routing, DRC and LVS with the fill, but the top's density
+       and its timing with the fill grounded have no result yet.
+     - run records Fill Stage; Reset Clear Through D, sections 13 and 15
    * - DRC of the top
      - the kit's main rules pass in sign-off on the top without fill, and
        the kit's runner gives no marker in its 37 rule tables, off-grid,

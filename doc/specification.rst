@@ -387,13 +387,9 @@ Sign-off's timing times recovery and removal at the clear pins but not the
 clear-to-output arcs. The project's flat timing follows those arcs and
 holds every path through an asynchronous clear that ends at a port or at a
 register of the other clock, in each mode at the slow and fast corners. On
-the placed top of this RTL, with the placer's parasitic estimate, no such
-path exists in any mode at the slow corner, nor on its first routed layout
-before the clock trim in func and capture at the slow corner, nor on its
-second routed layout, after its trim passes and on its final databases,
-in any mode at either corner, on sign-off's extraction (Hesdin-BP Run
-Record: Reset Clear Through D, sections 11 and 12). That layout is not
-signed off.
+the top's third layout of this RTL, signed off in a whole run, no such path
+exists in any mode at either corner, on sign-off's extraction (Hesdin-BP
+Run Record: Reset Clear Through D, section 15).
 Paths through a clear that end at a register of the same clock are listed
 for information, because such a register is held by the same reset, takes
 it through D at the same edge, or has no reset and no defined value until

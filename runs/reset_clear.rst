@@ -535,12 +535,242 @@ fast      capture  +2.182 ns   +0.047 ns   0.288   no path
 All six pass. In each, the three held groups (ports, ``clk`` to
 ``axil_clk``, ``axil_clk`` to ``clk``) have no path for setup or hold.
 
-13. Not Run Yet
+13. The Mends After the Second Layout
+=====================================
+
+The register file's clear. The register file now takes
+``axil_rst_sync_n``, the output of ``u_axil_rst_sync``, as its
+synchronous clear, and ``reset_sync`` has no second output (89c7dbe).
+Stage 1 of each synchronizer feeds stage 2 alone. The register file
+enters reset one ``axil_clk`` edge later than before (the third edge
+after ``axil_rst_n`` falls) and leaves it at the same edge; the core's
+edges do not change (Hesdin-BP Specification, section 8.3). The reset
+edge trials of ``+test=resets`` now follow ``axil_awready``,
+``axil_wready`` and ``axil_arready`` at each ``axil_clk`` edge around both
+changes of ``axil_rst_n``, and the reset quiet checker holds the register
+port quiet from the third edge (707e009). Sign-off's lock, design and
+bench checks pass on this RTL (16 bench runs). The same bench on the RTL
+before the change fails ``test=resets`` with four errors, one per
+``axil_rst_n`` trial::
+
+   BENCH ERROR cycle 8651 (64884.4 ns): resets edges axil_rst_n, footprint
+   flowing, axil_clk 0 at the fall: awready 0 wready 0 arready 0 after
+   axil_clk edge 2 of axil_rst_n falling, expected 111 (change at edge 3)
+
+The fill at the port pins. ``density_fill`` keeps its shapes off routed
+wires but not off pin shapes. The fill stage now takes out every fill
+shape within the layer's fill-to-shape space of a port pin (3e44e25). On
+the second layout's fill input this took out four more Metal3 shapes
+(46,835 Metal3 fill shapes instead of 46,839).
+
+The capacitance at the SRAM outputs. The fill adds coupling after the
+last ECO pass, so a long net that the pass sees just under its limit can
+end over it: ``B_DOUT[27]`` of F1 (a net to a multiplexer beside the SRAM
+and to a read crossbar register about 230 um away) read
+64.99 fF at sign-off's slow corner against the SRAM's 64 fF. The drive
+steps now also take every macro output net over 90% of its capacitance
+limit in any scene and buffer it at the driver. On the second layout's
+diodes pass input with sign-off's slow extraction of its final database
+(a scratch session with the step's code), seven nets are over
+90%: ``B_DOUT[26]`` and ``B_DOUT[27]`` of F1, ``B_DOUT[0]`` of F2,
+``B_DOUT[9]`` of F6 and one output each of accumulator banks 0, 1 and 2.
+
+The diode joins. The two gates that the port diode check failed were an
+ECO buffer on a tile output (``eco_drive1_715136``), whose diode the
+diodes pass had placed but the router joined over Metal3, and a
+synthesized gate (``_21264_``) whose diode from before global routing
+stands in the gate's row. The diodes pass now also places a diode for
+each gate that the port diode check lists as a miss on the pass's input
+database (``check_port_diodes.py --list``), and a second diodes pass
+(``5_11_diodes2``) takes the misses left after the first; it is skipped
+when the list is empty. On the second layout's diodes pass input the
+list held 12 gates (11 without a diode and ``_21264_``), and the step
+placed 12 diodes, one per gate.
+
+14. The Top's Third Layout of the New RTL
+=========================================
+
+The build is the checkout of the first layout (section 6) with the top's
+build folder cleared and the checkout moved to 89c7dbe for the top's
+synthesis to detailed routing, to 707e009 for its ECO passes, to 2abc5aa
+from ``5_10_repair`` on and to a7347ad for the diodes passes, fill, finish
+and views; each pass read its scripts when it began. The tile was not
+rebuilt, and its whole sign-off run at 707e009 (``make signoff-tile``,
+four threads) gives SIGNOFF PASS, 29 checks, record 21 of 21, setup
++0.26887 ns, hold +0.031335 ns, power 25.078 mW, as before.
+
+Synthesis to detailed routing took 34 minutes at eight threads beside the
+bench and the tile's sign-off run: global routing 11 min 3 s without
+overflow, detailed routing 9 min 58 s ending with no violation. The ECO
+passes, each round timed on sign-off's extraction with the flow's
+scan-free constraints:
+
+===============================  ======  ===========  ===========  ==========
+Pass and round                   Misses  Setup        Hold         Spread
+===============================  ======  ===========  ===========  ==========
+``5_4_eco``, round 0             367     -1.1123 ns   -0.0440 ns
+``5_4_eco``, round 2             31      -0.9468 ns   +0.0504 ns
+``5_5_drive``, round 1           65      -0.2633 ns   -0.0576 ns   (not kept)
+``5_6_drive``, round 1           65      -0.2633 ns   -0.0576 ns   (not kept)
+``5_7_trim``, round 1            1       +0.0393 ns   +0.0002 ns   0.632 ns
+``5_8_trim``, round 1            0       +0.0690 ns   +0.0500 ns   0.526 ns
+``5_9_repair``, round 1          2       -0.0197 ns   +0.0514 ns   (not kept)
+``5_10_repair``, round 1         0       +0.0244 ns   +0.0514 ns
+``5_10_drive``, round 0          0       +0.0244 ns   +0.0514 ns
+``5_11_diodes``, round 1         0       +0.0221 ns   +0.0514 ns
+===============================  ======  ===========  ===========  ==========
+
+The spread is that of the registers of top and tiles at the slow corner
+(0.852 ns before the trim passes). A pass's round 0 is timed on a new
+extraction of the database that the last pass kept, and it can differ
+from that pass's last figures: ``5_8_trim`` ended at +0.0690 ns and
+``5_9_repair`` began at two misses of -0.0197 ns. The 31 misses after
+``5_4_eco`` are led by paths from tile 0's ``ac_valid`` through
+``sg13g2_nor3_2`` and ``sg13g2_nand4_1`` gates on long nets (2.16 and
+1.88 ns of slew) to the sequencer's state register. The drive passes
+mended those, but their round also lengthened the net of a
+``sg13g2_nand2_2`` after ``dr_tready`` from 132 to 202 fF, and with 60
+setup misses at the drain and five hold misses at an SRAM BIST input
+neither round was kept. The trim passes ran the same drive step and kept
+their rounds. The two misses left for ``5_9_repair`` were the
+``dr_tready`` paths through that ``sg13g2_nand2_2`` (132 fF at 0.65 ns of
+slew); the drive step found no stronger ``nand2`` and buffered only edges
+over 0.8 ns, and the passes after the trims run no setup repair. From
+2abc5aa the drive step buffers a gate on a failing path that has no
+stronger size, and in ``5_10_repair`` it added one ``sg13g2_buf_8``
+(0 misses).
+
+The first diodes pass (``5_11_diodes`` at 2abc5aa) added 12 diodes, ten
+for the gates that the port diode check listed on its input (all without
+a diode on their net) and two at SRAM inputs, and the check then passed
+on 491 of 491 gates, so the second diodes pass was skipped. The fill, the
+finish and the views followed, and the top's whole sign-off run
+(``signoff run signoff/hesdin_bp.toml --record``, eight threads) ended
+SIGNOFF FAIL with 29 checks passed and one failed: electrical, slew at
+the slow corner in each mode, 4 pins over, worst 2.53 ns at
+``g_accumulate[2].u_accumulate_pipeline.addr1_q[2]``'s D pin and its
+diode against 2.507 ns, on a tile output's net. The ECO's last round had
+no pin over a limit, so the fill's coupling had pushed that net over, as
+it had ``B_DOUT[27]`` on the second layout. Crossings, routing, DRC and
+the capacitance items passed (worst capacitance 299.7 fF against 300 fF
+at a standard cell's output, 52.3 fF of 64 fF at an SRAM output at the
+typical corner). The four-state reset check of the own checks failed on
+this layout with 80 unknown samples of the AXI4-Lite handshake outputs
+after power-up, because it was armed at the second ``axil_clk`` edge; it
+is armed at the third from c03e873 and passed on the same netlist.
+
+From a7347ad the drive step also takes every macro output (SRAM and tile
+pins) with a pin over 90% of its slew or capacitance limit, and the first
+diodes pass runs the drive step. On that layout's diodes output with
+sign-off's filled extraction at the slow corner the list holds 14 nets,
+13 tile outputs to the accumulate pipelines and one SRAM ``B_DOUT``. The
+diodes passes were run again from the first one's input database:
+
+===============================  ======  ===========  ===========
+Pass and round                   Misses  Setup        Hold
+===============================  ======  ===========  ===========
+``5_11_diodes``, round 1         0       +0.0221 ns   +0.0513 ns
+``5_11_diodes2``, round 1        0       +0.0331 ns   +0.0513 ns
+===============================  ======  ===========  ===========
+
+``5_11_diodes`` buffered 12 macro outputs (the ECO's timing before fill)
+and added 24 diodes: ten for the listed gates, twelve for the new
+buffers and two at SRAM inputs. The port diode check then listed two of
+the new buffers, ``eco_drive1_615550`` and ``eco_drive1_715551``, whose
+diodes the router joined later than the tile's output, and
+``5_11_diodes2`` added a diode for each. The fill stage left 388,333 fill
+shapes from Metal1 to TopMetal1, with every shape near one of the 1,526
+port pin shapes taken out.
+
+15. The Top's Whole Sign-Off Run and Own Checks on the Third Layout
+===================================================================
+
+The top's whole sign-off run on the final databases (``signoff run
+signoff/hesdin_bp.toml --out build/signoff/hesdin_bp -j 8 --record``,
+checkout at a7347ad) gives SIGNOFF PASS with 30 checks
+passed; the record check is not compared in a run that writes the record,
+and it wrote the top's 20 figures to ``signoff.csv``. A second whole run of
+the same checkout without ``--record`` (``--out
+build/signoff/hesdin_bp_check``; its verdict lines are in
+``hesdin_bp_signoff_current_rtl.txt``) gives SIGNOFF PASS with 31 checks,
+record 22 of 22, and the same figures.
+
+=============================  ==========================================
+Check                          Result
+=============================  ==========================================
+slack                          57 of 57, setup +0.025709 ns, hold +0.051344 ns
+crossings                      6 of 6
+electrical                     28 of 28; nearest its limit at slow:
+                               slew 0.5734 of 0.5952 ns at an SRAM
+                               address pin, capacitance 299.9 of 300 fF at
+                               a standard cell's output
+routing, drc, lvs, antenna     pass, 0 router and 0 DRC violations
+clocks                         24 of 24, clock slew 137.2 ps, port skew
+                               0.248 ns at ``clk`` (slow)
+power, grid                    147.2 mW; IR drop 0.062%
+bench, coverage, mutants       16 of 16; 99.8% of lines, 99.75% of
+                               branches; 93.3%, control 95%
+equiv, rtl, gatesim            pass
+=============================  ==========================================
+
+The flow's ECO timing and sign-off's agree within 7 ps in every timing
+class, and the slew and capacitance pin lists agree (``make
+correlation``, run once sign-off's report existed;
+``correlation_hesdin_bp.txt``).
+
+The project's own checks on the final databases (``make -k -j 3
+own-checks`` beside the sign-off run): tile utilization 59.44%, tile
+channels 11.84 um, tile pin pairs, hold buffer area (top 4.52%), the
+port diode check (151 tile inputs and 483 top gate inputs), clock gates
+(77 and 52), the four-state reset check (8 runs), the strict antenna deck
+on the top's GDS (2 gates standing at a ratio up to 220) and the scan
+shift of the tile's 4 and the top's 8 chains pass, and the idle power
+ratio is 2.36% at the typical corner (limit 15%). The own checks' run of
+the correlation ended with status 1 because sign-off's report did not
+exist yet; run again after the sign-off run it passed. Flat timing
+fails, below.
+
+Flat timing with the clear arcs (``make flat-timing``, on the own
+checks' exports of both levels):
+
+========  =======  ==================  ==========  ======  =================
+Corner    Mode     Setup               Hold        Spread  Clear arcs, held
+========  =======  ==================  ==========  ======  =================
+slow      func     -0.063 ns, miss     +0.162 ns   0.527   no path
+slow      shift    +15.766 ns          +0.162 ns   0.527   no path
+slow      capture  -0.063 ns, miss     +0.162 ns   0.527   no path
+fast      func     +2.148 ns           +0.051 ns   0.322   no path
+fast      shift    +18.177 ns          +0.051 ns   0.322   no path
+fast      capture  +2.148 ns           +0.051 ns   0.322   no path
+========  =======  ==================  ==========  ======  =================
+
+In each run the three held groups (ports, ``clk`` to ``axil_clk``,
+``axil_clk`` to ``clk``) have no path for setup or hold. The one failing
+endpoint at slow func and capture is a scan data pin: from ``scan_in[1]``
+to ``u_tile0/u_view_queue.view_r0[3]``'s SCD pin::
+
+   3.750    6.735 ^ input external delay
+   0.616    7.357 ^ input205/X (sg13g2_buf_2)          0.257 pF, 0.817 ns slew
+   1.051    8.408 ^ place10970/X (sg13g2_buf_2)        0.286 pF, 0.910 ns slew
+   1.069    9.477 ^ u_tile0/hold8443/X (sg13g2_dlygate4sd3_1)
+   0.171    9.647 ^ u_tile0/scan_port_21004/X (sg13g2_buf_2)
+            9.650   data arrival time, 9.588 required, -0.063 slack
+
+The constraints give the scan ports their outside delay in func and
+capture as well, and the scan flop's SCD check does not depend on
+``scan_en``, so the path is timed although ``scan_en`` is 0 in both
+modes. The ECO passes time with the flow's scan-free constraints, in
+which the scan ports have no outside delay, so they saw 3.75 ns more
+slack and left the two ``sg13g2_buf_2`` on their long nets. Sign-off's
+slack check, which times the tiles by their Liberty views, passes the
+same path. The miss stands as a pending row of the own checks; the mend
+(the ECO's timing with the scan ports' delays of the mode, or a buffer on
+the two nets) needs a pass of the flow and has no run yet.
+
+16. Not Run Yet
 ===============
 
-The layout of the mends above (the register file's clear from a
-synchronizer stage that feeds nothing else, a fill keep-out around the
-port pins, ``B_DOUT[27]`` of F1 below its limit, the two diode joins and
-a new record) has no run. The top is not signed off, and its release run
-of the changed RTL, its density variants, extra DRC and timing with the
-fill grounded have no result.
+The top's release run of the changed RTL, its density variants, the
+kit's extra DRC on its filled GDS and its timing with the fill grounded
+have no result. The tile's fill predates the fill stage's keep-out around
+the port pins (3e44e25); its layout and sign-off are those of build A.

@@ -857,6 +857,78 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - 0
      - 1 (M3Fil.c) and 3 shorts
      - SIGNOFF FAIL, 26 passed; failed crossings, routing, drc, electrical, record; power 147.3 mW
+   * - tile sign-off, new build
+     - bp_tile
+     - whole run, the build of 89a9ef9 with its checkout at 707e009
+     - +0.269
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, record 21 of 21, power 25.078 mW (the same layout)
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 707e009, empty HOME
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 10 min 29 s beside a top ECO pass; mutants 28 of 30 with both benches (survivors 24 and 28), control 19 of 20 (survivor 106)
+   * - top, third layout of the new RTL
+     - hesdin_bp
+     - synthesis to detailed routing at 89c7dbe, ECO passes 5_4 to 5_11 at 707e009 and (from 5_10_repair) 2abc5aa, fill stage, finish and views
+     - +0.0221 (ECO)
+     - 0
+     - +0.0514 (ECO)
+     - 0
+     - 0 (router)
+     - no miss in the ECO's timing after 5_10_repair; spread 0.526 ns after the trims; 12 antenna diodes in 5_11_diodes, port diode check 491 of 491 before fill, second diodes pass skipped; 388,413 fill shapes
+   * - top sign-off, third layout of the new RTL (first fill)
+     - hesdin_bp
+     - whole run with --record, checkout at 2abc5aa, before the last diodes passes
+     - +0.025
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - SIGNOFF FAIL, 29 passed; failed electrical (slew 2.53 ns against 2.507 ns on a tile output's net, slow); crossings, routing and drc pass
+   * - top, third layout, diodes passes again
+     - hesdin_bp
+     - 5_11_diodes and 5_11_diodes2 from the first one's input, fill, finish and views, checkout at a7347ad
+     - +0.0331 (ECO)
+     - 0
+     - +0.0513 (ECO)
+     - 0
+     - 0 (router)
+     - 12 macro outputs buffered, 26 diodes; 388,333 fill shapes
+   * - top sign-off, third layout of the new RTL
+     - hesdin_bp
+     - whole run with --record at a7347ad
+     - +0.026
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks (record written, not compared); power 147.2 mW
+   * - top sign-off, third layout of the new RTL, record compared
+     - hesdin_bp
+     - whole run at a7347ad, after the run with --record
+     - +0.026
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, record 22 of 22; power 147.2 mW
+   * - flat timing with clear arcs, third layout
+     - both
+     - make flat-timing on the final databases, six runs
+     - -0.063 slow func and capture (scan_in[1] to tile 0's SCD); +2.148 fast
+     - -0.063
+     - +0.162 slow, +0.051 fast
+     - 0
+     - 0
+     - FAIL at slow func and capture on one scan data path; no clear-arc path to a port or the other domain in any run
 
 2. Records
 ==========
