@@ -929,6 +929,15 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - 0
      - 0
      - FAIL at slow func and capture on one scan data path; no clear-arc path to a port or the other domain in any run
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit bd591f4, empty HOME
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 8 min 13 s on an idle machine; mutants 28 of 30 with both benches (survivors 24 and 28), control 19 of 20 (survivor 106)
 
 2. Records
 ==========

@@ -60,7 +60,7 @@ Three builds stand behind the figures below, and each row names its own.
 | Static IR drop | 1.5% per level | tile 0.044% with fill (release run, A), top 0.062% with fill (whole run, C) | as named |
 | Idle to full-load power | at most 15% | 2.36% at the typical corner | own check, C |
 | Scan shift through every chain | every chain | 4 tile chains and 8 top chains pass | own check, C |
-| CI time | about 20 minutes | 10 min 29 s at 707e009 beside a top ECO pass; 24.7 min at d2a1b3a beside two flow runs and two sign-off runs | CI trials on clean checkouts |
+| CI time | about 20 minutes | 8 min 13 s at bd591f4 on an idle machine, 10 min 29 s at 707e009 beside a top ECO pass; 24.7 min at d2a1b3a beside two flow runs and two sign-off runs | CI trials on clean checkouts |
 
 ## Release and open items
 
