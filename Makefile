@@ -390,9 +390,8 @@ correlation:
 	$(PYTHON) scripts/eco_correlation.py --eco-log $(TILE_FLOW_LOGS)/5_5_reset.log \
 	    --reports $(subst /logs/,/reports/,$(TILE_FLOW_LOGS)) --signoff build/signoff/bp_tile \
 	    > $(LAYOUTCHECK)/correlation_bp_tile.txt
-	# The top's last pass is the second diodes pass where it ran
-	log=$(TOP_FLOW_LOGS)/5_11_diodes2.log; test $$log -nt $(TOP_FLOW_LOGS)/5_11_diodes.log || \
-	    log=$(TOP_FLOW_LOGS)/5_11_diodes.log; \
+	# The top's last pass is the tile inputs pass
+	log=$(TOP_FLOW_LOGS)/5_11_inputs.log; \
 	$(PYTHON) scripts/eco_correlation.py --eco-log $$log \
 	    --reports $(subst /logs/,/reports/,$(TOP_FLOW_LOGS)) --signoff build/signoff/hesdin_bp \
 	    > $(LAYOUTCHECK)/correlation_hesdin_bp.txt

@@ -292,6 +292,13 @@ top-eco: top-final
 	$(call TOP_ECO_PASS,5_11_diodes2,$(TOP_DIR)/5_11_diodes.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_diodes2 ECO_ROUNDS=1 \
 	    ECO_START=5_route.odb ECO_STEM=5_11_diodes2 ECO_DIODES=1 \
 	    ECO_DIODE_GATES=$(TOP_DIR)/5_11_diodes2_gates.txt ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
+	# The drivers of nets into tile inputs whose slack is under the slew at
+	# the tile's pins, which the tile's views, scalar at each input, do not
+	# charge (eco_timing.tcl, ECO_TILE_INPUTS); its diode step gives any
+	# new gate on a net from a tile output its diode
+	$(call TOP_ECO_PASS,5_11_inputs,$(TOP_DIR)/5_11_diodes2.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_inputs ECO_ROUNDS=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_11_inputs ECO_DRIVE=1 ECO_TILE_INPUTS=1 ECO_DIODES=1 \
+	    ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
 	$(MAKE) top-fill
 
 # The keep-out list holds commas, so it goes to the fill stage in a
@@ -299,7 +306,7 @@ top-eco: top-final
 TOP_FILL_KEEPOUT = $(SRAM_MASTER)=Metal1,Metal2,Metal3,Metal4,Metal5 bp_tile=Metal1,Metal2,Metal3,Metal4
 
 top-fill:
-	$(call FILL_STAGE,$(TOP),$(TOP_DIR),hesdin_bp,$(TOP_FILL),$(TOP_DIR)/5_11_diodes2.done,\
+	$(call FILL_STAGE,$(TOP),$(TOP_DIR),hesdin_bp,$(TOP_FILL),$(TOP_DIR)/5_11_inputs.done,\
 	    FILL_KEEPOUT="$(TOP_FILL_KEEPOUT)")
 
 # The top's own hand-off views, one corner a session like the tile's,

@@ -322,9 +322,46 @@ proc drive_limit_nets {} {
     return $nets
 }
 
+# The tile's Liberty views (write_views.tcl) give each input a scalar
+# setup and hold, written with no driver on the tile's inputs, so at the
+# top a slow edge into a tile pin costs more than the view shows: on the
+# top's third layout of this RTL scan_in[1] reached u_tile0 through two
+# sg13g2_buf_2 at 0.95 ns of slew, the views gave the path +0.348 ns at
+# the slow corner in func mode and flat timing -0.063 ns, 0.41 ns less.
+# With ECO_TILE_INPUTS set, a net into a tile input whose driver's slack
+# is under the worst slew at its tile pins counts as failing, which
+# allows about twice that measured shortfall.
+set ::tile_inputs [expr {[info exists ::env(ECO_TILE_INPUTS)] && $::env(ECO_TILE_INPUTS)}]
+proc drive_tile_input_short {loads driver} {
+    if {!$::tile_inputs || $driver eq "NULL"} {
+        return 0
+    }
+    set tile_pins {}
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] getName] eq "bp_tile"} {
+            lappend tile_pins [drive_pin $iterm]
+        }
+    }
+    if {![llength $tile_pins]} {
+        return 0
+    }
+    set slack [get_property [drive_pin $driver] slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+        return 0
+    }
+    set slew [drive_worst_slew $tile_pins]
+    if {$slack >= $slew} {
+        return 0
+    }
+    utl::info FLW 938 "[[$driver getInst] getName] drives a tile input at [format %.3f $slew] ns of slew with [format %.3f $slack] ns of slack"
+    incr ::tile_input_nets
+    return 1
+}
+
 proc drive_step {round} {
     global block
     set limit_nets [drive_limit_nets]
+    set ::tile_input_nets 0
     set replacements {}
     set reach [ord::microns_to_dbu 20]
     set held {}
@@ -359,7 +396,7 @@ proc drive_step {round} {
         }
         if {$clocked || ![llength $loads]} continue
         set load_pins [lmap iterm $loads { drive_pin $iterm }]
-        set over [dict exists $limit_nets [$net getName]]
+        set over [expr {[dict exists $limit_nets [$net getName]] || [drive_tile_input_short $loads $driver]}]
         set slew [drive_worst_slew $load_pins]
         set failing 0
         if {!$over} {
@@ -412,7 +449,7 @@ proc drive_step {round} {
     if {[llength $held]} {
         set_dont_touch [get_cells $held]
     }
-    utl::info FLW 991 "round $round: $resized drivers sized up and $buffered buffers added on slow routed nets, [dict size $limit_nets] nets over a limit"
+    utl::info FLW 991 "round $round: $resized drivers sized up and $buffered buffers added on slow routed nets, [dict size $limit_nets] nets over a limit, $::tile_input_nets into tile inputs"
     return $held
 }
 
@@ -967,7 +1004,7 @@ if {$trim} {
     dict incr best misses [trim_clock_slews 0]
 }
 set round 0
-while {([dict get $best misses] > 0 || (($trim || $::reset_tree || $::diodes) && $round == 0)) && $round < $::env(ECO_ROUNDS)} {
+while {([dict get $best misses] > 0 || (($trim || $::reset_tree || $::diodes || $::tile_inputs) && $round == 0)) && $round < $::env(ECO_ROUNDS)} {
     incr round
     repair_round $round
     extract_round $round
@@ -977,7 +1014,7 @@ while {([dict get $best misses] > 0 || (($trim || $::reset_tree || $::diodes) &&
         trim_report $round
         dict incr figures misses [trim_clock_slews $round]
     }
-    if {!(($trim || $::reset_tree || $::diodes) && $round == 1) && ![eco_better $figures $best]} break
+    if {!(($trim || $::reset_tree || $::diodes || $::tile_inputs) && $round == 1) && ![eco_better $figures $best]} break
     set best_round $round
     set best $figures
 }
