@@ -938,6 +938,51 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - not compared
      - pass in 8 min 13 s on an idle machine; mutants 28 of 30 with both benches (survivors 24 and 28), control 19 of 20 (survivor 106)
+   * - top, third layout, tile inputs pass
+     - hesdin_bp
+     - 5_11_inputs from the database that 5_11_diodes2 kept, fill, finish and views, checkout at eaad1a2
+     - +0.0331 (ECO)
+     - 0
+     - +0.0513 (ECO)
+     - 0
+     - 0 (router)
+     - 4 drivers of nets into tile inputs sized up to sg13g2_buf_8; 388,507 fill shapes
+   * - top sign-off, third layout after the tile inputs pass
+     - hesdin_bp
+     - whole run with --record at eaad1a2
+     - +0.026
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks (record written, not compared); power 147.2 mW
+   * - top sign-off, third layout after the tile inputs pass, record compared
+     - hesdin_bp
+     - whole run at eaad1a2, after the run with --record
+     - +0.026
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, record 22 of 22; power 147.2 mW
+   * - flat timing with clear arcs, after the tile inputs pass
+     - both
+     - make flat-timing on the final databases, six runs
+     - +0.045 slow func and capture; +2.168 fast
+     - 0
+     - +0.162 slow, +0.051 fast
+     - 0
+     - 0
+     - PASS in all six runs; no clear-arc path to a port or the other domain in any run
+   * - hand-off views, build C
+     - both
+     - make handoff-views at eaad1a2
+     - +0.0206 (top, hand-off SDC check)
+     - 0
+     - +0.0513
+     - 0
+     - 0
+     - PASS; 29 files, SDC of each mode read back, scan chains, 324 pin pairs
 
 2. Records
 ==========
@@ -976,7 +1021,8 @@ the registers that drive a port or the other domain, STATUS.DRAINING, START
 in BIST mode, the clear arcs in flat timing and the views at sign-off's
 corner RC).
 ``signoff.csv`` is written by ``signoff run
---record`` and holds the figures of the clean build on the current
-machine at both levels (Rebuild on the Current Machine, sections 5 and
-13). ``correlation_bp_tile.txt`` and ``correlation_hesdin_bp.txt`` are
+--record`` and holds the figures of each level's last run with it: the
+tile's of the clean build on the current machine (Rebuild on the Current
+Machine, section 5) and the top's of build C at eaad1a2 (Reset Clear
+Through D, section 17). ``correlation_bp_tile.txt`` and ``correlation_hesdin_bp.txt`` are
 written by ``scripts/eco_correlation.py``.
