@@ -202,10 +202,10 @@ and the other names are found through section 2.
      - Bench pass (Bench, Mutants and Coverage, section 4). ``crossings``
        passes, 6 of 6, in the top's whole sign-off run of the current RTL
        on its third layout, with the register file's clear taken from the
-       AXI4-Lite synchronizer's output (Reset Clear Through D, sections 13
-       and 15). Clear-arc paths to a port or the other domain: none in any
-       mode at either corner on that layout's final databases (section
-       15); on the RTL before f6aafa3 the check failed (section 4).
+       AXI4-Lite synchronizer's output (Reset Clear Through D, sections 13,
+       15 and 17). Clear-arc paths to a port or the other domain: none in
+       any mode at either corner on that layout's final databases (section
+       17); on the RTL before f6aafa3 the check failed (section 4).
    * - S2
      - The weight (1/W)^2 rounds to zero in Q8.16 at the workload's depth of
        about 2,400 voxels, so every contribution is zero.

@@ -12,28 +12,31 @@ It holds four instances of the hardened tile ``bp_tile`` and twelve
 ``axil_clk`` at 15 ns, and is placed by the chip as one block. Its function
 and ports are specified in Hesdin-BP Specification and Hesdin-BP Interface.
 
-The block is signed off at both levels: the tile's and the top's whole
-sign-off runs on a clean build ended SIGNOFF PASS. The items that stay
-open are listed in section 10. The runs named in this document are the
-following.
+The block is not signed off: the tile's and the top's whole sign-off runs
+on build C give SIGNOFF PASS, but no ``make signoff`` from one clean
+checkout stands behind these databases, and the open items are listed
+in section 10. The runs named in this document are the following.
 
 ==========================  ==============================================================
 Run                         What it is
 ==========================  ==============================================================
-Clean build                 ``make signoff`` on a clean checkout of commit 61a6d04,
-                            continued at commits fbbe5d5 and 23e22dc, the last with the
-                            ECO's diode pass, which ran again at commit d021e60
-                            (Hesdin-BP Run Record: Rebuild on the Current Machine)
-Top sign-off                the top's whole sign-off run on the final layout of that
-                            build, SIGNOFF PASS (same record, section 13)
-Tile sign-off               the tile's whole sign-off run with the release bars on that
-                            build, SIGNOFF PASS (same record, section 11)
-Hand-off views              ``make handoff`` on the clean build, then ``make
-                            handoff-views`` on the two final databases, with the
-                            scripts of section 1.2 (same record, sections 11 and 13)
-Own checks                  flat timing, the strict antenna deck, scan shift and idle
-                            power on the same databases (same record, sections 11
-                            and 13)
+Build C                     the tile of the clean build of commit 89a9ef9; the top
+                            built from synthesis at 89c7dbe, its ECO
+                            passes run at 707e009 and 2abc5aa, its diodes passes at
+                            a7347ad, and its tile inputs pass, fill, finish and views
+                            at eaad1a2 (Hesdin-BP Run Record: Reset Clear Through D,
+                            sections 6, 14 and 16)
+Top sign-off                the top's whole sign-off runs on build C at eaad1a2, with
+                            ``--record`` and then compared with the record, SIGNOFF
+                            PASS (same record, section 17)
+Tile sign-off               the tile's whole sign-off run on build C at 707e009,
+                            SIGNOFF PASS (same record, section 14)
+Hand-off views              ``make handoff-views`` on build C's final databases at
+                            eaad1a2, with the scripts of section 1.2 (same record,
+                            section 17)
+Own checks                  flat timing, the strict antenna deck, scan shift, idle
+                            power and the layout checks on the same databases (same
+                            record, section 17)
 ==========================  ==============================================================
 
 1.1 Views
@@ -91,6 +94,15 @@ inputs, clocks included, and with ``scan_en`` and ``test_mode`` free, so
 that one view holds the functional and the scan arcs. The clocks are
 propagated with a source latency of 0, so each arc includes the block's
 own clock tree. The top's views time its tiles by the tile's final views.
+Each input's setup and hold in a view is one value, at an ideal edge, so
+a slower edge at the pin costs the gate behind it time that the view
+does not show: at the tile's ``scan_in[1]`` a 0.95 ns edge cost 0.41 ns
+at the slow corner (Hesdin-BP Run Record: Reset Clear Through D, section
+15). Sign-off times the block with a ``sg13g2_buf_4`` driving each
+input; inside the block, the top's last ECO
+pass sizes up the drivers of nets into the tiles' inputs whose slack is
+under the slew at the pin, and the project's flat timing times the top
+with its tiles' netlists (same record, sections 16 and 17).
 The LEF is ``write_abstract_lef -bloat_occupied_layers``.
 
 The netlists and SPEF come from sign-off's own export and extraction of
@@ -179,11 +191,11 @@ keep-out for its own fill on every layer up to TopMetal1, and keep its
 fill shapes at least 0.6 um outside the outline, since the block's fill
 keeps 0.6 um inside it. TopMetal2 over the macro is empty: the chip
 routes and fills it, and the kit's density rules on TopMetal2 are met
-only in the chip's GDS. The block's timing was signed off without the
-fill in the extraction, since sign-off's extraction does not read fill
-shapes; its effect is bounded by timing with every fill shape tied to
-ground (Hesdin-BP Specification, section 12.1). Chip fill added over the
-macro on TopMetal2 lies at least 3 um above TopMetal1 and is not in that
+only in the chip's GDS. Sign-off times the block without the fill in
+the extraction, since its extraction does not read fill shapes; its
+effect is bounded by timing with every fill shape tied to ground
+(Hesdin-BP Specification, section 12.1). Chip fill added over the macro
+on TopMetal2 lies at least 3 um above TopMetal1 and is not in that
 bound.
 
 2.4 Antenna
@@ -486,7 +498,7 @@ Machine, section 9). Capture has not been simulated.
 Every west pin of the tile has its east twin at the same offset, so each
 net between neighbouring tiles runs straight across its 11.84 um channel.
 ``hesdin_bp_tile_pin_pairs.txt`` lists each pair with both offsets and
-layers. The hand-off views of the clean build give 324 pairs, all at
+layers. The hand-off views of build C give 324 pairs, all at
 equal offsets and on Metal3 at both ends. The chip
 has no connection to these pins.
 
@@ -496,7 +508,8 @@ has no connection to these pins.
 The items below are open. The first ones stand in the project's open
 list, and the last three were found while the hand-off views were made.
 The pending list of sign-off (``signoff/pending``) holds the top's
-mutant miss under a key of the project's own and the density rules of
+mutant miss and its timing with the fill grounded under keys of the
+project's own, the top's Metal5 density misses, and the density rules of
 layers that a level does not own.
 
 .. list-table::
@@ -506,42 +519,55 @@ layers that a level does not own.
    * - Item
      - Figure
      - Run
-   * - Layout of the current RTL
-     - the tile is unchanged and signs off. The top's third layout of the
-       current RTL gives SIGNOFF PASS in its whole run (31 checks, setup
-       +0.026 ns, hold +0.051 ns), and its views, SPEF and GDS are the
-       hand-off. Of the project's own checks, flat timing misses by
-       0.063 ns at the slow corner in func and capture, on a scan data
-       path from ``scan_in[1]`` into tile 0 that those modes do not use;
-       it is a pending row
-     - run record Reset Clear Through D, sections 14 and 15
+   * - Sign-off of the current RTL
+     - the tile is unchanged and its whole run passes. The top's third
+       layout of the current RTL gives SIGNOFF PASS in its whole run (31
+       checks, setup +0.026 ns, hold +0.051 ns), the project's own checks
+       pass on it, and its views, SPEF and GDS are the hand-off. No
+       ``make signoff`` from one clean checkout stands behind these
+       databases, and the top's release run of this RTL has not been
+       made, so the block is not signed off
+     - run record Reset Clear Through D, sections 14, 15 and 17
    * - Fill of the top
      - the fill stage is in the flow (Hesdin-BP Specification, section
        11.1), and the tile passes its release run with it, its own layers
        at 37.5% to 41.6% (Hesdin-BP Run Record: Fill Stage). The top's
-       third layout is filled (388,333 shapes, kept off the port pins) and
-       passes routing, DRC and LVS with the fill, but the top's density
-       and its timing with the fill grounded have no result yet.
-     - run records Fill Stage; Reset Clear Through D, sections 13 and 15
+       third layout is filled (388,507 shapes, kept off the port pins) and
+       passes routing, DRC and LVS with the fill. Its density misses on
+       Metal5 (34.23% against 35%, and 22.0% to 24.2% against 25% in the
+       windows over the bank rows), and with every fill shape grounded
+       its setup misses by 0.0127 ns on one path from ``bist_en`` and one
+       net reads 315.4 fF against 300 fF; both are pending rows, and
+       their mends have no run.
+     - run records Fill Stage; Reset Clear Through D, sections 13, 16
+       and 18
    * - DRC of the top
-     - the kit's main rules pass in sign-off on the top without fill, and
-       the kit's runner gives no marker in its 37 rule tables, off-grid,
-       angle, pin and forbidden-layer rules included. Its extra rules have
-       no result (stopped unfinished after 3 hours 10 minutes); their run
-       on the filled top (``make drc-extra-top``) waits for a filled top.
+     - the kit's main rules pass in sign-off on the filled top, with the
+       tiles and SRAMs as black boxes (the tile passes in its own run),
+       and on the top without fill the kit's runner gave no marker in its 37 rule
+       tables, off-grid, angle, pin and forbidden-layer rules included.
+       Its extra rules have no result: stopped unfinished after 3 hours
+       10 minutes on the top without fill, and not run on the filled top
+       (``make drc-extra-top``).
      - top sign-off; the kit's DRC run on the top's GDS
    * - Antenna at the block's pins
      - the LEF carries no antenna areas (section 2.4)
      - hand-off views
    * - Mutants of the top
-     - 24 of 30 caught by the main bench in the whole run's draw and 25 of
-       30 in the release run's, 27 of 30 with the clock-gate pin bench,
-       against 26 of 30 at a release
-     - top sign-off
+     - 25 of 30 caught by the main bench in the release run of the
+       current RTL (every other check passes there), against 26 of 30 at a
+       release; 28 of 30 with the clock-gate pin bench in the whole run
+     - top release run and whole run, build C
    * - Checks outside sign-off
      - the SRAM pin checks of the BIST rules run in CI, not in sign-off.
        Scan capture has not been simulated.
      - project's open list
+   * - Input constraints of the views
+     - the setup and hold of each input in the Liberty views are scalars
+       at an ideal edge (section 1.2). A chip that drives a port with a
+       slower edge than a ``sg13g2_buf_4`` at the pin should time the
+       input with margin for it.
+     - flat timing, run record Reset Clear Through D, section 15
    * - Layout beyond the outline
      - the VSS TopMetal1 straps end 0.39 um north of the 1,860 um edge and
        their Metal5 via pads 0.07 um north of it. NWell and pSD of the edge
@@ -554,6 +580,6 @@ layers that a level does not own.
    * - Reference register of the SDC
      - the hand-off SDC names one reference register for both corners,
        while sign-off picks one per corner, so port slacks differ by a few
-       ps (design setup +0.0734 ns in the hand-off check against
-       sign-off's +0.0742 ns at the slow corner, hold +0.0513 ns in both)
-     - hand-off views
+       ps (design setup +0.0206 ns in the hand-off check against
+       sign-off's +0.0257 ns at the slow corner, hold +0.0513 ns in both)
+     - hand-off views of build C

@@ -387,9 +387,9 @@ Sign-off's timing times recovery and removal at the clear pins but not the
 clear-to-output arcs. The project's flat timing follows those arcs and
 holds every path through an asynchronous clear that ends at a port or at a
 register of the other clock, in each mode at the slow and fast corners. On
-the top's third layout of this RTL, signed off in a whole run, no such path
-exists in any mode at either corner, on sign-off's extraction (Hesdin-BP
-Run Record: Reset Clear Through D, section 15).
+the top's third layout of this RTL, whose whole sign-off run passes, no
+such path exists in any mode at either corner, on sign-off's extraction
+(Hesdin-BP Run Record: Reset Clear Through D, section 17).
 Paths through a clear that end at a register of the same clock are listed
 for information, because such a register is held by the same reset, takes
 it through D at the same edge, or has no reset and no defined value until
@@ -691,7 +691,7 @@ its drive passes, from sign-off's extraction at the slow corner:
 The trim counts a tile's registers as arriving between the earliest and
 the latest after its pin at the slow corner, as measured on sign-off's
 extraction of the routed tile when its views are written. In flat timing
-of the sixth layout, the signed-off tile's registers arrived 1.497 to
+of the sixth layout, the tile's registers arrived 1.497 to
 1.825 ns after its pin.
 Stages are only taken out.
 
@@ -1096,4 +1096,11 @@ sign-off's own checks in every mode and corner. The fill is covered where
 that timing passes: setup at the slow corner and hold at the fast corner
 with every fill shape grounded. On the tile it passes with setup +0.136 ns
 and hold +0.032 ns, against +0.269 ns and +0.031 ns without fill (run
-record Fill Stage, sections 4.4 and 5).
+record Fill Stage, sections 4.4 and 5), and on build C's tile with setup
++0.136 ns and hold +0.056 ns. On the top's third layout of this RTL it
+misses, so the top's fill is not covered: setup -0.0127 ns at the slow
+corner in func and capture on one path from ``bist_en`` (+0.0257 ns
+without fill), and 315.4 fF against the 300 fF limit at the output of one
+``sg13g2_buf_1`` (299.9 fF without fill); hold passes with +0.055 ns at
+the fast corner (Hesdin-BP Run Record: Reset Clear Through D, section
+18).

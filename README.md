@@ -13,7 +13,7 @@ and `doc/interface.rst`; chip integration: `doc/integration.rst`.
 <img src="runs/hesdin_bp_routed.png" width="420" alt="hesdin_bp after routing and its ECO">
 
 *The top's third layout of the current RTL after routing, its ECO and
-its fill stage, signed off in its whole run: four tiles on the south
+its fill stage, SIGNOFF PASS in its whole run: four tiles on the south
 edge, three rows of banks above them and the top's cells as a density map
 (runs/hesdin_bp_routed.png; the tile: runs/bp_tile_routed.png).*
 
@@ -22,27 +22,29 @@ edge, three rows of banks above them and the top's cells as a density map
 Three builds stand behind the figures below, and each row names its own.
 
 - **Build C**, of the current RTL: the tile of the clean build of commit
-  89a9ef9 (its RTL unchanged since), signed off in a whole run at
+  89a9ef9 (its RTL unchanged since), SIGNOFF PASS in a whole run at
   707e009; the top built anew from synthesis at 89c7dbe, its ECO passes
-  run at 707e009 and 2abc5aa, its diodes passes, fill, finish and views
-  at a7347ad, and its whole sign-off run at a7347ad (run record Reset
-  Clear Through D, sections 13 to 15). The top's figures come from it.
+  run at 707e009 and 2abc5aa, its diodes passes at a7347ad, its tile
+  inputs pass, fill, finish and views at eaad1a2, and its whole sign-off
+  runs, release run, density variant and timing with the fill grounded
+  at eaad1a2 (run record Reset Clear Through D, sections 13 to 18). The
+  top's figures come from it.
 - **Clean build A**: `make signoff` from a clean checkout of commit
   4a5e69f, the tile then filled at commit 712ef1d (run record Fill
   Stage). The tile's figures with fill come from it; build C's tile is
   the same layout.
 - **Earlier clean build** (E): `make signoff` from a clean checkout of
   commit 61a6d04, continued up to d021e60, of the RTL before f6aafa3
-  (run record Rebuild on the Current Machine). The top's release run and
-  the tile's density trial in the kit's full deck come from it.
+  (run record Rebuild on the Current Machine). The tile's density trial
+  in the kit's full deck comes from it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.269 ns with fill (+0.26887); top +0.026 ns with fill (+0.025709), func and capture; every mode and corner met | tile: release run, A; top: whole run, C |
+| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.269 ns with fill (+0.26887); top +0.026 ns with fill (+0.025711), func and capture; every mode and corner met | tile: release run, A; top: whole run, C |
 | Hold, slow, typical and fast | >= 0 | tile +0.225 ns slow, +0.098 ns typical, +0.031 ns fast with fill; top +0.162 ns slow, +0.089 ns typical, +0.051 ns fast with fill | tile: release run, A; top: whole run, C |
-| Timing with every fill shape grounded (the fill's largest load; sign-off's extraction leaves fill out) | setup at slow and hold at fast >= 0 | tile setup +0.136 ns, hold +0.032 ns fast, slew and capacitance pass; top not run | tile: `make fill-timing` steps on A |
-| Density, kit's rules on the level's own layers | Activ 35-55%, GatPoly >= 15%, Metal1-5 35-60%, TopMetal1 25-70%, 800 um windows | tile after fill: Activ 41.58%, GatPoly 24.73%, Metal1 41.49%, Metal2 37.47%, Metal3 37.93%, Metal4 38.66%, windows 32.2% to 42.1% (before: Activ 34.15%, Metal2 9.34%); in the kit's density deck (with its main and extra rules) only the rules on the top's and the chip's layers fail, each a pending row: verdict OPEN (`runs/bp_tile_density.txt`); top filled (388,333 fill shapes) but its density not measured | density figures and density variant, A |
-| Flat timing across the levels, clear-to-output arcs held | no negative slack; no clear-arc path to a port or the other domain | **setup -0.063 ns at slow func and capture** (a listed miss: one scan data path from `scan_in[1]` into tile 0, unused in those modes); every other mode and corner met; hold +0.162 ns slow, +0.051 ns fast; no clear-arc path to a port or the other domain in any mode or corner | own check, C |
+| Timing with every fill shape grounded (the fill's largest load; sign-off's extraction leaves fill out) | setup at slow and hold at fast >= 0 | tile setup +0.136 ns, hold +0.056 ns fast, slew and capacitance pass; top **setup -0.0127 ns** at slow func and capture (a listed miss: `bist_en` to `u_bist_access.men_a_q[6]`, +0.0257 ns without the fill) and **315.4 fF against 300 fF** at one `sg13g2_buf_1` (`place10596`, 299.9 fF without the fill), hold +0.055 ns fast; flat timing the same, setup -0.012 ns slow | `make fill-timing`, C |
+| Density, kit's rules on the level's own layers | Activ 35-55%, GatPoly >= 15%, Metal1-5 35-60%, TopMetal1 25-70%, 800 um windows | tile after fill: Activ 41.58%, GatPoly 24.73%, Metal1 41.49%, Metal2 37.47%, Metal3 37.93%, Metal4 38.66%, windows 32.2% to 42.1% (before: Activ 34.15%, Metal2 9.34%); in the kit's density deck (with its main and extra rules) only the rules on the top's and the chip's layers fail, each a pending row: verdict OPEN (`runs/bp_tile_density.txt`); top after fill (388,507 fill shapes): Activ 40.76%, GatPoly 26.76%, Metal1 41.55%, Metal2 36.53%, Metal3 36.28%, Metal4 39.40%, TopMetal1 31.85%, but **Metal5 34.23%** against 35% and 22.0% to 24.2% in the ten windows over the bank rows against 25% (a listed miss, two pending rows; `runs/hesdin_bp_density.txt`) | density figures and density variant: tile A, top C |
+| Flat timing across the levels, clear-to-output arcs held | no negative slack; no clear-arc path to a port or the other domain | setup +0.045 ns at slow func and capture, +2.168 ns fast; every mode and corner met; hold +0.162 ns slow, +0.051 ns fast; no clear-arc path to a port or the other domain in any mode or corner | own check, C |
 | Skew across top and tiles | 0.6 ns | 0.527 ns slow, 0.322 ns fast | own check, C |
 | Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 2.861 ns | top whole run, C |
 | Port skew at `clk` | 0.5 ns (1.2 ns in shift) | 0.248 ns slow, 0.221 ns typical, 0.197 ns fast; `axil_clk` 0.020 ns | top whole run, C |
@@ -56,7 +58,7 @@ Three builds stand behind the figures below, and each row names its own.
 | Die area | 8,102,160 um2 (top), 1,033,500 um2 (tile) | both at their goals | whole runs |
 | Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views) | top sign-off bench |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.75% of branches | top whole run, C |
-| Mutants | 26 of 30, 14 of 20 in control logic; a release counts the main bench | tile 90.0% and 90.0% in control logic by the main bench (release run, A); top 28 of 30 (93.3%) and 19 of 20 in control logic with both benches (whole run, C), **25 of 30** by the main bench in the release draw of the RTL before f6aafa3 (a listed miss) | tile: release run, A; top: whole run, C, and release run, E |
+| Mutants | 26 of 30, 14 of 20 in control logic; a release counts the main bench | tile 90.0% and 90.0% in control logic by the main bench (release run, A); top 28 of 30 (93.3%) and 19 of 20 in control logic with both benches (whole run, C), **25 of 30** (83.3%) and 18 of 20 in control logic by the main bench in the release draw (a listed miss) | tile: release run, A; top: whole run and release run, C |
 | Static IR drop | 1.5% per level | tile 0.044% with fill (release run, A), top 0.062% with fill (whole run, C) | as named |
 | Idle to full-load power | at most 15% | 2.36% at the typical corner | own check, C |
 | Scan shift through every chain | every chain | 4 tile chains and 8 top chains pass | own check, C |
@@ -85,52 +87,67 @@ commit 89a9ef9, unchanged by the RTL changes, and its whole sign-off run
 at 707e009 gives SIGNOFF PASS (29 checks, record 21 of 21, setup +0.269
 ns, hold +0.031 ns). The top was built anew from synthesis at 89c7dbe;
 its ECO passes ran with the checkout at 707e009, from 5_10_repair at
-2abc5aa, and its diodes passes, fill, finish and views at a7347ad. The
-mends since the second layout: the register file's clear comes from the
-AXI4-Lite synchronizer's output (89c7dbe), the fill stays off the port
-pins, the drive steps buffer macro outputs near a slew or capacitance
-limit ahead of the fill's coupling, the diodes passes take the port
-diode check's misses, and a gate with no stronger size on a failing path
-gets a buffer. **The top's whole sign-off run at a7347ad gives SIGNOFF
-PASS** (30 checks, with `--record`: setup +0.026 ns, hold +0.051 ns,
-crossings, routing, DRC, LVS, antenna and electrical pass with the fill,
-power 147.2 mW), and a second whole run of the same checkout without
-`--record` gives **SIGNOFF PASS with 31 checks**, record 22 of 22 and the
-same figures (`runs/hesdin_bp_signoff_current_rtl.txt`).
+2abc5aa, its diodes passes at a7347ad, and its last pass (5_11_inputs),
+fill, finish and views at eaad1a2. The mends since the second layout:
+the register file's clear comes from the AXI4-Lite synchronizer's output
+(89c7dbe), the fill stays off the port pins, the drive steps buffer
+macro outputs near a slew or capacitance limit ahead of the fill's
+coupling, the diodes passes take the port diode check's misses, a gate
+with no stronger size on a failing path gets a buffer, and the last
+pass sizes up the drivers of nets into tile inputs whose slack is under
+the slew at the tile's pins, which the tile's views do not charge: their
+setup and hold at each input are scalars written with no input driver.
+The top's whole sign-off run at eaad1a2 with `--record` gives SIGNOFF
+PASS (30 checks: setup +0.026 ns, hold +0.051 ns, crossings, routing,
+DRC, LVS, antenna and electrical pass with the fill, power 147.2 mW),
+and a second whole run of the same checkout without `--record` gives
+SIGNOFF PASS with 31 checks, record 22 of 22 and the same figures
+(`runs/hesdin_bp_signoff_current_rtl.txt`).
 
-Of the project's own checks on build C (the tile's utilization, channels
-and pin pairs, hold buffers, port diodes, clock gates, the four-state
-reset check, the strict antenna deck, scan shift, idle power, the flow's
-correlation with sign-off and flat timing), all pass but flat timing:
-**setup -0.063 ns at the slow corner in func and capture**, on the path
-from `scan_in[1]` through two `sg13g2_buf_2` on long nets into tile 0's
-first scan flop. The constraints time that path in those modes although
-`scan_en` is 0, and the ECO's scan-free timing saw it with 3.75 ns more
-slack. It is a pending row (`signoff/pending`), and its mend needs another
-pass of the top's flow. The clear-arc groups have no path in any mode or
-corner. The top is signed off and its layout is the hand-off, but one of
-the project's own checks fails.
+The project's own checks on build C at eaad1a2 pass: the tile's
+utilization, channels and pin pairs, hold buffers, port diodes, clock
+gates, the four-state reset check, the strict antenna deck, scan shift,
+idle power, the flow's correlation with sign-off and flat timing (setup
++0.045 ns at the slow corner in func and capture, where the scan path
+from `scan_in[1]` into tile 0 missed by 0.063 ns on the layout before
+the last pass). The clear-arc groups have no path in any mode or corner.
 
-Still open: the top's release run of the current RTL (the release
-pending row still gives the run at d021e60, where the main bench caught 25
-of 30 mutants against 26, a listed miss in `signoff/pending` with its
-survivors and the attempts made), the top's density variant and its
-timing with the fill grounded, the kit's extra DRC rules on the filled
-top (`make drc-extra-top`), and one clean `make signoff` of one commit
-behind every figure: build C was made with the checkout moved up as the
-ECO script was mended, so a clean build of a7347ad or later repeats the
-flow but not these exact databases. The rules of the kit's density deck on
+**The design is not signed off.** The top's third layout gives SIGNOFF
+PASS in its whole run and is the hand-off, and the project's own checks
+pass on it, but its release run fails on the mutants, the misses below
+stand, and no `make signoff` from one clean checkout stands behind these
+figures.
+
+Still open, each a listed miss or a run not made: the top's release run
+on build C at eaad1a2 fails on the main bench's mutants alone (25 of 30
+against 26; the release pending row gives the survivors and the attempts
+made), the top's density variant misses on Metal5 (34.23% against 35%,
+and 22.0% to 24.2% against 25% in the ten windows over the bank rows; two
+pending rows), and its timing with every fill shape grounded misses setup
+by 0.0127 ns on one path from `bist_en` and the 300 fF capacitance limit
+by 15.4 fF at one `sg13g2_buf_1` (a pending row); the mends of the last
+two need another pass of the top's flow and have no run. The kit's extra
+DRC rules have not been run on the filled top (`make drc-extra-top`), and
+no clean `make signoff` of one commit stands behind every figure: build
+C was made with the checkout moved up as the ECO script was mended, so a
+clean build of eaad1a2 or later repeats the flow but not these exact
+databases. The rules of the kit's density deck on
 layers that a level does not own (TopMetal2 at the top; Metal5, TopMetal1
 and TopMetal2 at the tile) are pending rows of the density variants. Scan
 capture is not simulated, and results repeat on this machine, not shown
 across machines. The tile's fill predates the fill stage's keep-out
 around the port pins (3e44e25); a clean build fills the tile with it.
+The Liberty views of both levels give each input one setup and one hold
+value at an ideal edge, so a slow edge at a pin is charged only by flat
+timing and, inside the top, by the last ECO pass (Integration Notes,
+section 1.2).
 `make signoff` takes five to eight hours here: the
 tile's flow took 1 h 25 min in the build of 89a9ef9 with the machine nearly
 idle and 3 h 48 min in build A on a loaded one; the top's flow, from
 synthesis to its views, took 34 minutes to detailed routing and about two
-hours for its ECO passes and fill in build C, and its diodes passes, fill
-and views half an hour more when they were run again. The RTL was frozen at commit
+hours for its ECO passes and fill in build C, its diodes passes, fill
+and views half an hour more when they were run again, and its last pass,
+fill and views 20 minutes. The RTL was frozen at commit
 ee1e2b4 and changed again at f6aafa3, a1e6cb9, c88e556 and 89c7dbe.
 
 ## Use
