@@ -983,6 +983,15 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - 0
      - 0
      - PASS; 29 files, SDC of each mode read back, scan chains, 324 pin pairs
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 666821f, empty HOME
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 8 min 48 s beside a density run at two threads; mutants with both benches: survivors 24 and 28, control survivor 106
 
 2. Records
 ==========
