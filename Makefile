@@ -85,16 +85,16 @@ check-floorplan:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: ci-flow unit-top
+.PHONY: ci-flow unit-top unit-tile
 
 # The function run and the flow share no files, so they run side by side,
 # and the function report prints when its run ends. The flow steps stay
 # in order because each reads the database of the one before. The top's
 # synthesis is held to four cores, like the tile's placement, to keep
 # twelve in all beside the function run. The unit benches of the top
-# follow the self-tests.
+# and of the tile follow the self-tests.
 ci: model-test
-	$(MAKE) -j 3 --output-sync=target function ci-flow antenna-strict-selftest unit-top formal
+	$(MAKE) -j 3 --output-sync=target function ci-flow antenna-strict-selftest unit-top unit-tile formal
 
 # The top's smoke bench in Verilator and in Icarus with four states, the
 # accumulate pipeline's bench and the SRAM pin checker of the BIST run
@@ -103,6 +103,12 @@ UNIT_TOP := sim four_state accumulate bist_pins mutant_bist_guard mutant_bist_re
 
 unit-top:
 	$(MAKE) -C tests/unit/top $(UNIT_TOP)
+
+# The tile's own bench at each reuse buffer size, with the full-rate runs
+# that count each read port's cycles, and a broken copy of the read port
+# that the full-rate run must catch (tests/unit/tile)
+unit-tile:
+	$(MAKE) -f tests/unit/tile/tile.mk TILE_BUILD=$(CURDIR)/build/unit_tile tile_test mutant_read_credit
 
 # The drain engine's output queue against its shift-register form, by
 # k-induction, and a broken copy that the same job must fail on

@@ -110,8 +110,12 @@ tile-reset:
 # filled Metal2 to 15.8%, Metal3 to 22.0% and Metal4 to 30.2% of the tile
 # against the kit's 35%, so Metal2 and Metal3 take rectangles of 1 to 5 um
 # at 0.5 um and Metal4 squares of 2 to 5 um at 1 um. The top fills Metal1
-# to Metal5 outside the tiles and SRAMs and Metal5 over the tiles: Metal1
-# and Metal5 with the platform's shapes, Metal2 to Metal4 with the squares
+# to Metal4 outside the tiles and SRAMs and Metal5 everywhere, over the
+# tiles and the SRAMs too, since neither holds Metal5 (the SRAM's GDS in
+# the kit has metal on Metal1 to Metal4 only, and its abstract no Metal5
+# obstruction): kept out of the SRAMs on Metal5, the fill left the top at
+# 34.23% on Metal5 and the windows over the bank rows at 22.0% to 24.2%.
+# Metal1 and Metal5 take the platform's shapes, Metal2 to Metal4 the squares
 # at 1 um, since on the placed top the platform's shapes added only 11.9%
 # of the die on Metal2, where the tiles and SRAMs bring about 25%; and
 # TopMetal1 between its straps with 5 x 10 um shapes. TopMetal2 is the
@@ -244,11 +248,13 @@ define TOP_ECO_PASS
 endef
 
 # The port diode check's misses on the database before diodes pass $(1),
-# which $(2) left (exit 1 is a miss, 2 a check that cannot run)
+# which $(2) left (exit 1 is a miss, 2 a check that cannot run): top
+# gates fed by the tiles in $(1)_gates.txt, SRAM inputs in $(1)_pins.txt
 define DIODE_GATES
 	test $(TOP_DIR)/$(1).done -nt $(TOP_DIR)/$(2).done || { \
 	    openroad -python -exit -no_splash -threads 2 $(PROJECT_DIR)/scripts/check_port_diodes.py \
-	        --list $(TOP_DIR)/$(1)_gates.txt $(TILE_DIR)/6_final.odb $(TOP_DIR)/5_route.odb \
+	        --list $(TOP_DIR)/$(1)_gates.txt --sram-list $(TOP_DIR)/$(1)_pins.txt \
+	        $(TILE_DIR)/6_final.odb $(TOP_DIR)/5_route.odb \
 	        > $(TOP_DIR)/$(1)_gates.log 2>&1; test $$? -le 1; } || { tail -n 5 $(TOP_DIR)/$(1)_gates.log; exit 1; }
 endef
 
@@ -277,33 +283,39 @@ top-eco: top-final
 	    ECO_START=5_route.odb ECO_STEM=5_10_drive ECO_CLOCK_SLEW=0.18 ECO_DRIVE=2 ECO_SETUP_REPAIR=0)
 	# Antenna diodes for the gates that the passes above added on nets from
 	# the tiles, for the gates that the port diode check finds joined to
-	# their diode later than to the tile's output, and at the SRAM inputs
-	# of flow/hesdin_bp/antenna_pins.txt. Its drive step buffers the macro
-	# outputs near a slew or capacitance limit (eco_timing.tcl), which the
-	# fill that follows would push over. A second pass takes the gates that
+	# their diode later than to the tile's output, and for the SRAM inputs
+	# that it finds without a diode joined as early as the net's driver
+	# (a net that a pass above buffered, or a diode that placement moved
+	# away from its pin). Its drive step buffers the macro outputs near a
+	# slew or capacitance limit (eco_timing.tcl), which the fill that
+	# follows would push over. A second pass takes the gates and pins that
 	# the check still finds after the first.
 	$(call DIODE_GATES,5_11_diodes,5_10_drive)
 	$(call TOP_ECO_PASS,5_11_diodes,$(TOP_DIR)/5_10_drive.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_diodes ECO_ROUNDS=1 \
-	    ECO_START=5_route.odb ECO_STEM=5_11_diodes ECO_DIODES=1 ECO_DIODE_PINS=$(PROJECT_DIR)/flow/hesdin_bp/antenna_pins.txt \
+	    ECO_START=5_route.odb ECO_STEM=5_11_diodes ECO_DIODES=1 ECO_DIODE_PINS=$(TOP_DIR)/5_11_diodes_pins.txt \
 	    ECO_DIODE_GATES=$(TOP_DIR)/5_11_diodes_gates.txt ECO_DRIVE=1 ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
 	$(call DIODE_GATES,5_11_diodes2,5_11_diodes)
 	test $(TOP_DIR)/5_11_diodes2.done -nt $(TOP_DIR)/5_11_diodes.done || \
-	    grep -q -v '^#' $(TOP_DIR)/5_11_diodes2_gates.txt || touch $(TOP_DIR)/5_11_diodes2.done
+	    cat $(TOP_DIR)/5_11_diodes2_gates.txt $(TOP_DIR)/5_11_diodes2_pins.txt | grep -q -v '^#' || \
+	    touch $(TOP_DIR)/5_11_diodes2.done
 	$(call TOP_ECO_PASS,5_11_diodes2,$(TOP_DIR)/5_11_diodes.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_diodes2 ECO_ROUNDS=1 \
-	    ECO_START=5_route.odb ECO_STEM=5_11_diodes2 ECO_DIODES=1 \
+	    ECO_START=5_route.odb ECO_STEM=5_11_diodes2 ECO_DIODES=1 ECO_DIODE_PINS=$(TOP_DIR)/5_11_diodes2_pins.txt \
 	    ECO_DIODE_GATES=$(TOP_DIR)/5_11_diodes2_gates.txt ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
 	# The drivers of nets into tile inputs whose slack is under the slew at
 	# the tile's pins, which the tile's views, scalar at each input, do not
 	# charge (eco_timing.tcl, ECO_TILE_INPUTS); its diode step gives any
-	# new gate on a net from a tile output its diode
+	# new gate on a net from a tile output its diode, and takes what the
+	# port diode check still finds after the second diodes pass
+	$(call DIODE_GATES,5_11_inputs,5_11_diodes2)
 	$(call TOP_ECO_PASS,5_11_inputs,$(TOP_DIR)/5_11_diodes2.done,ECO_SIGNOFF_OUT=$(TOP_ECO_SIGNOFF)_inputs ECO_ROUNDS=1 \
 	    ECO_START=5_route.odb ECO_STEM=5_11_inputs ECO_DRIVE=1 ECO_TILE_INPUTS=1 ECO_DIODES=1 \
+	    ECO_DIODE_GATES=$(TOP_DIR)/5_11_inputs_gates.txt ECO_DIODE_PINS=$(TOP_DIR)/5_11_inputs_pins.txt \
 	    ECO_DESIGN_REPAIR=0 ECO_SETUP_REPAIR=0)
 	$(MAKE) top-fill
 
 # The keep-out list holds commas, so it goes to the fill stage in a
 # variable: written into the call, its commas split the call's arguments
-TOP_FILL_KEEPOUT = $(SRAM_MASTER)=Metal1,Metal2,Metal3,Metal4,Metal5 bp_tile=Metal1,Metal2,Metal3,Metal4
+TOP_FILL_KEEPOUT = $(SRAM_MASTER)=Metal1,Metal2,Metal3,Metal4 bp_tile=Metal1,Metal2,Metal3,Metal4
 
 top-fill:
 	$(call FILL_STAGE,$(TOP),$(TOP_DIR),hesdin_bp,$(TOP_FILL),$(TOP_DIR)/5_11_inputs.done,\

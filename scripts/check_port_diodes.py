@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # check_port_diodes.py
-# Antenna diodes wired to tile inputs and tile loads
+# Antenna diodes wired to tile inputs, tile loads and SRAM inputs
 # ----------------------------------------------------------------------
 
 import argparse
@@ -17,6 +17,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("tile_odb")
 parser.add_argument("top_odb", nargs="?")
 parser.add_argument("--list", help="file for the top gates that miss, one 'instance pin' a line")
+parser.add_argument("--sram-list", help="file for the SRAM inputs that miss, one 'instance pin' a line")
 args = parser.parse_args()
 
 
@@ -361,16 +362,62 @@ if args.top_odb:
                 handle.write(" ".join(name.rsplit("/", 1)) + "\n")
 
 # ----------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------
+#
+# Each signal input of a top macro other than the tile is a gate inside
+# the SRAM. Its net's drivers (cell and tile outputs, top input ports)
+# stand for the pin of the checks above: the diode must join the SRAM's
+# pin no later than the first driver does. Clock inputs are not judged,
+# since the flow gives them no diode (top_pre_global_route.tcl).
+
+sram_inputs = 0
+sram_misses = []
+if args.top_odb:
+    graphs = {}
+    for inst in top.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock() or master.getName() == tile.getName():
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() != "SIGNAL" or not iterm.isInputSignal():
+                continue
+            drivers = [other for other in net.getITerms()
+                       if other.isOutputSignal() and not is_diode(other)]
+            drivers += [port for port in net.getBTerms() if port.getIoType() == "INPUT"]
+            if not drivers:
+                cannot_run(f"no driver on net {net.getName()} of {gate_name(iterm)}")
+            if net.getId() not in graphs:
+                graphs[net.getId()] = routed_graph(net, args.top_odb)
+            sram_inputs += 1
+            miss = judge(graphs[net.getId()], iterm, drivers, net, layer_names)
+            if miss:
+                sram_misses.append((gate_name(iterm), *miss))
+    if sram_inputs == 0:
+        cannot_run(f"no SRAM signal input in {args.top_odb}")
+    print(f"sram   {args.top_odb}: {sram_inputs} SRAM signal inputs, {sram_inputs - len(sram_misses)} "
+          f"with a diode joined no later than the net's driver")
+    report(sram_misses)
+    if args.sram_list:
+        with open(args.sram_list, "w") as handle:
+            handle.write(f"# SRAM inputs with no diode joined as early as the net's driver, from {args.top_odb}\n")
+            handle.write("# Written by scripts/check_port_diodes.py\n")
+            for name, _, _ in sram_misses:
+                handle.write(" ".join(name.rsplit("/", 1)) + "\n")
+
+# ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
 
 checked = [(len(tile_misses), inputs, "tile inputs")]
 if args.top_odb:
     checked.append((len(top_misses), gates, "top gate inputs"))
-if tile_misses or top_misses:
+    checked.append((len(sram_misses), sram_inputs, "SRAM inputs"))
+if tile_misses or top_misses or sram_misses:
     shown = " and ".join(f"{missed} of {total} {kind}" for missed, total, kind in checked)
     print(f"check_port_diodes: FAIL, {shown} with a gate that its diode joins later than its pin "
-          f"or not at all ({counts(tile_misses + top_misses)})")
+          f"or not at all ({counts(tile_misses + top_misses + sram_misses)})")
     sys.exit(1)
 shown = " and ".join(f"{total} {kind}" for _, total, kind in checked)
 print(f"check_port_diodes: PASS, {shown} with a diode joined to each gate no later than the pin")

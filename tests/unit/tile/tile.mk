@@ -25,7 +25,7 @@ TILE_CASES     := $(TILE_CASES_DIR)/workload.hex
 # Contention is the chance, in percent, that each of the other three tiles
 # asks for the same bank in a cycle. The rate views need a new word on
 # every voxel, and full_rate requires a read on each port in every cycle.
-.PHONY: tile_test tile_lint
+.PHONY: tile_test tile_lint mutant_read_credit
 
 tile_test: tile_lint $(TILE_CASES) $(TILE_BUILD)/obj_8/Vtb_bp_tile $(TILE_BUILD)/obj_4/Vtb_bp_tile \
            $(TILE_BUILD)/obj_5/Vtb_bp_tile $(TILE_BUILD)/obj_16/Vtb_bp_tile
@@ -44,6 +44,9 @@ tile_test: tile_lint $(TILE_CASES) $(TILE_BUILD)/obj_8/Vtb_bp_tile $(TILE_BUILD)
 	$(TILE_BUILD)/obj_16/Vtb_bp_tile +cases=$(TILE_CASES_DIR)/workload.hex +tile=2 +contention=25 +seed=10
 	$(TILE_BUILD)/obj_4/Vtb_bp_tile  +cases=$(TILE_CASES_DIR)/rate.hex +tile=0 +contention=0 +full_rate=1
 	$(TILE_BUILD)/obj_4/Vtb_bp_tile  +cases=$(TILE_CASES_DIR)/rate.hex +tile=3 +contention=0 +full_rate=1
+	$(TILE_BUILD)/obj_5/Vtb_bp_tile  +cases=$(TILE_CASES_DIR)/rate.hex +tile=1 +contention=0 +full_rate=1
+	$(TILE_BUILD)/obj_8/Vtb_bp_tile  +cases=$(TILE_CASES_DIR)/rate.hex +tile=2 +contention=0 +full_rate=1
+	$(TILE_BUILD)/obj_16/Vtb_bp_tile +cases=$(TILE_CASES_DIR)/rate.hex +tile=2 +contention=0 +full_rate=1
 
 tile_lint: $(TILE_RTL)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
@@ -61,3 +64,28 @@ $(TILE_BUILD)/obj_%/Vtb_bp_tile: $(TILE_RTL) $(TILE_BENCH)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tb_bp_tile -GREUSE_ENTRIES=$* -Mdir $(TILE_BUILD)/obj_$* \
 	    $(TILE_RTL) $(TILE_BENCH)
+
+# ----------------------------------------------------------------------
+# A broken copy that the full-rate run must catch
+# ----------------------------------------------------------------------
+
+# A read port that leaves reset with one credit counted as in flight keeps
+# four reads in flight instead of five, which costs a cycle in every five
+# on a stream of misses but changes no result, so only a run that counts
+# the port's read cycles sees it. The copy is built with the largest reuse
+# buffer that the requirements allow.
+MUTANT_CREDIT := $(TILE_BUILD)/mutant_read_credit
+
+mutant_read_credit: $(TILE_CASES)
+	mkdir -p $(MUTANT_CREDIT)
+	sed "s/^\( *outstanding <= \)3'd0;$$/\13'd1;/" $(TILE_ROOT)/rtl/tile/tile_read_port.sv \
+	    > $(MUTANT_CREDIT)/tile_read_port.sv
+	test "$$(diff $(TILE_ROOT)/rtl/tile/tile_read_port.sv $(MUTANT_CREDIT)/tile_read_port.sv | grep -c '^[<>]')" = 2
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_bp_tile -GREUSE_ENTRIES=16 -Mdir $(MUTANT_CREDIT)/obj \
+	    $(filter-out %/tile_read_port.sv,$(TILE_RTL)) $(MUTANT_CREDIT)/tile_read_port.sv $(TILE_BENCH) \
+	    > $(MUTANT_CREDIT)/build.log 2>&1
+	! $(MUTANT_CREDIT)/obj/Vtb_bp_tile +cases=$(TILE_CASES_DIR)/rate.hex +tile=2 +contention=0 +full_rate=1 \
+	    > $(MUTANT_CREDIT)/run.log 2>&1
+	grep -q 'but the longest run of reads in consecutive cycles is 4' $(MUTANT_CREDIT)/run.log
+	@echo "mutant caught by the full-rate run"
