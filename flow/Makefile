@@ -239,10 +239,15 @@ TOP_ECO_SIGNOFF = $(PROJECT_DIR)/build/signoff/hesdin_bp_eco
 # buffers leave, which its hold repair sees only once they are routed.
 # One ECO pass of the top: $(1) its stem, $(2) the file that it must be
 # newer than, $(3) its settings
+# The drive steps take a slow net as failing below the flow's setup
+# margin, which covers what the fill that follows costs the worst paths
+# (0.038 ns on the third layout with every fill shape tied to ground).
+TOP_DRIVE_MARGIN = 0.05
+
 define TOP_ECO_PASS
 	test $(TOP_DIR)/$(1).done -nt $(2) || { \
 	    ECO_PROJECT_DIR=$(PROJECT_DIR) ECO_SIGNOFF_CONFIG=signoff/hesdin_bp.toml \
-	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 $(3) \
+	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_DRIVE_MARGIN=$(TOP_DRIVE_MARGIN) $(3) \
 	    $(TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=$(1) && \
 	    touch $(TOP_DIR)/$(1).done; }
 endef

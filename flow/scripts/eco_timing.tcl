@@ -271,6 +271,10 @@ proc drive_stronger {master} {
 # under the SRAM's 64 fF in the last pass, read 64.99 fF at sign-off's
 # slow corner with the fill in, and on the third a tile output's net
 # read 2.53 ns of slew at a register's D pin against its 2.507 ns.
+# Nets into SRAM inputs are judged the same way: on the third layout a
+# sg13g2_buf_1 that drives a BIST input of the twelve banks read 299.9 fF
+# against its 300 fF after the last pass and 315.4 fF with the fill tied
+# to ground, and each SRAM input now carries an antenna diode as well.
 set ::macro_limit_share 0.9
 proc drive_limit_nets {} {
     global block
@@ -292,9 +296,11 @@ proc drive_limit_nets {} {
     set near 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
+        set sram [expr {[[$inst getMaster] getName] ne "bp_tile"}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {![$iterm isOutputSignal] && !($sram && [$iterm isInputSignal])} continue
             if {[dict exists $nets [$net getName]]} continue
             set sta_net [get_nets -of_objects [drive_pin $iterm]]
             foreach scene [sta::scenes] {
@@ -318,7 +324,7 @@ proc drive_limit_nets {} {
             }
         }
     }
-    utl::info FLW 937 "[dict size $nets] nets over a limit, $near of them macro outputs over [expr {round($::macro_limit_share * 100)}]% of a slew or capacitance limit"
+    utl::info FLW 937 "[dict size $nets] nets over a limit, $near of them macro outputs or SRAM inputs over [expr {round($::macro_limit_share * 100)}]% of a slew or capacitance limit"
     return $nets
 }
 
@@ -358,6 +364,12 @@ proc drive_tile_input_short {loads driver} {
     return 1
 }
 
+# A slow net counts as failing below this setup slack (ECO_DRIVE_MARGIN,
+# in ns, 0 unless set). The fill comes after the last pass and slows the
+# worst paths: on the top's third layout the path from bist_en, +0.026 ns
+# after the last pass, read -0.013 ns with every fill shape tied to
+# ground.
+set ::drive_slack_margin [expr {[info exists ::env(ECO_DRIVE_MARGIN)] ? $::env(ECO_DRIVE_MARGIN) : 0.0}]
 proc drive_step {round} {
     global block
     set limit_nets [drive_limit_nets]
@@ -402,7 +414,7 @@ proc drive_step {round} {
         if {!$over} {
             if {$slew < 0.5 || $driver eq "NULL"} continue
             set slack [get_property [drive_pin $driver] slack_max]
-            if {$slack eq "" || $slack >= 0.0} continue
+            if {$slack eq "" || $slack >= $::drive_slack_margin} continue
         }
 
         set buffer 1
