@@ -203,8 +203,9 @@ bound.
 
 The LEF of the block carries no antenna areas, because OpenROAD writes
 none into an abstract. Inside the block, every tile input has an antenna
-diode beside its pin, and the top puts diodes at the tiles' inputs and
-beside its gates that a tile output drives. The block's own input pins
+diode beside its pin, and the top puts diodes at the tiles' inputs,
+beside its gates that a tile output drives and beside each signal input
+of the SRAMs (their clock inputs excepted). The block's own input pins
 have no diode at the pin, and the chip's router cannot judge the gates
 behind them from the LEF. The chip should therefore put an antenna diode
 beside each input pin of the block, or add the input gates' areas to a

@@ -963,7 +963,7 @@ it, and sign-off's DRC and LVS run on the GDS with it.
      - as Metal2, outside the tiles and SRAMs
    * - Metal5
      - none: the top's
-     - the platform's shapes outside the SRAMs, over the tiles too
+     - the platform's shapes, over the tiles and the SRAMs too
    * - TopMetal1
      - none: the top's
      - 5 x 10 um shapes between the supply straps
@@ -989,8 +989,14 @@ The reasons are these.
   so it takes squares at 1 um.
 * The tiles own Metal1 to Metal4 inside their outlines; the top routes
   Metal5 over them and owns it there. The SRAMs are the kit's macros and
-  keep their own layers: no fill goes over them on Metal1 to Metal5, and
+  keep their own layers: no fill goes over them on Metal1 to Metal4, and
   none within 1 um of a tile's or SRAM's outline on the layers kept out.
+  The kit's SRAM GDS holds metal on Metal1 to Metal4 only and its
+  abstract obstructs no higher layer, so the top routes, straps and fills
+  Metal5 over the SRAMs as over the tiles. Kept out of the SRAMs on
+  Metal5, the fill left the third layout at 34.23% of the die on Metal5
+  and at 22.0% to 24.2% in the windows over the bank rows, against the
+  kit's 35% and 25% (run record Reset Clear Through D, section 18).
 * Fill keeps 0.6 um from each level's outline, half the platform's space
   between fill shapes, so that fill on the other side of the outline
   keeps the other half.

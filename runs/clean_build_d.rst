@@ -1,0 +1,92 @@
+===================================
+Hesdin-BP Run Record: Clean Build D
+===================================
+
+1. Start
+========
+
+The build folder was empty at the start of this build: the machine that
+held builds A to C was replaced, and with it every database of build C.
+Build D follows the steps of ``make signoff`` from the empty folder: the
+tile's flow (``make -C flow tile-views``), then ``make signoff-continue``,
+which runs the tile's whole sign-off run beside the top's flow, the
+top's whole sign-off run, and side by side the hand-off views, the own
+checks, the density runs and figures and the timing with the fill
+grounded. The tile's flow started with the checkout at d7cfcd8; the
+commits after it and before the tile's first ECO pass (4efc239, a33d2ec)
+change no file that the tile's flow reads up to its ECO, and the tile's
+ECO passes set none of the settings that a33d2ec adds. The top's flow
+ran with the checkout at a33d2ec.
+
+All thread counts are pinned as the flow gives them: four for the tile,
+eight for the top.
+
+2. Antenna Diodes at the SRAM Inputs
+====================================
+
+On a clean build of commit d7cfcd8, the stricter form of the kit's antenna
+deck (a driver or diode counts only from the metal that joins it; the
+project's ``make antenna-strict``) marks one gate inside an SRAM:
+``u_fbank4.u_macro/A_REN`` on net ``tie__21837__8_net``, at a ratio of 221
+on Metal3 against 200, where up to 220 may stand. That build's databases
+are not in this folder. The net is a tie cell's output shared by up to
+eight loads (``flow/scripts/floorplan_ties.tcl``); the SRAM's own wire
+behind each pin takes up to 41% of the limit, and the flow's diodes at
+SRAM pins stood only at the two pins of a hand-made list that an earlier
+route had marked, so a new route moves the fault to other nets.
+
+From 4efc239 the flow gives every SRAM signal input a diode before global
+routing (``top_pre_global_route.tcl``), in the row beyond the pin's edge of
+the macro, under the pin, as it gives every tile input one. The clock
+inputs are left out, as at the tiles. The port diode check
+(``scripts/check_port_diodes.py``) judges each SRAM signal input as it
+judges a top gate fed by a tile: a diode must join the pin no later than
+the first of the net's drivers does. Its SRAM misses on the database
+before each diodes pass go to that pass (``5_11_diodes``,
+``5_11_diodes2`` and ``5_11_inputs``), which puts a diode under each
+listed pin; the hand list is gone.
+
+3. The Read Port's Credit Count
+===============================
+
+A copy of ``rtl/tile/tile_read_port.sv`` whose ``outstanding`` counter
+leaves reset at 1 instead of 0 keeps four reads in flight on the port
+instead of five. No result changes: the port then issues four reads in
+five cycles on a stream of misses, and the block's bench, which compares
+results and the update rate of the workload, passes. The tile's own bench
+(``tests/unit/tile``) has full-rate runs that require a read on each port
+in every cycle and five reads in flight from the fifth read on; it was
+not part of CI. Run on the broken copy, it fails at reuse buffer sizes 4,
+5, 8 and 16 on every tile position (16 runs, each "longest run of reads
+in consecutive cycles is 4"), and passes on the RTL as it is.
+
+From 4efc239 CI runs the tile's bench (``make unit-tile``), with the
+full-rate run at every reuse buffer size that it builds (4, 5, 8 and 16),
+and builds the broken copy with 16 entries, whose full-rate run must fail
+with that message (target ``mutant_read_credit``). ``make unit-tile``
+took 1 min 36 s here. No RTL changed.
+
+4. Metal5 Fill Over the SRAMs
+=============================
+
+The kit's SRAM GDS holds metal on Metal1 to Metal4 only (layers 8, 10, 30
+and 50 read from the kit's ``RM_IHPSG13_2P_256x32_c2_bm_bist`` GDS), and
+its abstract obstructs Metal1 to Metal4. The fill stage kept Metal5 out of
+the SRAMs as well, and the third layout missed the kit's Metal5 density
+(34.23% of the die against 35%, 22.0% to 24.2% in the ten windows over
+the bank rows against 25%; run record Reset Clear Through D, section
+18). From 4efc239 the top fills Metal5 over the SRAMs as over the tiles;
+Metal1 to Metal4 stay kept out of the SRAMs.
+
+5. The Drive Steps Ahead of the Fill
+====================================
+
+With every fill shape tied to ground, the third layout missed setup by
+0.0127 ns on one path from ``bist_en`` and the 300 fF capacitance limit
+by 15.4 fF at a ``sg13g2_buf_1`` that drives a BIST input of the twelve
+banks (run record Reset Clear Through D, section 18). From a33d2ec the
+top's drive steps (``eco_timing.tcl``) count a slow net as failing below
+0.05 ns of setup slack, the flow's setup margin, rather than below 0,
+and judge the nets into SRAM inputs as they judge macro outputs: over
+nine tenths of a slew or capacitance limit counts as over it. The SRAM
+diodes add 1.1 fF a pin to those nets.

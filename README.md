@@ -159,8 +159,9 @@ Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the CI test command: the model self-test, then side by side the sign-off checks lock, design, bench, mutants and coverage, and the tile through placement, `signoff --early` on both levels and the floorplan check, the self-test of the strict antenna check, `make unit-top` and `make formal` |
+| `make ci` | the CI test command: the model self-test, then side by side the sign-off checks lock, design, bench, mutants and coverage, and the tile through placement, `signoff --early` on both levels and the floorplan check, the self-test of the strict antenna check, `make unit-top`, `make unit-tile` and `make formal` |
 | `make unit-top` | the top's smoke bench in Verilator and in four-state Icarus, the accumulate pipeline's bench, and the SRAM pin checker of the BIST run with the two broken copies of the RTL that it must catch (`tests/unit/top`) |
+| `make unit-tile` | the tile's own bench at reuse buffer sizes 4, 5, 8 and 16, with the full-rate runs that count each read port's read cycles at every size, and a broken copy of the read port (one credit counted as in flight out of reset) that the full-rate run must catch (`tests/unit/tile`) |
 | `make formal` | the proof by k-induction that the drain's outputs equal those of its shifting queue form, and a broken copy that the same harness must fail on (`tests/formal`) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make place` | both levels through placement |
