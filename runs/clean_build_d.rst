@@ -35,10 +35,18 @@ behind each pin takes up to 41% of the limit, and the flow's diodes at
 SRAM pins stood only at the two pins of a hand-made list that an earlier
 route had marked, so a new route moves the fault to other nets.
 
-From 4efc239 the flow gives every SRAM signal input a diode before global
-routing (``top_pre_global_route.tcl``), in the row beyond the pin's edge of
-the macro, under the pin, as it gives every tile input one. The clock
-inputs are left out, as at the tiles. The port diode check
+From 4efc239 the flow gives every SRAM signal input a diode, in the row
+beyond the pin's edge of the macro, under the pin, as it gives every tile
+input one. The clock inputs are left out, as at the tiles. In 4efc239 the
+diodes went in before global routing (``top_pre_global_route.tcl``); a
+trial of the top through global routing on the placed tile's views (in a
+folder of its own) found half of them on the wrong nets: the BIST bus
+step after global routing (``bist_bus.tcl``) puts a repeater under each
+bank's BIST pins, which takes those pins onto a new net and leaves the
+diode on the trunk. Only 1,857 of the 3,648 SRAM signal inputs then had
+a diode on their net, at a median of 16.2 um from the pin and at most
+89.3 um. From the next commit the diodes go in within the BIST bus step,
+after its repeaters and before its full global routes. The port diode check
 (``scripts/check_port_diodes.py``) judges each SRAM signal input as it
 judges a top gate fed by a tile: a diode must join the pin no later than
 the first of the net's drivers does. Its SRAM misses on the database

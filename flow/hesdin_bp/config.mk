@@ -167,7 +167,8 @@ export CLOCK_BRANCH_REACH        = 400
 # horizontal buses, so the global router leaves them a larger reserve.
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
 # The BIST bus gets a repeater under each bank's pins, sized on the
-# global routes (bist_bus.tcl)
+# global routes, and each SRAM signal input an antenna diode under its
+# pin (bist_bus.tcl)
 export POST_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/bist_bus.tcl
 export ROUTE_ADJUST_METAL2           = 0.65
 export ROUTE_ADJUST_METAL3           = 0.5

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # bist_bus.tcl
-# BIST bus repeaters on global-route wire lengths
+# BIST bus repeaters on global-route wire lengths, and antenna diodes at
+# the SRAM inputs
 # ----------------------------------------------------------------------
 
 # The BIST bus leaves its input stage at the north ports and reaches the
@@ -73,8 +74,51 @@ dict for {key iterms} $groups {
     incr count
 }
 
-detailed_placement
 utl::info FLW 976 "added $count BIST bus repeaters under the banks' pins"
+
+# ----------------------------------------------------------------------
+# Antenna diodes at the SRAM inputs
+# ----------------------------------------------------------------------
+
+# A diode beside each signal input of each SRAM. The stricter form of the
+# kit's antenna deck counts a driver only from the metal that joins it,
+# and the SRAM's own wire behind each pin takes up to 41% of the limit,
+# so a long route to an SRAM pin (a tie cell shared by several banks, a
+# net that the router takes over a higher metal) can pass the ratio
+# before the driver is joined; the antenna repair leaves some such gates.
+# The diodes go in after the repeaters above, which take over the nets at
+# the BIST pins, and before the full global routes below. Each one goes
+# in the row beyond the pin's edge of the macro, under the pin, and the
+# legalization that follows moves it to the nearest free site. The clock
+# inputs are left out, as at the tiles (top_pre_global_route.tcl): their
+# nets come from clock tree buffers beside the banks.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_height [$diode_master getHeight]
+set diodes 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "bp_tile"} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        if {2 * [$box yCenter] < [$outline yMin] + [$outline yMax]} {
+            set y [expr {[$outline yMin] - $diode_height}]
+        } else {
+            set y [$outline yMax]
+        }
+        set diode [odb::dbInst_create $block $diode_master [format "sram_antenna_%d" $diodes]]
+        $diode setLocation [$box xMin] $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+    }
+}
+global_connect
+utl::info FLW 958 "added $diodes antenna diodes at the SRAM inputs"
+
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Repair on global-route parasitics

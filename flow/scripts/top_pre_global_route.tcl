@@ -1,7 +1,6 @@
 # ----------------------------------------------------------------------
 # top_pre_global_route.tcl
-# Antenna diodes at the tiles' boundary and the SRAM inputs, then
-# routing capacity
+# Antenna diodes at the tiles' boundary, then routing capacity
 # ----------------------------------------------------------------------
 
 # The tile's abstract carries no antenna area, so the router cannot
@@ -54,35 +53,6 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 950 "added $::diode_count antenna diodes at the tile boundaries"
-
-# A diode beside each signal input of each SRAM. The stricter form of the
-# kit's antenna deck counts a driver only from the metal that joins it,
-# and the SRAM's own wire behind each pin takes up to 41% of the limit,
-# so a long route to an SRAM pin (a tie cell shared by several banks, a
-# net that the router takes over a higher metal) can pass the ratio
-# before the driver is joined, where the antenna repair left some gates.
-# Each diode goes in the row beyond the pin's edge of the macro, under the
-# pin, so that the router joins it to the pin on the pin's own metal. The
-# clock inputs are left out, as at the tiles: their nets come from clock
-# tree buffers beside the banks.
-set sram_diodes_before $::diode_count
-set diode_height [$::diode_master getHeight]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq "bp_tile"} continue
-    set outline [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
-        set box [$iterm getBBox]
-        if {[$box yCenter] < [$outline yCenter]} {
-            add_diode $net [$box xMin] [expr {[$outline yMin] - $diode_height}]
-        } else {
-            add_diode $net [$box xMin] [$outline yMax]
-        }
-    }
-}
-utl::info FLW 958 "added [expr {$::diode_count - $sram_diodes_before}] antenna diodes at the SRAM inputs"
 
 # ----------------------------------------------------------------------
 # Clock nets on the default rule
