@@ -992,6 +992,15 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - not compared
      - pass in 8 min 48 s beside a density run at two threads; mutants with both benches: survivors 24 and 28, control survivor 106
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit a33d2ec, empty HOME, with the tile's bench and its broken read-port copy
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 15 min 33 s beside the tile's flow at four threads; the broken read-port copy caught by the full-rate run; mutants with both benches: survivors 24 and 28, control survivor 106
 
 2. Records
 ==========

@@ -233,6 +233,31 @@ class NetGraph:
         return None
 
 
+    def joined_area(self, first, level, layer_levels):
+        """Metal area (DBU squared) joined to node first through levels up to level"""
+        parent = list(range(len(self.levels)))
+
+        def find(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for edge_level, a, b in self.edges:
+            if edge_level > level:
+                break
+            parent[find(a)] = find(b)
+        root = find(first)
+        area = 0
+        for name, shapes in self.shapes.items():
+            if layer_levels[name] > level:
+                continue
+            for xmin, ymin, xmax, ymax, node in shapes:
+                if find(node) == root:
+                    area += (xmax - xmin) * (ymax - ymin)
+        return area
+
+
 # ----------------------------------------------------------------------
 # Diode judgement for one gate
 # ----------------------------------------------------------------------
@@ -366,15 +391,60 @@ if args.top_odb:
 # ----------------------------------------------------------------------
 #
 # Each signal input of a top macro other than the tile is a gate inside
-# the SRAM. Its net's drivers (cell and tile outputs, top input ports)
-# stand for the pin of the checks above: the diode must join the SRAM's
-# pin no later than the first driver does. Clock inputs are not judged,
-# since the flow gives them no diode (top_pre_global_route.tcl).
+# the SRAM, whose gate area the macro's abstract gives. The gate is
+# protected from the lowest metal that joins it to a driver (a cell or
+# tile output, or a top input port) or to a diode. Below that metal, the
+# stricter form of the kit's antenna deck sums the metal joined to the
+# gate over the layers at each etch step and divides by the gate area.
+# The SRAM's own wire behind the pin takes up to 41% of the limit of 200
+# in that deck, so the metal that the top joins to the pin before it is
+# protected may take the other 59%: a pin whose largest such sum is over
+# 118 times its gate area is a miss. Wire ends and pin shapes that
+# overlap are counted twice, so the sum errs high. Clock inputs are not
+# judged, since the flow gives them no diode (bist_bus.tcl).
+
+SRAM_LIMIT = 200.0
+SRAM_OWN_SHARE = 0.41
+SRAM_BUDGET = SRAM_LIMIT * (1.0 - SRAM_OWN_SHARE)
+
+
+def gate_area(iterm):
+    model = iterm.getMTerm().getDefaultAntennaModel()
+    areas = [area for area, _ in model.getGateArea()] if model is not None else []
+    if not areas:
+        cannot_run(f"no gate area for {gate_name(iterm)} in the abstract of {iterm.getInst().getMaster().getName()}")
+    return sum(areas)
+
+
+def judge_sram(graph, gate, drivers, net, layer_levels, units):
+    gate_node = graph.terminal(gate)
+    joins = [graph.lowest_level(gate_node, [graph.terminal(term) for term in drivers])]
+    diodes = [graph.terminal(iterm) for iterm in net.getITerms() if is_diode(iterm)]
+    if diodes:
+        joins.append(graph.lowest_level(gate_node, diodes))
+    joins = [level for level in joins if level is not None]
+    if not joins:
+        return "not wired", "neither a driver nor a diode wired to the pin"
+    protected = min(joins)
+    area = gate_area(gate) * units * units
+    worst, worst_level = 0.0, None
+    for level in range(1, protected):
+        ratio = graph.joined_area(gate_node, level, layer_levels) / area
+        if ratio > worst:
+            worst, worst_level = ratio, level
+    if worst > SRAM_BUDGET:
+        kind = "absent" if not diodes else "joined later"
+        return kind, (f"ratio {worst:.1f} through {layer_names[worst_level]} against {SRAM_BUDGET:.0f} "
+                      f"before {layer_names[protected]} joins a driver or diode")
+    return None
+
 
 sram_inputs = 0
 sram_misses = []
 if args.top_odb:
     graphs = {}
+    layer_levels = {layer.getName(): level_of(layer) for layer in top.getTech().getLayers()}
+    units = top.getTech().getDbUnitsPerMicron()
     for inst in top.getInsts():
         master = inst.getMaster()
         if not master.isBlock() or master.getName() == tile.getName():
@@ -391,17 +461,18 @@ if args.top_odb:
             if net.getId() not in graphs:
                 graphs[net.getId()] = routed_graph(net, args.top_odb)
             sram_inputs += 1
-            miss = judge(graphs[net.getId()], iterm, drivers, net, layer_names)
+            miss = judge_sram(graphs[net.getId()], iterm, drivers, net, layer_levels, units)
             if miss:
                 sram_misses.append((gate_name(iterm), *miss))
     if sram_inputs == 0:
         cannot_run(f"no SRAM signal input in {args.top_odb}")
     print(f"sram   {args.top_odb}: {sram_inputs} SRAM signal inputs, {sram_inputs - len(sram_misses)} "
-          f"with a diode joined no later than the net's driver")
+          f"with at most {SRAM_BUDGET:.0f} times the gate area in metal before a driver or diode joins")
     report(sram_misses)
     if args.sram_list:
         with open(args.sram_list, "w") as handle:
-            handle.write(f"# SRAM inputs with no diode joined as early as the net's driver, from {args.top_odb}\n")
+            handle.write(f"# SRAM inputs with over {SRAM_BUDGET:.0f} times the gate area in metal before a "
+                         f"driver or diode joins, from {args.top_odb}\n")
             handle.write("# Written by scripts/check_port_diodes.py\n")
             for name, _, _ in sram_misses:
                 handle.write(" ".join(name.rsplit("/", 1)) + "\n")
