@@ -538,10 +538,13 @@ layers that a level does not own.
        Metal5 (34.23% against 35%, and 22.0% to 24.2% against 25% in the
        windows over the bank rows), and with every fill shape grounded
        its setup misses by 0.0127 ns on one path from ``bist_en`` and one
-       net reads 315.4 fF against 300 fF; both are pending rows, and
-       their mends have no run.
+       net reads 315.4 fF against 300 fF; both are pending rows. Their
+       mends are in the flow and have no run on a routed top yet: Metal5
+       fill over the SRAMs, which hold no Metal5, and drive steps that
+       take a slow net below 0.05 ns of setup slack and a net into an
+       SRAM input over nine tenths of a limit.
      - run records Fill Stage; Reset Clear Through D, sections 13, 16
-       and 18
+       and 18; Clean Build D, sections 4 and 5
    * - DRC of the top
      - the kit's main rules pass in sign-off on the filled top, with the
        tiles and SRAMs as black boxes (the tile passes in its own run),
@@ -554,6 +557,14 @@ layers that a level does not own.
    * - Antenna at the block's pins
      - the LEF carries no antenna areas (section 2.4)
      - hand-off views
+   * - Antenna at the SRAM inputs
+     - on a clean build of commit d7cfcd8 the stricter antenna deck marks
+       ``u_fbank4.u_macro/A_REN`` at 221 on Metal3 against 200 (220 may
+       stand). The flow now gives every SRAM signal input a diode, and
+       the port diode check judges each SRAM input by the metal joined to
+       it before a driver or diode joins; no final top of that flow has
+       been made, so the strict deck has not been run on one
+     - run record Clean Build D, section 2
    * - Mutants of the top
      - 25 of 30 caught by the main bench in the release run of the
        current RTL (every other check passes there), against 26 of 30 at a

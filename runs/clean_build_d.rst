@@ -47,12 +47,33 @@ diode on the trunk. Only 1,857 of the 3,648 SRAM signal inputs then had
 a diode on their net, at a median of 16.2 um from the pin and at most
 89.3 um. From the next commit the diodes go in within the BIST bus step,
 after its repeaters and before its full global routes. The port diode check
-(``scripts/check_port_diodes.py``) judges each SRAM signal input as it
-judges a top gate fed by a tile: a diode must join the pin no later than
-the first of the net's drivers does. Its SRAM misses on the database
-before each diodes pass go to that pass (``5_11_diodes``,
-``5_11_diodes2`` and ``5_11_inputs``), which puts a diode under each
-listed pin; the hand list is gone.
+(``scripts/check_port_diodes.py``) judges each SRAM signal input. Its
+SRAM misses on the database before each diodes pass go to that pass
+(``5_11_diodes``, ``5_11_diodes2`` and ``5_11_inputs``), which puts a
+diode under each listed pin; the hand list is gone.
+
+The check first judged an SRAM input as it judges a top gate fed by a
+tile: a diode must join the pin no later than the first of the net's
+drivers. On the trial's routed top (through detailed routing on the
+placed tile's views, 0 violations, 0 antenna violations in the router's
+check) 171 of 3,648 SRAM inputs missed that way, 168 of them with the
+driver joined through Metal2 or Metal3 and the diode one metal later.
+Such a gate is protected from the driver's metal on, and the diode's
+later join costs it nothing, so from 0bc0166 the check measures what the
+strict deck measures. The gate is protected from the lowest metal that
+joins it to a driver or a diode; at each etch step below that metal the
+check sums the metal joined to the gate over the layers and divides by
+the gate area that the SRAM's abstract gives (0.20085 um2). The SRAM's
+own wire behind the pin takes up to 41% of the limit of 200 in the
+strict deck, so a pin whose sum exceeds 118 (59% of 200) is a miss.
+Overlapping wire ends and pin shapes are counted twice, so the sum errs
+high. On the trial's routed top every one of the 3,648 SRAM inputs
+passes; 94 are over 20, the largest about 30 (a run with the bound set
+to 20 in a scratch copy of the check). On a copy of the same database
+with the 3,648 SRAM diodes disconnected the check fails: 105 pins over
+118, up to 688.9 through Metal4 before Metal5 joins, and 604 pins that
+the copy leaves unjoined to any driver, since the router had joined
+them through the diode's pin shape.
 
 3. The Read Port's Credit Count
 ===============================
