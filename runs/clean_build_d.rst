@@ -64,8 +64,10 @@ strict deck measures. The gate is protected from the lowest metal that
 joins it to a driver or a diode; at each etch step below that metal the
 check sums the metal joined to the gate over the layers and divides by
 the gate area that the SRAM's abstract gives (0.20085 um2). The SRAM's
-own wire behind the pin takes up to 41% of the limit of 200 in the
-strict deck, so a pin whose sum exceeds 118 (59% of 200) is a miss.
+own wire behind the pin took up to 41% of the limit of 200 in the strict
+deck's measurement of that clean build (a figure taken as given: the
+abstract does not carry that wire in full, and no run here has measured
+it), so a pin whose sum exceeds 118 (59% of 200) is a miss.
 Overlapping wire ends and pin shapes are counted twice, so the sum errs
 high. On the trial's routed top every one of the 3,648 SRAM inputs
 passes; 94 are over 20, the largest about 30 (a run with the bound set

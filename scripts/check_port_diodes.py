@@ -396,9 +396,11 @@ if args.top_odb:
 # tile output, or a top input port) or to a diode. Below that metal, the
 # stricter form of the kit's antenna deck sums the metal joined to the
 # gate over the layers at each etch step and divides by the gate area.
-# The SRAM's own wire behind the pin takes up to 41% of the limit of 200
-# in that deck, so the metal that the top joins to the pin before it is
-# protected may take the other 59%: a pin whose largest such sum is over
+# The SRAM's own wire behind the pin, which the abstract does not carry
+# in full, took up to 41% of the limit of 200 in that deck's measurement
+# of a clean build's GDS (taken as given, not measured by this project),
+# so the metal that the top joins to the pin before it is protected may
+# take the other 59%: a pin whose largest such sum is over
 # 118 times its gate area is a miss. Wire ends and pin shapes that
 # overlap are counted twice, so the sum errs high. Clock inputs are not
 # judged, since the flow gives them no diode (bist_bus.tcl).
