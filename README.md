@@ -20,6 +20,10 @@ edge, three rows of banks above them and the top's cells as a density map
 ## Results
 
 Three builds stand behind the figures below, and each row names its own.
+Their databases are gone: the machine that held them was replaced. A
+fourth, build D, is under way from an empty build folder with the flow
+of this commit, and none of the table's figures comes from it yet
+(below, under Release and open items).
 
 - **Build C**, of the current RTL: the tile of the clean build of commit
   89a9ef9 (its RTL unchanged since), SIGNOFF PASS in a whole run at
@@ -112,11 +116,29 @@ idle power, the flow's correlation with sign-off and flat timing (setup
 from `scan_in[1]` into tile 0 missed by 0.063 ns on the layout before
 the last pass). The clear-arc groups have no path in any mode or corner.
 
-**The design is not signed off.** The top's third layout gives SIGNOFF
-PASS in its whole run and is the hand-off, and the project's own checks
-pass on it, but its release run fails on the mutants, the misses below
-stand, and no `make signoff` from one clean checkout stands behind these
-figures.
+Since build C, the flow gives every SRAM signal input an antenna diode
+(clock inputs excepted) within the BIST bus step after global routing,
+and the port diode check judges each SRAM input by the metal joined to
+it before a driver or diode joins, against 59% of the strict deck's
+limit; its misses go to the diodes passes in place of a hand list (run
+record Clean Build D, section 2). On a clean build of d7cfcd8 the strict
+deck had marked `u_fbank4.u_macro/A_REN` at 221 on Metal3 against 200
+(220 may stand). The top fills Metal5 over the SRAMs, which hold no
+Metal5 (section 4), and its drive steps take a slow net below 0.05 ns of
+setup slack and a net into an SRAM input over nine tenths of a slew or
+capacitance limit (section 5). CI runs the tile's own bench, whose
+full-rate runs catch a read port that leaves reset with one credit
+counted as in flight (section 3); the block's bench cannot, since that
+port changes no result. No RTL changed.
+
+BUILD_D_STATUS
+
+**The design is not signed off.** No layout of the current flow has
+been through the top's sign-off run: build C's top, SIGNOFF PASS in its
+whole run, was made by the flow before the SRAM diodes and the Metal5
+fill over the SRAMs, and its databases are gone. Build C's release run
+failed on the mutants, the misses below stand, and no `make signoff`
+from one clean checkout stands behind the figures.
 
 Still open, each a listed miss or a run not made: the top's release run
 on build C at eaad1a2 fails on the main bench's mutants alone (25 of 30
@@ -126,7 +148,9 @@ and 22.0% to 24.2% against 25% in the ten windows over the bank rows; two
 pending rows), and its timing with every fill shape grounded misses setup
 by 0.0127 ns on one path from `bist_en` and the 300 fF capacitance limit
 by 15.4 fF at one `sg13g2_buf_1` (a pending row); the mends of the last
-two need another pass of the top's flow and have no run. The kit's extra
+two are in the flow (4efc239, a33d2ec) and have no run on a finished top.
+No finished top of the current flow has been through the strict antenna
+deck. The kit's extra
 DRC rules have not been run on the filled top (`make drc-extra-top`), and
 no clean `make signoff` of one commit stands behind every figure: build
 C was made with the checkout moved up as the ECO script was mended, so a
@@ -135,8 +159,9 @@ databases. The rules of the kit's density deck on
 layers that a level does not own (TopMetal2 at the top; Metal5, TopMetal1
 and TopMetal2 at the tile) are pending rows of the density variants. Scan
 capture is not simulated, and results repeat on this machine, not shown
-across machines. The tile's fill predates the fill stage's keep-out
-around the port pins (3e44e25); a clean build fills the tile with it.
+across machines. Build C's tile fill predates the fill stage's keep-out
+around the port pins (3e44e25); build D's tile is filled with it (930 port
+pin shapes kept clear).
 The Liberty views of both levels give each input one setup and one hold
 value at an ideal edge, so a slow edge at a pin is charged only by flat
 timing and, inside the top, by the last ECO pass (Integration Notes,
