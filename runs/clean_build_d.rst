@@ -121,3 +121,42 @@ top's drive steps (``eco_timing.tcl``) count a slow net as failing below
 and judge the nets into SRAM inputs as they judge macro outputs: over
 nine tenths of a slew or capacitance limit counts as over it. The SRAM
 diodes add 1.1 fF a pin to those nets.
+
+6. The Tile
+===========
+
+The tile's flow took 3 h 35 min at four threads, beside a CI trial and
+the trial of section 2 for part of it: synthesis to global routing 14
+minutes (17:43 to 17:58), detailed routing with its antenna repair 1 h
+57 min (the first pass 44.5 minutes, ending with no violation), the
+finish and the ECO 43 minutes, the reset tree pass 28 minutes, and the
+fill stage, finish and views 11 minutes. ECO timing on sign-off's
+extraction:
+
+==============================  ======  ===========  ===========
+Pass and round                  Misses  Setup        Hold
+==============================  ======  ===========  ===========
+``5_4_eco``, round 0            3       +0.2094 ns   +0.0223 ns
+``5_4_eco``, round 1            0       +0.2555 ns   +0.0508 ns
+``5_5_reset``, round 1          0       +0.2689 ns   +0.0242 ns
+==============================  ======  ===========  ===========
+
+The reset tree pass sized 68 of its 71 buffers to ``sg13g2_buf_8``. The
+fill stage kept the fill off 930 port pin shapes (the keep-out of
+3e44e25, which build C's tile predates) and placed 26,599
+``sg13g2_decap_8`` and 4,993 ``sg13g2_decap_4``, with 46,451, 27,538
+and 21,288 fill shapes on Metal2, Metal3 and Metal4. The tile's clock
+insertion from its pin at the slow corner: 1.489 to 1.822 ns, mean 1.656
+ns over 5,070 registers.
+
+The tile's whole sign-off run (``make signoff-tile`` within ``make
+signoff-continue``, four threads, beside the top's flow) gives SIGNOFF
+PASS: 29 checks, record 21 of 21, in 59 minutes
+(``bp_tile_signoff_build_d.txt``). Setup +0.268871 ns and hold
++0.224833 ns at the slow corner, hold +0.098385 ns typical and +0.031335
+ns fast, power 25.078 mW, static IR drop 0.044%, clock slew 73.4 ps,
+utilization 59.44%, coverage 100% of lines and branches, mutants 90% and
+90% in control logic. These are the figures of the tile's whole run at
+707e009 on build C and of clean build A's release run, to the last digit
+given: the tile's flow repeats at four threads on the replaced machine.
+The layout picture ``bp_tile_routed.png`` is build D's.
