@@ -16,7 +16,8 @@ grounded. The tile's flow started with the checkout at d7cfcd8; the
 commits after it and before the tile's first ECO pass (4efc239, a33d2ec)
 change no file that the tile's flow reads up to its ECO, and the tile's
 ECO passes set none of the settings that a33d2ec adds. The top's flow
-ran with the checkout at a33d2ec.
+started at 21:18 with the checkout at 6492946; the commits after it
+change no file that the flow reads.
 
 All thread counts are pinned as the flow gives them: four for the tile,
 eight for the top.
@@ -160,3 +161,29 @@ utilization 59.44%, coverage 100% of lines and branches, mutants 90% and
 707e009 on build C and of clean build A's release run, to the last digit
 given: the tile's flow repeats at four threads on the replaced machine.
 The layout picture ``bp_tile_routed.png`` is build D's.
+
+7. The Top Through Detailed Routing
+===================================
+
+The top's flow started at 21:18 beside the tile's whole sign-off run and
+reached detailed routing's end at 22:30, at eight threads: synthesis to
+global placement 13 minutes, clock tree 8 minutes, global routing with
+the BIST bus step and its two full routes 16 minutes, and detailed
+routing with its antenna repair 35 minutes. Global routing put 864
+diodes at the tiles' boundary and, in the BIST bus step, 963 repeaters
+and 3,648 diodes at the SRAM signal inputs, and ended without overflow
+(24.52% of the routing resource used). Detailed routing ended its first
+pass (12 min 11 s) with no violation; the router's antenna check then
+found 353 nets over the platform's limits and the repair put in 606
+diodes, then 15 nets and 31 diodes, then 1 and 1, then none.
+
+On the routed top before its ECO passes (a copy of ``6_final.odb`` at
+22:36) the port diode check fails: every tile input and 495 of 497 top
+gates fed by tiles pass (the two misses, ``rebuffer13832/A`` and
+``wire15049/A``, are buffers that the repair on global routes put on
+nets from tile outputs after the diodes, with no diode on their nets),
+and 3,644 of the 3,648 SRAM inputs are within
+118 times the gate area; the misses are ``A_BM[16]`` and ``A_BM[17]``
+of ``u_fbank6`` (133.9) and ``u_fbank7`` (554.5), all through Metal4
+before Metal5 joins a driver or diode. The check runs again on the
+database before each diodes pass, whose diode steps take its misses.

@@ -22,8 +22,9 @@ edge, three rows of banks above them and the top's cells as a density map
 Three builds stand behind the figures below, and each row names its own.
 Their databases are gone: the machine that held them was replaced. A
 fourth, build D, is under way from an empty build folder with the flow
-of this commit, and none of the table's figures comes from it yet
-(below, under Release and open items).
+of this commit. Its tile repeats the tile's figures below to the last
+digit; its top has no figure in the table yet (below, under Release and
+open items).
 
 - **Build C**, of the current RTL: the tile of the clean build of commit
   89a9ef9 (its RTL unchanged since), SIGNOFF PASS in a whole run at
@@ -131,7 +132,19 @@ full-rate runs catch a read port that leaves reset with one credit
 counted as in flight (section 3); the block's bench cannot, since that
 port changes no result. No RTL changed.
 
-BUILD_D_STATUS
+Build D is the steps of `make signoff` from an empty build folder: the
+tile's flow with the checkout at d7cfcd8 to a33d2ec (no file that it
+reads changed), then `make signoff-continue`, whose top's flow started
+with the checkout at 6492946 (run record Clean Build D). The tile's
+flow took 3 h 35 min and its whole sign-off run gives SIGNOFF PASS (29
+checks, record 21 of 21) with the figures of builds A and C to the last
+digit: setup +0.268871 ns, hold +0.031335 ns, power 25.078 mW
+(`runs/bp_tile_signoff_build_d.txt`). The top reached detailed routing's end in 1 h 12 min with
+no violation, the antenna repair leaving no net over the router's
+limits, and global routing without overflow with the 3,648 SRAM diodes
+in. Its ECO passes, fill, views and whole sign-off run, and the own
+checks, were still to run when these figures were written;
+`make signoff-continue` goes on from the first pass that had not ended.
 
 **The design is not signed off.** No layout of the current flow has
 been through the top's sign-off run: build C's top, SIGNOFF PASS in its
