@@ -1001,6 +1001,51 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - not compared
      - pass in 15 min 33 s beside the tile's flow at four threads; the broken read-port copy caught by the full-rate run; mutants with both benches: survivors 24 and 28, control survivor 106
+   * - tile flow, build D
+     - bp_tile
+     - make -C flow tile-views from an empty build folder, checkout d7cfcd8 to a33d2ec, four threads
+     - +0.2689 (ECO timing, reset pass)
+     - 0
+     - +0.0242 (ECO timing)
+     - 0
+     - 0
+     - 3 h 35 min; detailed routing 1 h 57 min with its antenna repair; fill kept off 930 port pin shapes
+   * - whole run, build D
+     - bp_tile
+     - signoff run signoff/bp_tile.toml -j 4 within make signoff-continue
+     - +0.268871
+     - 0
+     - +0.031335 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, record 21 of 21; power 25.078 mW; the figures of builds A and C
+   * - top flow through detailed routing, build D
+     - hesdin_bp
+     - make signoff-continue, checkout 6492946, eight threads
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 1 h 12 min; 3,648 SRAM input diodes and 864 tile diodes; antenna repair 606, 31 and 1 diodes, then no net over the router's limits
+   * - port diode check, build D top before its ECO
+     - hesdin_bp
+     - scripts/check_port_diodes.py on a copy of 6_final.odb
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - FAIL: 2 of 497 top gates (no diode) and 4 of 3,648 SRAM inputs (133.9 and 554.5 against 118), which the diodes passes take
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 6492946, empty HOME
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 16 min 24 s beside the tile's flow, the top's flow and the tile's sign-off run
 
 2. Records
 ==========
@@ -1034,7 +1079,9 @@ levels' sign-off, the correlation of the flow with sign-off, the own
 checks, the repeat builds of both levels, the diode pass and the kit's
 full DRC deck on the top, and the README's earlier status) and
 ``fill_stage.rst`` (the fill stage, the tile's fill and sign-off with it,
-and the top's fill trial) and ``reset_clear.rst`` (the reset through D of
+and the top's fill trial) and ``clean_build_d.rst`` (the SRAM input diodes, the tile's bench in CI,
+Metal5 fill over the SRAMs, the drive margin, and build D from an empty
+build folder) and ``reset_clear.rst`` (the reset through D of
 the registers that drive a port or the other domain, STATUS.DRAINING, START
 in BIST mode, the clear arcs in flat timing and the views at sign-off's
 corner RC).

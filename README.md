@@ -45,8 +45,8 @@ open items).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.269 ns with fill (+0.26887); top +0.026 ns with fill (+0.025711), func and capture; every mode and corner met | tile: release run, A; top: whole run, C |
-| Hold, slow, typical and fast | >= 0 | tile +0.225 ns slow, +0.098 ns typical, +0.031 ns fast with fill; top +0.162 ns slow, +0.089 ns typical, +0.051 ns fast with fill | tile: release run, A; top: whole run, C |
+| Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.269 ns with fill (+0.26887); top +0.026 ns with fill (+0.025711), func and capture; every mode and corner met | tile: release run, A (build D's whole run the same); top: whole run, C |
+| Hold, slow, typical and fast | >= 0 | tile +0.225 ns slow, +0.098 ns typical, +0.031 ns fast with fill; top +0.162 ns slow, +0.089 ns typical, +0.051 ns fast with fill | tile: release run, A (build D's whole run the same); top: whole run, C |
 | Timing with every fill shape grounded (the fill's largest load; sign-off's extraction leaves fill out) | setup at slow and hold at fast >= 0 | tile setup +0.136 ns, hold +0.056 ns fast, slew and capacitance pass; top **setup -0.0127 ns** at slow func and capture (a listed miss: `bist_en` to `u_bist_access.men_a_q[6]`, +0.0257 ns without the fill) and **315.4 fF against 300 fF** at one `sg13g2_buf_1` (`place10596`, 299.9 fF without the fill), hold +0.055 ns fast; flat timing the same, setup -0.012 ns slow | `make fill-timing`, C |
 | Density, kit's rules on the level's own layers | Activ 35-55%, GatPoly >= 15%, Metal1-5 35-60%, TopMetal1 25-70%, 800 um windows | tile after fill: Activ 41.58%, GatPoly 24.73%, Metal1 41.49%, Metal2 37.47%, Metal3 37.93%, Metal4 38.66%, windows 32.2% to 42.1% (before: Activ 34.15%, Metal2 9.34%); in the kit's density deck (with its main and extra rules) only the rules on the top's and the chip's layers fail, each a pending row: verdict OPEN (`runs/bp_tile_density.txt`); top after fill (388,507 fill shapes): Activ 40.76%, GatPoly 26.76%, Metal1 41.55%, Metal2 36.53%, Metal3 36.28%, Metal4 39.40%, TopMetal1 31.85%, but **Metal5 34.23%** against 35% and 22.0% to 24.2% in the ten windows over the bank rows against 25% (a listed miss, two pending rows: verdict OPEN; `runs/hesdin_bp_density.txt`) | density figures and density variant: tile A, top C |
 | Flat timing across the levels, clear-to-output arcs held | no negative slack; no clear-arc path to a port or the other domain | setup +0.045 ns at slow func and capture, +2.168 ns fast; every mode and corner met; hold +0.162 ns slow, +0.051 ns fast; no clear-arc path to a port or the other domain in any mode or corner | own check, C |
