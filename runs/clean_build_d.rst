@@ -187,3 +187,20 @@ and 3,644 of the 3,648 SRAM inputs are within
 of ``u_fbank6`` (133.9) and ``u_fbank7`` (554.5), all through Metal4
 before Metal5 joins a driver or diode. The check runs again on the
 database before each diodes pass, whose diode steps take its misses.
+
+8. The Diodes Passes in the Trial
+=================================
+
+The trial top of section 2 (placed tile's views, in a folder of its own,
+niced below the build's runs) went on from its routed database to the
+diodes passes, with the ECO passes before them stamped as done without
+running, so its timing figures say nothing of the top's. The port
+diode check before ``5_11_diodes`` listed one top gate (``hold16221/A``)
+and no SRAM input; that pass's drive step sized up 182 drivers and added
+228 buffers (29 of its 177 nets over a limit were macro outputs or SRAM
+inputs over nine tenths of one), and after it the check listed
+``A_BM[0]`` and ``A_BM[1]`` of ``u_fbank6`` at 177.2 through Metal4
+before Metal5 joins. ``5_11_diodes2`` put a diode under each, and the
+check before ``5_11_inputs`` passes: 151 tile inputs, 235 top gates and
+all 3,648 SRAM inputs. The trial's fill stage had not run when this was
+written.
