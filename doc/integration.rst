@@ -526,9 +526,9 @@ layers that a level does not own.
        checks, setup +0.026 ns, hold +0.051 ns), the project's own checks
        pass on it, and its views, SPEF and GDS are the hand-off. No
        ``make signoff`` from one clean checkout stands behind these
-       databases, and the top's release run of this RTL has not been
-       made, so the block is not signed off
-     - run record Reset Clear Through D, sections 14, 15 and 17
+       databases, and the top's release run of this RTL fails on the
+       main bench's mutants (below), so the block is not signed off
+     - run record Reset Clear Through D, sections 14, 15, 17 and 18
    * - Fill of the top
      - the fill stage is in the flow (Hesdin-BP Specification, section
        11.1), and the tile passes its release run with it, its own layers
