@@ -1046,6 +1046,51 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not compared
      - not compared
      - pass in 16 min 24 s beside the tile's flow, the top's flow and the tile's sign-off run
+   * - top ECO and diodes passes, build D
+     - hesdin_bp
+     - make signoff-continue, passes 5_4_eco to 5_11_inputs, checkout 6492946 to 3b221ff (no file that the flow reads changed), eight threads
+     - +0.0591 (ECO timing)
+     - 0
+     - +0.0091 (ECO timing)
+     - 0
+     - 0
+     - 5_4_eco 351 to 50 misses, drive passes to 0, trims 0.749 to 0.695 ns of clock spread; 27 diodes for ECO buffers on tile nets, no SRAM input left to the second diodes pass; 412,728 fill shapes, Metal5 182,208
+   * - whole run, build D, against build C's record
+     - hesdin_bp
+     - signoff run signoff/hesdin_bp.toml -j 8 within make signoff-continue
+     - +0.05731
+     - 0
+     - +0.009144 fast
+     - 0
+     - 0
+     - SIGNOFF FAIL on record alone: cell area 518,331 um2 against 498,666 (+3.9%, over 2%; the 3,648 SRAM diodes are 19,857 um2), excepted endpoints 2,532 against 2,544; every other check passes
+   * - whole run with --record, build D
+     - hesdin_bp
+     - signoff run signoff/hesdin_bp.toml --record --out build/signoff/hesdin_bp_record -j 8, checkout 3b221ff
+     - +0.05731
+     - 0
+     - +0.009144 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks (record not applicable); power 147.29 mW; runs/signoff.csv written
+   * - own checks, build D
+     - both
+     - make own-checks within make signoff-continue
+     - +0.106 slow func and capture (flat); +2.162 fast
+     - 0
+     - +0.024 slow, +0.009 fast (flat)
+     - 0
+     - 0
+     - FAIL on flat timing's clock spread alone: 0.674 ns against 0.600 at the slow corner in every mode (0.417 ns fast); strict antenna deck on the final GDS PASS (2 gates standing at 201.1, no SRAM input marked); port diodes PASS with 3,648 SRAM inputs; the rest as listed in run record Clean Build D, section 12
+   * - timing with the fill grounded, build D
+     - both
+     - make fill-timing within make signoff-continue
+     - top -0.030886 slow func and capture; tile passes
+     - top -0.0504 over 6 endpoints
+     - top +0.075 slow (flat)
+     - not run
+     - not run
+     - FAIL: top setup -0.0309 ns from u_bist_access.bist_active into u_read_crossbar.g_queue[7] (6 endpoints), slew 2.603 ns against 2.507 at place7877/A and ANTENNA_90/A; flat timing spread 0.691 ns slow
 
 2. Records
 ==========

@@ -25,16 +25,16 @@ hesdin_bp,bench_idle_start_ns,80812.5
 hesdin_bp,bench_load_end_ns,79068.8
 hesdin_bp,bench_load_start_ns,611.2
 hesdin_bp,bench_update_rate,3.132
-hesdin_bp,cell_area_um2,498666
+hesdin_bp,cell_area_um2,518331
 hesdin_bp,core_area_um2,8.10111e+06
 hesdin_bp,die_area_um2,8.10216e+06
-hesdin_bp,excepted_endpoints,2544
+hesdin_bp,excepted_endpoints,2532
 hesdin_bp,exceptions,9
-hesdin_bp,hold_slack_ns,0.051344
+hesdin_bp,hold_slack_ns,0.009144
 hesdin_bp,max_delays_ns,62.5
 hesdin_bp,period_ns,7.5
-hesdin_bp,power_mw,147.199
-hesdin_bp,setup_slack_ns,0.025711
+hesdin_bp,power_mw,147.29
+hesdin_bp,setup_slack_ns,0.05731
 hesdin_bp,synth_cells,15080
-hesdin_bp,timed_endpoints,33193
-hesdin_bp,wire_length_um,4.19963e+06
+hesdin_bp,timed_endpoints,33189
+hesdin_bp,wire_length_um,4.22893e+06
