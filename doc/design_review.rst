@@ -205,7 +205,10 @@ and the other names are found through section 2.
        AXI4-Lite synchronizer's output (Reset Clear Through D, sections 13,
        15 and 17). Clear-arc paths to a port or the other domain: none in
        any mode at either corner on that layout's final databases (section
-       17); on the RTL before f6aafa3 the check failed (section 4).
+       17); on the RTL before f6aafa3 the check failed (section 4). On
+       build D of the same RTL: ``crossings`` 6 of 6 and no clear-arc
+       path in any mode at either corner (Clean Build D, sections 11 and
+       12).
    * - S2
      - The weight (1/W)^2 rounds to zero in Q8.16 at the workload's depth of
        about 2,400 voxels, so every contribution is zero.

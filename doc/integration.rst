@@ -13,30 +13,35 @@ It holds four instances of the hardened tile ``bp_tile`` and twelve
 and ports are specified in Hesdin-BP Specification and Hesdin-BP Interface.
 
 The block is not signed off: the tile's and the top's whole sign-off runs
-on build C give SIGNOFF PASS, but no ``make signoff`` from one clean
-checkout stands behind these databases, and the open items are listed
-in section 10. The runs named in this document are the following.
+on build D give SIGNOFF PASS, but flat timing misses on the clock
+arrival spread, the top's release run fails on the main bench's mutants,
+and the open items are listed in section 10. The runs named in this
+document are the following.
 
 ==========================  ==============================================================
 Run                         What it is
 ==========================  ==============================================================
-Build C                     the tile of the clean build of commit 89a9ef9; the top
-                            built from synthesis at 89c7dbe, its ECO
-                            passes run at 707e009 and 2abc5aa, its diodes passes at
-                            a7347ad, and its tile inputs pass, fill, finish and views
-                            at eaad1a2 (Hesdin-BP Run Record: Reset Clear Through D,
-                            sections 6, 14 and 16)
-Top sign-off                the top's whole sign-off runs on build C at eaad1a2, with
-                            ``--record`` and then compared with the record, SIGNOFF
-                            PASS (same record, section 17)
-Tile sign-off               the tile's whole sign-off run on build C at 707e009,
-                            SIGNOFF PASS (same record, section 14)
-Hand-off views              ``make handoff-views`` on build C's final databases at
-                            eaad1a2, with the scripts of section 1.2 (same record,
-                            section 17)
+Build D                     the steps of ``make signoff`` from an empty build folder:
+                            the tile's flow with the checkout at d7cfcd8 to a33d2ec,
+                            the top's flow from 6492946 and its last ECO passes,
+                            fill and views at 5d7f04d to 3b221ff, commits that
+                            change no file that the flow reads (Hesdin-BP Run
+                            Record: Clean Build D, sections 1, 6, 7 and 9)
+Build C                     the build before the SRAM input diodes and the Metal5
+                            fill over the SRAMs, whose databases are gone
+                            (Hesdin-BP Run Record: Reset Clear Through D, sections
+                            6 to 18)
+Top sign-off                the top's whole sign-off runs on build D, with
+                            ``--record`` at 3b221ff, SIGNOFF PASS (Clean Build D,
+                            section 11)
+Tile sign-off               the tile's whole sign-off run on build D, SIGNOFF PASS
+                            (Clean Build D, section 6)
+Hand-off views              ``make handoff-views`` on build D's final databases,
+                            with the scripts of section 1.2 (Clean Build D,
+                            section 12)
 Own checks                  flat timing, the strict antenna deck, scan shift, idle
-                            power and the layout checks on the same databases (same
-                            record, section 17)
+                            power and the layout checks on the same databases
+                            (Clean Build D, section 12)
 ==========================  ==============================================================
 
 1.1 Views
@@ -303,7 +308,8 @@ Clock         Pin           func and      shift             Uncertainty,
 Any offset between the two rising edges at the pins comes straight off the
 crossing slack. The worst crossing slacks of the hand-off views, over the
 slow and fast corners in func, already include the 50 ps hold uncertainty,
-and are listed below. The rising edge of ``axil_clk`` must therefore reach
+and are listed below as measured on the views of release 1.0; they have
+not been measured again on build D's views. The rising edge of ``axil_clk`` must therefore reach
 its pin no more than 190 ps after and no more than 98 ps before the matching
 edge of ``clk``.
 
@@ -327,14 +333,17 @@ port skew check, is listed below with the spread of those registers
 =======  =================  ==================  ==================  ==================
 Corner   ``clk`` mean       ``clk`` port skew   ``axil_clk`` mean   ``axil_clk`` skew
 =======  =================  ==================  ==================  ==================
-slow     2.841 ns           0.273 ns            2.985 ns            0.022 ns
-typ      1.821 ns           0.233 ns            1.877 ns            0.014 ns
-fast     1.252 ns           0.204 ns            1.269 ns            0.006 ns
+slow     2.937 ns           0.405 ns            2.967 ns            0.025 ns
+typ      1.875 ns           0.336 ns            1.870 ns            0.020 ns
+fast     1.284 ns           0.285 ns            1.268 ns            0.017 ns
 =======  =================  ==================  ==================  ==================
 
-The spread of ``clk`` over all the top's and the tiles' registers is
-0.515 ns at the slow corner and 0.325 ns at the fast corner, against the
-specification's 0.6 ns (flat timing, own checks).
+These are build D's figures (top sign-off); the latest ``clk`` port
+register is ``u_footprint_feeder.write_addr_q[0][29]``. The spread of
+``clk`` over all the top's and the tiles' registers is 0.674 ns at the
+slow corner and 0.417 ns at the fast corner, against the specification's
+0.6 ns (flat timing, own checks of build D): the slow corner misses
+(section 10).
 
 5. Port Budgets
 ===============
@@ -499,7 +508,7 @@ Machine, section 9). Capture has not been simulated.
 Every west pin of the tile has its east twin at the same offset, so each
 net between neighbouring tiles runs straight across its 11.84 um channel.
 ``hesdin_bp_tile_pin_pairs.txt`` lists each pair with both offsets and
-layers. The hand-off views of build C give 324 pairs, all at
+layers. The hand-off views of build D give 324 pairs, all at
 equal offsets and on Metal3 at both ends. The chip
 has no connection to these pins.
 
@@ -521,30 +530,36 @@ layers that a level does not own.
      - Figure
      - Run
    * - Sign-off of the current RTL
-     - the tile is unchanged and its whole run passes. The top's third
-       layout of the current RTL gives SIGNOFF PASS in its whole run (31
-       checks, setup +0.026 ns, hold +0.051 ns), the project's own checks
-       pass on it, and its views, SPEF and GDS are the hand-off. No
-       ``make signoff`` from one clean checkout stands behind these
-       databases, and the top's release run of this RTL fails on the
-       main bench's mutants (below), so the block is not signed off
-     - run record Reset Clear Through D, sections 14, 15, 17 and 18
+     - the tile is unchanged and its whole run passes. Build D's top,
+       made by the current flow from an empty build folder, gives SIGNOFF
+       PASS in its whole run with ``--record`` (30 checks, setup +0.057
+       ns, hold +0.009 ns) and its views, SPEF and GDS are the hand-off;
+       of the project's own checks, flat timing misses on the clock
+       arrival spread (below). The top's release run of this RTL fails
+       on the main bench's mutants (below), and the checkout moved across
+       commits that change no file that the flow reads while build D ran,
+       so the block is not signed off
+     - run record Clean Build D, sections 11 and 12; Reset Clear Through
+       D, section 18
+   * - Clock spread across the levels
+     - flat timing on build D gives 0.674 ns of clock arrival spread at
+       the slow corner against 0.600 ns (0.417 ns fast), from the
+       footprint feeder's gated branch at 3.509 ns to the accumulate
+       pipelines at 2.835 ns; setup and hold pass in every mode and
+       corner. A listed miss (a pending row)
+     - run record Clean Build D, section 12
    * - Fill of the top
      - the fill stage is in the flow (Hesdin-BP Specification, section
        11.1), and the tile passes its release run with it, its own layers
        at 37.5% to 41.6% (Hesdin-BP Run Record: Fill Stage). The top's
-       third layout is filled (388,507 shapes, kept off the port pins) and
-       passes routing, DRC and LVS with the fill. Its density misses on
-       Metal5 (34.23% against 35%, and 22.0% to 24.2% against 25% in the
-       windows over the bank rows), and with every fill shape grounded
-       its setup misses by 0.0127 ns on one path from ``bist_en`` and one
-       net reads 315.4 fF against 300 fF; both are pending rows. Their
-       mends are in the flow and have no run on a routed top yet: Metal5
-       fill over the SRAMs, which hold no Metal5, and drive steps that
-       take a slow net below 0.05 ns of setup slack and a net into an
-       SRAM input over nine tenths of a limit.
-     - run records Fill Stage; Reset Clear Through D, sections 13, 16
-       and 18; Clean Build D, sections 4 and 5
+       top of build D is filled (412,728 shapes, Metal5 over the SRAMs
+       too, kept off the port pins) and passes routing, DRC and LVS with
+       the fill. Its Metal5 reads 37.56%, its 800 um windows 29.72% to
+       44.25%, and every own layer meets its bounds. With every fill
+       shape grounded its setup misses by 0.031 ns on six endpoints from
+       ``u_bist_access.bist_active`` and one net's slew reads 2.603 ns
+       against 2.507 ns (a pending row)
+     - run records Fill Stage; Clean Build D, section 12
    * - DRC of the top
      - the kit's main rules pass in sign-off on the filled top, with the
        tiles and SRAMs as black boxes (the tile passes in its own run),
@@ -558,13 +573,14 @@ layers that a level does not own.
      - the LEF carries no antenna areas (section 2.4)
      - hand-off views
    * - Antenna at the SRAM inputs
-     - on a clean build of commit d7cfcd8 the stricter antenna deck marks
+     - on a clean build of commit d7cfcd8 the stricter antenna deck marked
        ``u_fbank4.u_macro/A_REN`` at 221 on Metal3 against 200 (220 may
-       stand). The flow now gives every SRAM signal input a diode, and
-       the port diode check judges each SRAM input by the metal joined to
-       it before a driver or diode joins; no final top of that flow has
-       been made, so the strict deck has not been run on one
-     - run record Clean Build D, section 2
+       stand). The flow gives every SRAM signal input a diode, and the
+       port diode check judges each SRAM input by the metal joined to it
+       before a driver or diode joins. On build D's final GDS the strict
+       deck marks no SRAM input and no gate over 220; two top-level gates
+       stand at 201.1, which the limit allows
+     - run record Clean Build D, sections 2, 10 and 12
    * - Mutants of the top
      - 25 of 30 caught by the main bench in the release run of the
        current RTL (every other check passes there), against 26 of 30 at a

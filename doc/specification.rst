@@ -993,10 +993,11 @@ The reasons are these.
   none within 1 um of a tile's or SRAM's outline on the layers kept out.
   The kit's SRAM GDS holds metal on Metal1 to Metal4 only and its
   abstract obstructs no higher layer, so the top routes, straps and fills
-  Metal5 over the SRAMs as over the tiles. Kept out of the SRAMs on
-  Metal5, the fill left the third layout at 34.23% of the die on Metal5
-  and at 22.0% to 24.2% in the windows over the bank rows, against the
-  kit's 35% and 25% (run record Reset Clear Through D, section 18).
+  Metal5 over the SRAMs as over the tiles. With Metal5 fill over the
+  SRAMs, build D's top reads 37.56% of the die on Metal5 and 29.72% to
+  44.25% in its 800 um windows, against the kit's 35% and 25% (run record
+  Clean Build D, section 12); kept out of the SRAMs, the fill of build C
+  had left 34.23% and 22.0% to 24.2% over the bank rows.
 * Fill keeps 0.6 um from each level's outline, half the platform's space
   between fill shapes, so that fill on the other side of the outline
   keeps the other half.
@@ -1103,10 +1104,10 @@ that timing passes: setup at the slow corner and hold at the fast corner
 with every fill shape grounded. On the tile it passes with setup +0.136 ns
 and hold +0.032 ns, against +0.269 ns and +0.031 ns without fill (run
 record Fill Stage, sections 4.4 and 5), and on build C's tile with setup
-+0.136 ns and hold +0.056 ns. On the top's third layout of this RTL it
-misses, so the top's fill is not covered: setup -0.0127 ns at the slow
-corner in func and capture on one path from ``bist_en`` (+0.0257 ns
-without fill), and 315.4 fF against the 300 fF limit at the output of one
-``sg13g2_buf_1`` (299.9 fF without fill); hold passes with +0.055 ns at
-the fast corner (Hesdin-BP Run Record: Reset Clear Through D, section
-18).
++0.136 ns and hold +0.056 ns, and on build D's tile, whose fill keeps off
+the port pins, with setup +0.136 ns and hold +0.032 ns. On build D's
+top it misses, so the top's fill is not covered: setup -0.0309 ns at the
+slow corner in func and capture on six endpoints from
+``u_bist_access.bist_active`` (+0.0573 ns without fill), and a slew of
+2.603 ns against 2.507 ns at ``place7877/A``; hold passes with +0.026 ns
+(Hesdin-BP Run Record: Clean Build D, section 12).
