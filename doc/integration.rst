@@ -518,9 +518,9 @@ has no connection to these pins.
 The items below are open. The first ones stand in the project's open
 list, and the last three were found while the hand-off views were made.
 The pending list of sign-off (``signoff/pending``) holds the top's
-mutant miss and its timing with the fill grounded under keys of the
-project's own, the top's Metal5 density misses, and the density rules of
-layers that a level does not own.
+mutant miss, its clock spread and its timing with the fill grounded under
+keys of the project's own, and the density rules of layers that a level
+does not own.
 
 .. list-table::
    :header-rows: 1

@@ -335,3 +335,17 @@ their window (3.264 ns) and moved the latest arrival from 3.562 to
 3.509 ns only, where the second trim pass left it. In build C the
 trims brought the spread to 0.526 ns. The spread is a listed miss
 (``own:hesdin_bp:flat_timing``); no pass to mend it has been run.
+
+13. The Compared Whole Run and the Density Variant
+==================================================
+
+The second whole run (``--out build/signoff/hesdin_bp_check``, ``-j 8``,
+05:52 to 06:47, checkout 3b221ff with ``runs/signoff.csv`` as the run
+with ``--record`` wrote it) gives SIGNOFF PASS, 31 checks, record 22 of
+22, with the figures of section 11 (``runs/hesdin_bp_signoff_build_d.txt``).
+
+The top's density variant within ``make signoff-continue`` ran with the
+pending rows of build C for Metal5 (M5.j and M5Fil.h) and failed on
+them, since nothing failed under them: Metal5 meets the kit's global and
+window rules on build D. The rows are removed from ``signoff/pending``,
+and the variant runs again with the rest of the list.
