@@ -1073,6 +1073,33 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - 0
      - 0
      - SIGNOFF PASS, 30 checks (record not applicable); power 147.29 mW; runs/signoff.csv written
+   * - whole run, build D, compared with its record
+     - hesdin_bp
+     - signoff run signoff/hesdin_bp.toml --out build/signoff/hesdin_bp_check -j 8, checkout 3b221ff
+     - +0.05731
+     - 0
+     - +0.009144 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, record 22 of 22; the figures of the run with --record
+   * - density variant, build D
+     - hesdin_bp
+     - signoff run signoff/hesdin_bp_density.toml --only drc -j 2 within make signoff-continue, build C's Metal5 rows pending
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 1 (TM2.c, pending)
+     - SIGNOFF FAIL: nothing fails under the pending rows M5.j and M5Fil.h (Metal5 37.56%, windows 29.72% to 44.25%); the rows are removed
+   * - CI trial
+     - both
+     - .ci/run on a clean checkout of commit 8357373, empty HOME
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - pass in 16 min 17 s beside the top's density variant at two threads; the broken read-port copy caught by the full-rate run; mutants with both benches: survivors 24 and 28, control survivor 106
    * - own checks, build D
      - both
      - make own-checks within make signoff-continue

@@ -57,7 +57,7 @@ replaced.
 | Hold buffers | under 8% of cell area | tile 0.48%, top 4.16% | own check, D |
 | Antenna diodes at the tiles' boundary and the SRAM inputs; stricter antenna deck | every gate; ratio 200 (220 may stand) | tile 151 of 151, top 481 of 481 gates and 3,648 of 3,648 SRAM inputs; strict deck passes on the top's final GDS (no SRAM input marked; 2 gates standing at 201.1) | own checks, D |
 | Clock gates with test enable | every gate | 77 in the tile, 52 in the top | own check, D |
-| Routing, DRC, LVS, antenna | clean | tile with fill: SIGNOFF PASS at the release bars, 29 checks (`runs/bp_tile_signoff.txt`, A), and in build D's whole run (`runs/bp_tile_signoff_build_d.txt`); top with fill: SIGNOFF PASS in its whole run with `--record`, 30 checks (`runs/hesdin_bp_signoff_build_d.txt`; the kit's extra rules not run, below) | tile: A and D; top: whole run, D |
+| Routing, DRC, LVS, antenna | clean | tile with fill: SIGNOFF PASS at the release bars, 29 checks (`runs/bp_tile_signoff.txt`, A), and in build D's whole run (`runs/bp_tile_signoff_build_d.txt`); top with fill: SIGNOFF PASS in its whole runs, 30 checks with `--record` and 31 with record 22 of 22 after it (`runs/hesdin_bp_signoff_build_d.txt`; the kit's extra rules not run, below) | tile: A and D; top: whole run, D |
 | Die area | 8,102,160 um2 (top), 1,033,500 um2 (tile) | both at their goals | whole runs |
 | Sustained update rate | at least 2.5 per cycle | 3.132 (10,462 cycles for 32 views) | top sign-off bench |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.75% of branches | top whole run, D |
@@ -65,7 +65,7 @@ replaced.
 | Static IR drop | 1.5% per level | tile 0.044% with fill (whole run, D), top 0.061% with fill (whole run, D) | as named |
 | Idle to full-load power | at most 15% | 2.37% at the typical corner | own check, D |
 | Scan shift through every chain | every chain | 4 tile chains and 8 top chains pass | own check, D |
-| CI time | about 20 minutes | 16 min 24 s at 6492946 beside the tile's flow, the top's flow and the tile's sign-off run, 15 min 33 s at a33d2ec beside the tile's flow; 8 min 48 s at 666821f beside a density run, 8 min 13 s at bd591f4 on an idle machine, 10 min 29 s at 707e009 beside a top ECO pass; 24.7 min at d2a1b3a beside two flow runs and two sign-off runs | CI trials on clean checkouts |
+| CI time | about 20 minutes | 16 min 17 s at 8357373 beside a density run; 16 min 24 s at 6492946 beside the tile's flow, the top's flow and the tile's sign-off run, 15 min 33 s at a33d2ec beside the tile's flow; 8 min 48 s at 666821f beside a density run, 8 min 13 s at bd591f4 on an idle machine, 10 min 29 s at 707e009 beside a top ECO pass; 24.7 min at d2a1b3a beside two flow runs and two sign-off runs | CI trials on clean checkouts |
 
 ## Release and open items
 
@@ -114,8 +114,10 @@ area is 3.9% larger, by the SRAM diodes, and 12 fewer endpoints are
 excepted, a change not traced to its cause. The whole run with
 `--record` at 3b221ff then gives SIGNOFF PASS, 30 checks: setup
 +0.057 ns, hold +0.009 ns, crossings, routing, DRC, LVS, antenna and
-electrical pass with the fill, power 147.29 mW
-(`runs/hesdin_bp_signoff_build_d.txt`; section 11).
+electrical pass with the fill, power 147.29 mW, and a second whole run
+compared with the new record gives SIGNOFF PASS with 31 checks, record
+22 of 22 and the same figures (`runs/hesdin_bp_signoff_build_d.txt`;
+sections 11 and 13).
 
 The project's own checks on build D pass but one: the tile's
 utilization, channels and pin pairs, hold buffers, port diodes (151 tile
