@@ -347,5 +347,9 @@ with ``--record`` wrote it) gives SIGNOFF PASS, 31 checks, record 22 of
 The top's density variant within ``make signoff-continue`` ran with the
 pending rows of build C for Metal5 (M5.j and M5Fil.h) and failed on
 them, since nothing failed under them: Metal5 meets the kit's global and
-window rules on build D. The rows are removed from ``signoff/pending``,
-and the variant runs again with the rest of the list.
+window rules on build D. The rows are removed from ``signoff/pending``;
+the variant run again with the rest of the list (``signoff/pending`` as
+committed in 8357373, 06:43 to 07:25) ends OPEN on TopMetal2 (TM2.c) alone, the chip's layer
+(``runs/hesdin_bp_density.txt``). The tile's variant ends OPEN on its
+four pending rows, Metal5, TopMetal1 and TopMetal2, the layers that the
+top and the chip own (``runs/bp_tile_density_build_d.txt``).

@@ -1091,6 +1091,15 @@ uncertainty, in ns. Area is the placed standard-cell area.
      - not run
      - 1 (TM2.c, pending)
      - SIGNOFF FAIL: nothing fails under the pending rows M5.j and M5Fil.h (Metal5 37.56%, windows 29.72% to 44.25%); the rows are removed
+   * - density variant, build D, Metal5 rows removed
+     - hesdin_bp
+     - signoff run signoff/hesdin_bp_density.toml --only drc -j 2, signoff/pending as in 8357373
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 1 (TM2.c, pending)
+     - OPEN on TM2.c alone (TopMetal2, the chip's layer); every rule on the top's own layers passes
    * - CI trial
      - both
      - .ci/run on a clean checkout of commit 8357373, empty HOME

@@ -46,7 +46,7 @@ replaced.
 | Core clock, slow corner setup | 7.5 ns, WNS >= 0 at sign-off | tile +0.269 ns with fill (+0.268871); top +0.057 ns with fill (+0.05731), func and capture; every mode and corner met | whole runs, D (the tile's the same as in A and C) |
 | Hold, slow, typical and fast | >= 0 | tile +0.225 ns slow, +0.098 ns typical, +0.031 ns fast with fill; top +0.024 ns slow, +0.106 ns typical, +0.009 ns fast (+0.009144) with fill | tile: release run, A (build D's whole run the same); top: whole run, D |
 | Timing with every fill shape grounded (the fill's largest load; sign-off's extraction leaves fill out) | setup at slow and hold at fast >= 0 | tile setup +0.136 ns, hold +0.032 ns fast, slew and capacitance pass; top **setup -0.0309 ns** at slow func and capture (a listed miss: 6 endpoints from `u_bist_access.bist_active` into `u_read_crossbar.g_queue[7]`, +0.0573 ns without the fill) and **slew 2.603 ns against 2.507 ns** at `place7877/A`, hold +0.026 ns fast; flat timing setup -0.031 ns slow | `make fill-timing`, D |
-| Density, kit's rules on the level's own layers | Activ 35-55%, GatPoly >= 15%, Metal1-5 35-60%, TopMetal1 25-70%, 800 um windows | tile after fill: Activ 41.58%, GatPoly 24.73%, Metal1 41.49%, Metal2 37.47%, Metal3 37.93%, Metal4 38.66%, windows 32.2% to 42.1%; in the kit's density deck (with its main and extra rules) only the rules on the top's and the chip's layers fail, each a pending row: verdict OPEN (`runs/bp_tile_density.txt`); top after fill (412,728 fill shapes, Metal5 over the SRAMs): Activ 40.77%, GatPoly 26.66%, Metal1 41.51%, Metal2 36.54%, Metal3 36.24%, Metal4 39.36%, Metal5 37.56% (windows 29.72% to 44.25%), TopMetal1 31.85%, every own layer within its bounds | density figures, D; tile density variant, A and D |
+| Density, kit's rules on the level's own layers | Activ 35-55%, GatPoly >= 15%, Metal1-5 35-60%, TopMetal1 25-70%, 800 um windows | tile after fill: Activ 41.58%, GatPoly 24.73%, Metal1 41.49%, Metal2 37.47%, Metal3 37.93%, Metal4 38.66%, windows 32.2% to 42.1%; in the kit's density deck (with its main and extra rules) only the rules on the top's and the chip's layers fail, each a pending row: verdict OPEN (`runs/bp_tile_density.txt`, A; `runs/bp_tile_density_build_d.txt`, D); top after fill (412,728 fill shapes, Metal5 over the SRAMs): Activ 40.77%, GatPoly 26.66%, Metal1 41.51%, Metal2 36.54%, Metal3 36.24%, Metal4 39.36%, Metal5 37.56% (windows 29.72% to 44.25%), TopMetal1 31.85%, every own layer within its bounds; in the density variant only TopMetal2, the chip's layer, fails, a pending row: verdict OPEN (`runs/hesdin_bp_density.txt`) | density figures and variants, D |
 | Flat timing across the levels, clear-to-output arcs held | no negative slack; no clear-arc path to a port or the other domain | setup +0.106 ns at slow func and capture, +2.162 ns fast; every mode and corner met; hold +0.024 ns slow, +0.009 ns fast; no clear-arc path to a port or the other domain in any mode or corner | own check, D |
 | Skew across top and tiles | 0.6 ns | **0.674 ns slow** (a listed miss: the footprint feeder's gated branch at 3.509 ns, the accumulate pipelines at 2.835 ns), 0.417 ns fast | own check, D |
 | Mean clock insertion at the slow corner | below the third layout's 4.46 ns | 2.937 ns | top whole run, D |
